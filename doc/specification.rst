@@ -1,0 +1,498 @@
+Gwydir-EFEX specification
+=========================
+
+Gwydir-EFEX finds electron and photon candidates in one calorimeter region of 8 x 8 towers.
+Every bunch crossing it stores the region's towers and a one-tower halo from the neighboring
+regions, marks local maxima of the middle-layer energy as seeds, reads each seed's 3 x 3 tower
+window, scores the window with a small INT8 network in one of four scorer partitions, and sends
+one trigger object (TOB) per seed. The block runs on the core clock ``clk`` at 1.0625 GHz
+(941 ps) in ASAP7. The four scorer partitions sit on the switched supply VDD_SC, and the rest of
+the block on VDD_AO.
+
+This document refines the architecture plan and wins where the two differ. Ports and
+registers are tabled in the interface specification (``doc/interface.rst``).
+
+Levels and names
+----------------
+
+========================  ==============================================
+Top level                 ``efex_top``
+Scorer partition          ``efex_scorer``, instances ``u_scorer0`` to ``u_scorer3``
+Modes                     ``func`` (scorers on), ``iso`` (scorers off and isolated), ``shift`` (scan shift)
+Clocks                    ``clk`` 0.941 ns, ``fab_clk`` 4.0 ns, asynchronous to each other, both 10 ns in ``shift``
+Resets                    ``rst_n`` (core), ``fab_rst_n`` (fabric), active low, asynchronous at the pin
+Sizing parameter          ``MAC_LANES`` of ``efex_scorer``, 24 or 32
+========================  ==============================================
+
+Data formats
+------------
+
+Tower word
+~~~~~~~~~~
+
+A tower word is 100 bits and holds ten unsigned 10-bit supercell ETs. ET ``l`` occupies bits
+``[10l+9:10l]``.
+
+=====  ==============  ===========
+ET     layer           bits
+=====  ==============  ===========
+0      presampler      [9:0]
+1-4    front           [49:10]
+5-8    middle          [89:50]
+9      back            [99:90]
+=====  ==============  ===========
+
+The middle sum ``M`` of a tower is ET5 + ET6 + ET7 + ET8 (12 bits). The total ET ``T`` of a tower
+is the sum of all ten ETs (14 bits).
+
+Tower grid
+~~~~~~~~~~
+
+Towers are placed on a 10 x 10 grid with coordinates ``e`` (eta) and ``p`` (phi), both 0 to 9.
+The region's own towers have ``e`` and ``p`` from 1 to 8. The halo is the ring with ``e`` or ``p``
+equal to 0 or 9 (36 towers). A TOB gives the seed position in region coordinates, ``eta = e - 1``
+and ``phi = p - 1``, each 3 bits.
+
+Crossing number
+~~~~~~~~~~~~~~~
+
+Both input streams carry ``bcid``, the crossing number modulo 16, on every beat. Inside the
+block each crossing has an 8-bit crossing number ``X`` (modulo 256). At the first beat of a
+crossing on either stream, ``X`` is the value with ``X[3:0] = bcid`` that lies nearest the newest
+crossing number seen so far, ``W``, within ``W - 8`` to ``W + 7``. ``W`` then becomes ``X`` if ``X`` is
+newer. After reset ``W`` is 0, and the first crossing takes ``X = {4'b0, bcid}``.
+
+The age of a crossing ``X`` is ``(W - X) mod 256``.
+
+Link receiver
+-------------
+
+The link delivers the region's 64 towers in 16 beats, four towers a beat, on ``link_data[399:0]``
+with ``link_valid`` high. Lane ``k`` (``k`` = 0 to 3) occupies bits ``[100k+99:100k]``. Beat ``b`` (0 to
+15) carries the towers
+
+    ``p = 1 + (b div 2)``, ``e = 1 + 4 (b mod 2) + k``.
+
+``link_first`` is high on beat 0 only, and ``link_bcid`` is valid on every beat. Beats may be
+separated by cycles with ``link_valid`` low. A crossing's beat 0 follows the previous crossing's
+beat 0 by at least 26 core cycles. (At 40.08 MHz crossings come every 26.5 cycles on average.)
+A beat with ``link_valid`` high that is not beat 0 and follows no beat 0 since reset is ignored.
+
+The receiver counts beats from ``link_first``, so beat numbers come from the count, not from the
+data. A 17th beat in a crossing is ignored.
+
+Halo receiver
+-------------
+
+The halo arrives on ``halo_in_data[199:0]``, two towers a beat, 18 beats a crossing, in phi order:
+
+========  ================================================
+beats     towers (slot 0 in bits [99:0], slot 1 in [199:100])
+========  ================================================
+0-4       ``p = 0``: slot 0 ``e = 2j``, slot 1 ``e = 2j + 1``, for beat ``j``
+5-12      ``p = j - 4``: slot 0 ``e = 0``, slot 1 ``e = 9``
+13-17     ``p = 9``: slot 0 ``e = 2(j - 13)``, slot 1 ``e = 2(j - 13) + 1``
+========  ================================================
+
+``halo_in_first`` and ``halo_in_bcid`` follow the link's rules. The two streams of one crossing may
+be skewed: the first beat of a crossing on one stream comes at most 8 core cycles before or after
+the first beat of the same crossing on the other. The same 26-cycle spacing holds on each stream.
+
+Row buffer
+----------
+
+Eight single-port banks (``fakeram_256x128``) hold the last 16 crossings. Tower ``(e, p)`` of crossing
+``X`` is stored in
+
+    bank ``B = (e mod 4) + 4 (p mod 2)``, address ``{X[3:0], S}`` with slot ``S = 5 (e div 4) + (p div 2)``.
+
+The four towers of one link beat land in four different banks, and lane ``k`` writes only banks
+``(k + 1) mod 4`` and ``(k + 1) mod 4 + 4``, which form bank pair ``k``. A 3 x 3 window touches six banks,
+three of them twice.
+
+Bank word
+~~~~~~~~~
+
+=========  ==========================================
+bits       content
+=========  ==========================================
+[99:0]     tower word
+[113:100]  total ET ``T``, summed by the receiver
+[117:114]  epoch, ``X[7:4]``
+[127:118]  zero
+=========  ==========================================
+
+The epoch tells a read whether the slot still holds the seed's crossing, since crossing ``X + 16``
+overwrites the same address.
+
+Write distributor
+~~~~~~~~~~~~~~~~~
+
+Each bank has a write queue of four entries that takes up to two writes a cycle, one from its
+link lane and one from the halo receiver (link first when both arrive), and writes one entry a
+cycle. A write always takes the bank ahead of a read. Writes are never lost, which follows
+from the formats above:
+
+* In any ``n`` consecutive cycles a bank receives at most ``n/2 + 2`` link writes (two beats in a row
+  for each phi row, then two beats for the other bank of its pair, and beat 15 and the next
+  crossing's beat 0 have opposite phi parity).
+* In any ``n`` consecutive cycles a bank receives at most ``n/2 + 1`` halo writes (consecutive halo
+  beats, and beat 17 and the next beat 0, write different banks).
+* The queue is written out every cycle while it is not empty, so it never holds more than three
+  entries.
+
+The bench checks this bound under the largest allowed skew, with an assertion on the queue's
+overflow flag. The flag is also visible in ``STATUS``.
+
+Seed finder
+-----------
+
+The receivers write each tower's middle sum into one of two sum arrays (10 x 10 x 12 bits),
+chosen by ``X[0]``. An array is cleared and opened for crossing ``X`` at the first beat of ``X`` on
+either stream. A sum for a crossing whose array belongs to another crossing is not written (the
+tower is still written to the bank), and a missing sum reads as zero.
+
+The finder scans the array one region row at a time, from ``p = 1`` to ``p = 8``, as soon as the
+rows it needs have arrived. Row ``p`` needs grid rows ``p - 1`` to ``p + 1``, so it is ready when the
+link has delivered ``min(16, 2p + 2)`` beats of the crossing and the halo ``p + 6`` beats (18 for
+``p = 8``). The finder waits four more cycles, the longest time a tower spends in a write queue,
+so that every tower of a seed's window is in its bank before the seed can be read. Tower
+``(e, p)`` of the row is a seed when
+
+* ``M(e, p) >= SEED_THR``, and
+* ``M(e, p) > M`` of ``(e-1, p-1)``, ``(e, p-1)``, ``(e+1, p-1)`` and ``(e-1, p)``, and
+* ``M(e, p) >= M`` of ``(e+1, p)``, ``(e-1, p+1)``, ``(e, p+1)`` and ``(e+1, p+1)``.
+
+The split of strict and non-strict comparisons makes two neighboring towers never both seeds,
+so a row has at most four seeds and a crossing at most 16. If crossing ``X + 2`` starts on either
+stream before every row of ``X`` is scanned, the remaining rows of ``X`` are abandoned, because
+their array is reused. With streams inside the allowed skew this never happens: the last row is
+ready 8 + 18 + 4 cycles after the crossing's first beat, and the scan and emitter finish within
+another 24, against 52 cycles before the array is needed again.
+
+Each scanned row gives an 8-bit seed mask. An emitter pushes its seeds into the seed queue, one a
+cycle, in order of ``e``, each as ``{X, eta, phi}``, and counts them in ``SEEDS``. The next row is
+scanned once the emitter has pushed the last seed of the row before. Seeds therefore leave the
+finder in order of ``p`` and then ``e``.
+
+Seed queue
+~~~~~~~~~~
+
+A FIFO of 16 seeds. A seed that arrives while the queue holds 16 entries and none leaves in that
+cycle is dropped and counted in ``DROP_FULL``. Two seeds never arrive in one cycle. At the head, a
+seed whose crossing has age 13 or more is dropped and counted in ``DROP_RING``, one a cycle, since
+its TOB could no longer leave before its crossing number is reused.
+
+Gather scheduler
+----------------
+
+There are four gather engines, engine ``k`` feeding partition ``k``. The head seed is dispatched to the
+lowest-numbered engine ``k`` after the last one dispatched (round robin) that is idle, whose formatter
+queue has a free entry, and for which either
+
+* partition ``k`` is isolated (``iso_k`` is 1): the seed is gathered unscored, or
+* partition ``k`` has a free window buffer (credit): the seed is gathered scored.
+
+Engine ``k`` reads the nine towers of the window in order ``t = 0`` to 8, with
+``e = e_seed + (t mod 3) - 1`` and ``p = p_seed + (t div 3) - 1``. It requests a tower's bank and
+waits for a grant, and its next request comes at least two cycles after a grant. Each bank
+grants one read a cycle, when its write queue is empty, to the requesting engine next after its
+last grant in round-robin order.
+
+Each read word goes through a scale stage beside its bank, the 8-to-4 crossbar in the middle
+channel, and a boundary register at the partition's pins. The scale stage turns each ET into
+``x = min(255, ET >> SCALE_SHIFT)``. The engine sums the nine stored totals into the window ET
+(17 bits), keeps the central tower's total as the seed ET (14 bits), and marks the seed mixed when
+any epoch differs from ``X[7:4]``.
+
+Window packing
+~~~~~~~~~~~~~~
+
+A window is 90 inputs, ``i = 10 t + l`` for tower ``t`` and ET ``l``. It is sent to the partition as 18
+words of 46 bits, one a cycle at most: word ``2t`` holds inputs ``10t`` to ``10t + 4`` and word ``2t + 1``
+inputs ``10t + 5`` to ``10t + 9``. Input ``j`` of a word occupies bits ``[8j+7:8j]``, and bits ``[45:40]``
+are zero. A scored window is always sent whole.
+
+Isolation during a gather
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``iso_k`` rises, engine ``k`` stops sending words to its partition but completes its nine
+reads, so the window ET is complete. Every seed that partition ``k`` holds or is being sent becomes
+unscored. A seed dispatched while ``iso_k`` is 1 stays unscored after it falls.
+
+Scorer partition
+----------------
+
+Window buffers
+~~~~~~~~~~~~~~
+
+Two ``fakeram_32x46`` buffers alternate. Incoming words fill the free buffer at addresses 0 to 17.
+After the 18th word the buffer is full and waits for the lanes. The partition pulses
+``buf_release`` when layer 1 has read a buffer's last word, and the top returns one credit. The top
+holds two credits per partition after reset and while the partition is isolated.
+
+Network
+~~~~~~~
+
+The network has 90 inputs, layers of 8, 4 and 2 neurons, INT8 weights and 16-bit biases. Inputs
+and activations are unsigned 8-bit, weights signed 8-bit. For each neuron ``n`` of layer ``L``:
+
+    ``a = sext(B_L[n]) + sum_j W_L[n][j] x_j`` (24-bit signed accumulator)
+
+    ``y = 0`` if ``a < 0``, else ``min(255, a >> S_L)``
+
+The two neurons of layer 3 give ``score0`` and ``score1``. No accumulator can overflow, since
+``90 x 255 x 128 + 2^15 < 2^23``.
+
+Weight store
+~~~~~~~~~~~~
+
+One ``fakeram7_64x256`` per partition. With ``IPC = MAC_LANES / 8`` inputs of layer 1 per cycle and
+``L1C = ceil(90 / IPC)`` layer-1 cycles, byte ``b`` of a word is bits ``[8b+7:8b]``:
+
+============  =======================================================================
+word          content
+============  =======================================================================
+0 to L1C-1    layer 1: byte ``n IPC + j`` is ``W1[n][IPC w + j]`` (``n`` 0-7, ``j`` 0 to IPC-1); weights past input 89 are ignored
+32            layer 2: byte ``8n + j`` is ``W2[n][j]`` (``n`` 0-3, ``j`` 0-7)
+33            layer 3: byte ``4n + j`` is ``W3[n][j]`` (``n`` 0-1, ``j`` 0-3)
+34            biases: bits ``[16h+15:16h]`` hold ``B1[h]`` for ``h`` 0-7, ``B2[h-8]`` for 8-11, ``B3[h-12]`` for 12-13; bits ``[227:224]`` ``S1``, ``[231:228]`` ``S2``, ``[235:232]`` ``S3``
+============  =======================================================================
+
+With 24 lanes, ``IPC`` is 3 and ``L1C`` is 30. The store is loaded over AHB in 32-bit lanes. The
+partition keeps lanes 0 to 6 of a word in a staging register and writes the whole word when lane
+7 is written, so lane 7 goes last.
+
+MAC schedule
+~~~~~~~~~~~~
+
+Each cycle of layer 1 multiplies ``IPC`` inputs by the weights of all eight neurons on the
+``MAC_LANES`` lanes and adds each neuron's ``IPC`` products to its accumulator. Layer 1 reads one
+weight word a cycle and the window buffer as its inputs require. Layers 2 and 3 depend on the
+requantized layer before, so they cannot follow layer 1 in the same window period. The sequencer
+runs them in slots taken from layer 1 of the next window: layer 2 takes ``ceil(32 / MAC_LANES)``
+cycles (2 at 24 lanes) and layer 3 one cycle, with accumulators of their own and a register for
+the eight layer-1 outputs. With 24 lanes a window occupies the lanes for 33 cycles, and the
+partition takes a window at most every 36 cycles. A partition returns results in window order.
+
+Result port
+~~~~~~~~~~~
+
+``res_valid`` is high for one cycle with ``res_score0`` and ``res_score1``, from a register at the
+partition's pins. The path from the 18th word of a window at the partition's pins to its result
+takes at most 46 cycles when the lanes are free.
+
+Flush and partition reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flush`` (partition ``k``'s copy of ``iso_en``) holds the sequencer, the window buffer state and the
+result port cleared, and the partition's outputs low. The weight port keeps working. When
+``flush`` falls the partition starts empty, with both buffers free, in the same cycle as the top's
+credits and formatter, since both follow the same register.
+
+The partition's ``rst_n`` is low while the core is in reset, and while ``PART_RST[k]`` is set and
+``ISO_EN`` is 1. ``PART_RST`` has no effect while ``ISO_EN`` is 0, so a partition is never reset while
+the top waits for its results.
+
+Formatter
+---------
+
+Each engine has a formatter queue of four entries in dispatch order. An entry holds ``X``, the
+position, the scored and mixed flags, the window and seed ETs once gathered, and the scores once
+returned. The head of queue ``k`` is ready when its gather is complete and it is unscored, or when
+partition ``k``'s result has arrived (a result always belongs to the head entry, since an engine
+gathers one seed at a time and a partition answers in order). An output arbiter takes one ready
+head a cycle in round-robin order. Then:
+
+* a mixed seed is dropped and counted in ``DROP_RING``;
+* a seed whose crossing has age 16 or more is dropped and counted in ``DROP_RING``;
+* otherwise the TOB goes to the TOB register and ``TOBS`` counts it.
+
+TOB
+~~~
+
+=========  =============================================
+bits       field
+=========  =============================================
+[63]       scored, 1 when the scores come from a partition
+[62:59]    bcid, ``X[3:0]``
+[58:56]    eta
+[55:53]    phi
+[52:36]    window ET, the sum of the nine totals
+[35:22]    seed ET, the central tower's total
+[21:14]    score0 (zero when unscored)
+[13:6]     score1 (zero when unscored)
+[5:4]      engine ``k`` that gathered the seed (and partition ``k`` that scored it)
+[3:0]      zero
+=========  =============================================
+
+``tob_valid`` is high for one cycle per TOB. TOB order is free. Within one engine TOBs leave in
+dispatch order, and every TOB leaves before crossing ``X + 16`` starts, so its bcid is
+unambiguous.
+
+Halo transmitter
+----------------
+
+The transmitter forwards the region's 28 edge towers (``e`` in {1, 8} or ``p`` in {1, 8}) to the
+exchange network. It takes them from the link in beat and lane order, queues them in a six-entry
+FIFO at the west end, and sends them two a beat, 14 beats a crossing, on ``halo_out_data``
+(first tower in bits ``[99:0]``), with ``halo_out_first`` on the first beat and ``halo_out_bcid`` equal
+to the link's bcid. Beats may be separated by idle cycles.
+
+Control and status
+------------------
+
+The AHB-Lite slave runs on ``fab_clk``. An access to the core domain's registers or weights is
+passed to the core domain by a four-phase request and acknowledge handshake, with the address,
+write data and read data held stable under the request and acknowledge. Each request and
+acknowledge passes a two-flop synchronizer. The data phase waits until the acknowledge returns.
+
+Resets
+------
+
+Each reset pin asserts asynchronously and is released through a two-flop synchronizer in its own
+domain, so the domain's logic leaves reset on the second rising edge after the pin rises. All
+other registers reset synchronously.
+
+============  ============================  ==============================================================
+reset         minimum length                 what it clears
+============  ============================  ==============================================================
+``rst_n``     20 ``clk`` cycles (18.8 ns)    the core domain and the partitions, and, through the slave's copy, any
+                                             core access in flight, which ends with ERROR
+``fab_rst_n`` 4 ``fab_clk`` cycles (16 ns)   the AHB slave; the core side sees the request fall and drops a
+                                             request that it has not yet performed
+============  ============================  ==============================================================
+
+The core reset is long enough for the slave's two-flop copy of it (3 ``fab_clk`` cycles, 12 ns)
+and for the partitions' pipelines, which reset synchronously in one cycle. A reset of one domain
+alone resets only that domain:
+
+* While the core is in reset, the slave answers every access to core registers or weights with
+  ERROR, and the link, halo and TOB ports are idle.
+* While the fabric is in reset, the core domain runs on, and the core side abandons a request
+  that it has not yet performed. A request that it has performed stays performed.
+
+A port takes its first transfer in the cycle after its domain leaves reset: the third rising edge
+of its clock after the pin rises.
+
+Power domains and isolation
+---------------------------
+
+The partitions are on VDD_SC and everything else on VDD_AO, with VSS shared. ``ISO_EN`` resets to
+1. Each partition has its own register copy ``iso_k`` of ``ISO_EN`` beside its clamps, and ``iso_k``
+also drives its flush, its credits and its formatter queue, so all change state in the same
+cycle. Every partition output is clamped to zero by an AND gate in the top under
+``iso_k & ~test_mode``.
+
+In isolation the gather scheduler sends no window to the partition, and each seed still gives a
+TOB with its ETs, zero scores and the scored flag clear.
+
+Power-up of VDD_SC:
+
+1. The board switches VDD_SC on while ``ISO_EN`` is 1.
+2. Software sets ``PART_RST`` for at least 20 core cycles, then clears it.
+3. Software loads the weights of each partition.
+4. Software clears ``ISO_EN``. Scoring starts with the next dispatch.
+
+Power-down: software sets ``ISO_EN``, then the board switches VDD_SC off. Weight writes are accepted
+only while ``ISO_EN`` is 1 and the partition is out of reset. Any other weight write ends with ERROR.
+
+Latency and throughput
+----------------------
+
+Latency from the last tower of a window at an input port to its TOB at the output port, with no
+contention and aligned streams:
+
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+port register, ET sums, write queue, bank write        4
+rows of the window complete (halo and link beats
+after the window's last tower, at most)                4
+row scan, emitter, seed queue, dispatch                4
+nine reads paced every other cycle, bank, scale,
+crossbar, boundary registers, last word written        24
+layer 1, layers 2 and 3 with their drains, result      44
+clamp, formatter queue, arbiter, TOB register          4
+total, against 100 allowed                             84
+=====================================================  ======
+
+The bench measures the worst case as ``tob_latency_cycles``.
+
+Throughput: a partition takes a window at most every 36 cycles, so four take a seed every 9
+cycles, against three seeds per 26.5-cycle crossing on average. The sustained workload offers
+more seeds than that and measures ``seed_interval_cycles``.
+
+Test
+----
+
+Scan flops replace every flop but the reset synchronizers'. The top has seven core chains and one
+fabric chain on ``scan_in[7:0]`` and ``scan_out[7:0]``, and partition ``k`` four chains on ``scan_in`` and
+``scan_out`` bits ``8 + 4k`` to ``11 + 4k``. In the RTL the scan outputs of both levels are tied low.
+``scan_en`` and ``test_mode`` are buffered to their loads and never registered.
+
+Units
+-----
+
+Every unit is one module in one file. The top's units and the signals between them:
+
+=======================  ============  ==================================================================
+module                   file          job
+=======================  ============  ==================================================================
+``efex_top``             rtl/top       pins, reset synchronizers, unit instances, partition boundary
+``efex_ingest``          rtl/top       link and halo receivers, crossing numbers, write queues, seed finder, halo transmitter
+``efex_seed_queue``      rtl/top       16-entry seed FIFO, head age check
+``efex_gather``          rtl/top       dispatch, four gather engines, bank read arbitration, crossbar, window packing
+``efex_bank``            rtl/top       one bank: write or read select, RAM wrapper, scale stage, read register
+``efex_formatter``       rtl/top       formatter queues, result pairing, output arbiter, TOB register
+``efex_control``         rtl/top       AHB-Lite slave, fabric-core handshake, CSRs, counters, weight writes
+``efex_scorer``          rtl/scorer    the scorer partition
+``efex_sync2``           rtl/lib       two-flop synchronizer
+``efex_reset_sync``      rtl/lib       reset synchronizer, asynchronous assert
+``efex_clock_gate``      rtl/lib       ICG with scan enable
+``efex_iso_and``         rtl/lib       one isolation clamp, a kit AND gate
+``efex_bank_ram``        rtl/lib       ``fakeram_256x128`` wrapper
+``efex_window_ram``      rtl/lib       ``fakeram_32x46`` wrapper
+``efex_weight_ram``      rtl/lib       ``fakeram7_64x256`` wrapper
+=======================  ============  ==================================================================
+
+Each unit may contain modules of its own, one per file, named ``efex_<unit>_<part>``. All
+registers reset synchronously on the active-low ``rst_n`` of their domain.
+
+Signals between the top's units (all from registers unless noted):
+
+==================================  ==============  ===========================================================
+signal                              from, to        meaning
+==================================  ==============  ===========================================================
+``bank_wr_valid[7:0]``              ingest, bank    write queue head present; the bank takes it in this cycle
+``bank_wr_addr[8b+7:8b]``           ingest, bank    write address of bank ``b``
+``bank_wr_data[128b+127:128b]``     ingest, bank    bank word of bank ``b``
+``seed_valid``, ``seed_xing[7:0]``,
+``seed_eta[2:0]``, ``seed_phi[2:0]``  ingest, queue   one seed a cycle at most
+``newest_xing[7:0]``                ingest, all     ``W``, the newest crossing number
+``wq_overflow``                     ingest, control pulse, a write queue overflowed
+``seed_thr[11:0]``                  control, ingest ``SEED_THR``
+``head_valid``, ``head_xing``,
+``head_eta``, ``head_phi``          queue, gather   queue head (combinational from the FIFO registers)
+``head_pop``                        gather, queue   head taken (dispatched); combinational
+``drop_age``                        queue, control  pulse, a head seed dropped for age
+``rd_req[3:0]``, ``rd_bank_k[2:0]``,
+``rd_addr_k[7:0]``                  gather, bank    engine ``k`` requests a read of bank ``rd_bank_k``
+``rd_grant[b][k]``                  bank, gather    combinational; bank ``b`` takes engine ``k``'s read this cycle,
+                                                    only while ``bank_wr_valid[b]`` is low, round robin
+``rd_valid``, ``rd_engine[1:0]``,
+``rd_data[97:0]``                   bank, gather    scaled read word ``{epoch, T, x9..x0}``, in the third cycle after the grant
+``scale_shift[1:0]``                control, bank   ``SCALE_SHIFT``
+``win_valid_k``, ``win_data_k``     gather, top     window words for partition ``k``, before the boundary register
+``fmt_push_k`` and entry            gather, fmt     a seed dispatched to engine ``k``, with its scored flag
+``fmt_gathered_k`` and ETs, mixed   gather, fmt     the nine reads of engine ``k``'s seed are complete
+``iso[3:0]``                        top, all        the partitions' copies of ``ISO_EN``
+``credit_k``                        gather          held in the gather unit, two after reset and under ``iso[k]``
+``res_valid_k``, scores,
+``buf_release_k``                   top, gather/fmt clamped partition outputs, registered in the top
+``tob_sent``, ``drop_ring_fmt``     fmt, control    pulses for ``TOBS`` and ``DROP_RING``
+``iso_en``, ``part_reset[3:0]``,
+``seed_thr``, ``scale_shift``       control, top    CSR values; ``part_reset[k]`` is ``PART_RST[k] & ISO_EN``
+``wt_valid``, ``wt_part[1:0]``,
+``wt_addr[8:0]``, ``wt_data[31:0]``  control, top    a weight lane write for partition ``wt_part``
+==================================  ==============  ===========================================================

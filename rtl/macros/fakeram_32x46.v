@@ -1,0 +1,22 @@
+// Behavioural model of the fakeram_32x46 memory: a read returns the old word, a write replaces it.
+module fakeram_32x46 (
+  output reg  [45:0] rd_out,
+  input  wire [4:0]  addr_in,
+  input  wire         we_in,
+  input  wire [45:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [45:0] mem [0:31];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

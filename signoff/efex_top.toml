@@ -1,0 +1,56 @@
+include = "signoff/efex_top.limits.toml"
+design = "designs/efex_top.json"
+patience = 4
+
+[files]
+synth = "build/efex_top/1_synth.v"
+odb = "build/efex_top/6_final.odb"
+gds = "build/efex_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/efex_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "iso"
+sdc = ["constraints/efex_top.sdc"]
+vars = { SIGNOFF_MODE = "iso" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/efex_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# MEMORIES AND PARTITIONS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "efex_scorer"
+lef = "build/efex_scorer/efex_scorer.lef"
+gds = "build/efex_scorer/6_final.gds"
+lib = { slow = "build/efex_scorer/efex_scorer_ss.lib", typical = "build/efex_scorer/efex_scorer_tt.lib", fast = "build/efex_scorer/efex_scorer_ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the placed database"
+
+# UNUSED AHB-LITE INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the slave answers single transfers and needs no burst, protection or lock information"
