@@ -94,8 +94,9 @@ AHB-Lite slave
 
 The slave accepts a transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high at a
 rising edge of ``fab_clk``. IDLE and BUSY transfers get a zero-wait OKAY. Every register access
-goes to the core domain through the handshake and takes wait states (four to six ``fab_clk``
-cycles). The slave answers with the two-cycle ERROR response, and performs nothing, when
+goes to the core domain through the handshake and takes three to five wait states of
+``fab_clk``. The first transfer after a fabric reset waits until the slave's synchronizers have
+settled. The slave answers with the two-cycle ERROR response, and performs nothing, when
 
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
 * the address is not mapped, or a read targets the weight window,
@@ -120,7 +121,8 @@ address            register      type  reset        content
 0x4000 + 0x800 k   weights k     WO                 word ``w``, lane ``L`` at offset ``32 w + 4 L`` (``w`` 0-63, ``L`` 0-7)
 =================  ============  ====  ===========  ==================================================================
 
-RW bits not listed read as zero and are ignored on write. RC counters clear on any write. ``k`` is
+RW bits not listed read as zero and are ignored on write. A write to ``STATUS`` completes with
+OKAY and changes nothing. RC counters clear on any write. ``k`` is
 0 to 3, so the weight windows are 0x4000 to 0x5FFF.
 
 Where requests meet

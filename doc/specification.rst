@@ -75,7 +75,8 @@ with ``link_valid`` high. Lane ``k`` (``k`` = 0 to 3) occupies bits ``[100k+99:1
 
 ``link_first`` is high on beat 0 only, and ``link_bcid`` is valid on every beat. Beats may be
 separated by cycles with ``link_valid`` low. A crossing's beat 0 follows the previous crossing's
-beat 0 by at least 26 core cycles. (At 40.08 MHz crossings come every 26.5 cycles on average.)
+beat 0 by at least 26 core cycles, and every beat of a crossing arrives before the next crossing's
+beat 0. (At 40.08 MHz crossings come every 26.5 cycles on average.)
 A beat with ``link_valid`` high that is not beat 0 and follows no beat 0 since reset is ignored.
 
 The receiver counts beats from ``link_first``, so beat numbers come from the count, not from the
@@ -164,16 +165,18 @@ so that every tower of a seed's window is in its bank before the seed can be rea
 * ``M(e, p) >= M`` of ``(e+1, p)``, ``(e-1, p+1)``, ``(e, p+1)`` and ``(e+1, p+1)``.
 
 The split of strict and non-strict comparisons makes two neighboring towers never both seeds,
-so a row has at most four seeds and a crossing at most 16. If crossing ``X + 2`` starts on either
-stream before every row of ``X`` is scanned, the remaining rows of ``X`` are abandoned, because
-their array is reused. With streams inside the allowed skew this never happens: the last row is
-ready 8 + 18 + 4 cycles after the crossing's first beat, and the scan and emitter finish within
-another 24, against 52 cycles before the array is needed again.
+so a row has at most four seeds and a crossing at most 16. Rows are scanned one a cycle as they
+become ready, independently of the emitter, into a 64-bit seed mask of the crossing. There are two
+masks, chosen by ``X[0]``. If crossing ``X + 2`` starts on either stream before every row of ``X`` is
+scanned, the remaining rows of ``X`` are abandoned, because their array is reused. With streams
+inside the allowed skew this never happens: the last row of ``X`` is ready at most
+8 + 25 + 4 cycles after the crossing's first beat (skew, the last halo beat with idle cycles, the
+queue wait) and scanned 8 cycles later, against 52 cycles before the array is needed again.
 
-Each scanned row gives an 8-bit seed mask. An emitter pushes its seeds into the seed queue, one a
-cycle, in order of ``e``, each as ``{X, eta, phi}``, and counts them in ``SEEDS``. The next row is
-scanned once the emitter has pushed the last seed of the row before. Seeds therefore leave the
-finder in order of ``p`` and then ``e``.
+An emitter drains the masks, crossing by crossing, one seed a cycle in order of ``p`` and then
+``e``. It pushes each seed into the seed queue as ``{X, eta, phi}`` and counts it in ``SEEDS``. A
+crossing's 16 seeds at most take 16 cycles, so the emitter has finished one mask before the next
+crossing's first row is ready.
 
 Seed queue
 ~~~~~~~~~~
@@ -334,8 +337,8 @@ Halo transmitter
 ----------------
 
 The transmitter forwards the region's 28 edge towers (``e`` in {1, 8} or ``p`` in {1, 8}) to the
-exchange network. It takes them from the link in beat and lane order, queues them in a six-entry
-FIFO at the west end, and sends them two a beat, 14 beats a crossing, on ``halo_out_data``
+exchange network. It takes them from the link in beat and lane order, queues them in a ten-entry
+FIFO at the west end (each entry with its own first flag and bcid), and sends them two a beat, 14 beats a crossing, on ``halo_out_data``
 (first tower in bits ``[99:0]``), with ``halo_out_first`` on the first beat and ``halo_out_bcid`` equal
 to the link's bcid. Beats may be separated by idle cycles.
 
@@ -352,7 +355,10 @@ Resets
 
 Each reset pin asserts asynchronously and is released through a two-flop synchronizer in its own
 domain, so the domain's logic leaves reset on the second rising edge after the pin rises. All
-other registers reset synchronously.
+other registers reset synchronously, except the handshake's held request (write flag, address,
+write data) and held response (error flag, read data). Those load only on their own handshake
+step and have no reset, because a reset of one side must never change a value that the other
+side may still be sampling.
 
 ============  ============================  ==============================================================
 reset         minimum length                 what it clears
@@ -496,3 +502,95 @@ signal                              from, to        meaning
 ``wt_valid``, ``wt_part[1:0]``,
 ``wt_addr[8:0]``, ``wt_data[31:0]``  control, top    a weight lane write for partition ``wt_part``
 ==================================  ==============  ===========================================================
+
+Clocking
+--------
+
+``clk`` clocks everything but the AHB slave and the fabric side of the handshake, which run on
+``fab_clk``. The two clocks are asynchronous. Every signal between them passes the handshake:
+request and acknowledge through ``efex_sync2``, and the held address, write data and read data
+qualified by them. The constraints bound each crossing by one core period with
+``set_max_delay -ignore_clock_latency`` and remove its hold check.
+
+The core clock tree must balance four kinds of sink: the top's flops, the eight banks' clock
+pins, the partitions' clock pins (whose internal latency comes from the partition's timing view)
+and the partitions' boundary registers in the top. Every partition pin is registered on both
+sides, so a skew between the top and a partition costs one channel crossing of slack and never a
+functional hazard. In ``shift`` both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The partition is a rectangle at 54% utilization, routed on M1 to M6 with its power pins on M6.
+Its pins sit on the north edge, centred. The two window buffers are placed by the pins, and the
+weight store on the east side with its pins (all on its west edge) facing the MAC array.
+
+The top has a horizontal spine across the middle of the die, 84 um tall, holding the eight banks
+as four back-to-back pairs with their pins facing outward and 12 um logic channels between the
+pairs and at both ends. Bank pair ``k`` holds banks ``(k + 1) mod 4`` and ``(k + 1) mod 4 + 4`` and is
+placed ``k``-th from the west, next to link lane ``k``. ``u_scorer0`` and ``u_scorer1`` sit below the
+spine (R0) and ``u_scorer2`` and ``u_scorer3`` above it (MX), so every partition's pin edge faces the
+spine across a 12 um channel. A 12 um strip along the south edge holds the formatter, the TOB
+register, the AHB slave and the CSRs, and a 12 um channel separates the two partitions of each
+row. No gap in the top is wider than 12 um. The link pins are on the west edge, the halo pins on
+the east edge, and the TOB, AHB, test, clock and reset pins on the south edge. Top signals use
+M1 to M7, with M7 only north to south over the partitions. M8 and M9 carry power.
+
+East-west track budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Over a bank only M6 runs east to west (M5 and M7 are vertical and the banks block M1 to M4). At
+a pitch of 64 nm the 84 um spine has 1,312 M6 tracks, about 800 of them usable after the power
+straps and a 70% routing limit. The nets that cross the middle bank column, between pairs 1 and 2:
+
+=============================================  ====
+nets                                           bits
+=============================================  ====
+halo transmitter output, west to east          206
+halo towers to the western banks' queues       252
+middle sums to the seed finder                 48
+read words of pairs 0 and 1 to the crossbar    0 (they end in the middle channel)
+control, counters and engine requests          about 60
+total, against about 800                       about 570
+=============================================  ====
+
+Halo input towers also run in the horizontal channels beside the spine, on M2, M4 and M6.
+
+Power
+-----
+
+Estimated power at the typical corner for the sustained workload:
+
+==========================  ==============================  =========
+rail                        load                            estimate
+==========================  ==============================  =========
+VDD_AO                      eight banks at 3.0 mW           24 mW
+VDD_AO                      top logic and clock             about 20 mW
+VDD_SC, each partition      logic and clock                 about 12 mW
+VDD_SC, each partition      weight store 2.0, buffers 2 x 0.5  3 mW
+==========================  ==============================  =========
+
+The memory figures are the requirements' estimates. Bumps form a 50 um array on M9. Each bump
+is VDD_AO, VDD_SC or VSS: VDD_SC and VSS alternate over the partitions, and VDD_AO and VSS over
+the spine and the strips. Each grid feeds only its own domain, and VSS is shared and joined in
+metal.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The requirements allow 3% of static drop at 1.25 times the peak workload, which is 2.4% at the
+workload's power. The drops of the two levels add for VDD_SC and for VSS, since both pass
+through the top's grid and then the partition's.
+
+======  ==========================  ==========================  ===========
+rail    top, at the partition pins  partition, its own grid     sum
+======  ==========================  ==========================  ===========
+VDD_AO  2.4% (top only)             none                        2.4%
+VDD_SC  2.0%                        0.4%                        2.4%
+VSS     2.0%, with both domains'    0.4%                        2.4%
+        current
+======  ==========================  ==========================  ===========
+
+The sign-off limit of each level holds every rail to its level's own figure (2.4% at the top,
+0.4% in the partition). The IR budget script reads the top's drop maps and holds VDD_SC and VSS
+at the partition pins to 2.0%.
