@@ -462,8 +462,12 @@ module                   file          job
 ``efex_weight_ram``      rtl/lib       ``fakeram7_64x256`` wrapper
 =======================  ============  ==================================================================
 
-Each unit may contain modules of its own, one per file, named ``efex_<unit>_<part>``. All
-registers reset synchronously on the active-low ``rst_n`` of their domain.
+Each unit may contain modules of its own, one per file, named ``efex_<unit>_<part>``. Control
+registers (valid flags, counters, pointers, state) reset synchronously on the active-low ``rst_n``
+of their domain. Data registers that a valid flag qualifies have no reset, because a reset gate on
+each of some 10,000 data bits would cost a fifth of the top's cells. Every output that the
+interface specification defines while idle (zero data with a low valid) is forced by its valid,
+never left to a data register's reset.
 
 Signals between the top's units (all from registers unless noted):
 

@@ -1,0 +1,264 @@
+// Seed finder: progressive row scan of the sum arrays and the seed emitter.
+module efex_ingest_finder (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire [11:0]   seed_thr,
+  input  wire [2399:0] sums,
+  input  wire [15:0]   owners,
+  input  wire [1:0]    opened,
+  input  wire [1:0]    opening,
+  input  wire          link_counted,
+  input  wire          halo_counted,
+  input  wire          link_array,
+  input  wire          halo_array,
+  output reg           seed_valid,
+  output reg  [7:0]    seed_xing,
+  output reg  [2:0]    seed_eta,
+  output reg  [2:0]    seed_phi
+);
+
+  // DELAYED BEAT COUNTS
+  // The counts see each written beat four cycles late, the longest time a
+  // tower spends in a write queue, so a scanned window is always in its banks.
+  reg [23:0] delay_q;                 // four stages of {opening, halo, link}
+
+  wire [5:0] delay_in  = {opening, halo_array, halo_counted, link_array, link_counted};
+  wire [5:0] delay_out = delay_q[23:18];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      delay_q <= 24'd0;
+    else
+      delay_q <= {delay_q[17:0], delay_in};
+  end
+
+  // An array stays closed to the scan until its opening has reached the counts.
+  wire [1:0] settling = opening | delay_q[5:4] | delay_q[11:10] | delay_q[17:16] | delay_q[23:22];
+
+  reg  [9:0] link_count_q;            // array a at [5a+4:5a]
+  reg  [9:0] halo_count_q;
+
+  genvar a;
+  generate
+    for (a = 0; a < 2; a = a + 1) begin : g_count
+      wire link_step = delay_out[0] & (delay_out[1] == a);
+      wire halo_step = delay_out[2] & (delay_out[3] == a);
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          link_count_q[5*a+4:5*a] <= 5'd0;
+          halo_count_q[5*a+4:5*a] <= 5'd0;
+        end else if (delay_out[4+a]) begin
+          link_count_q[5*a+4:5*a] <= {4'd0, link_step};
+          halo_count_q[5*a+4:5*a] <= {4'd0, halo_step};
+        end else begin
+          link_count_q[5*a+4:5*a] <= link_count_q[5*a+4:5*a] + {4'd0, link_step};
+          halo_count_q[5*a+4:5*a] <= halo_count_q[5*a+4:5*a] + {4'd0, halo_step};
+        end
+      end
+    end
+  endgenerate
+
+  // SCAN POINTERS
+  // Grid row q of an array is fetched in order 0 to 9, and fetching row q
+  // scans region row q - 1. Row 10 marks an array whose scan is done.
+  reg  [7:0] next_row_q;              // array a at [4a+3:4a]
+  reg        scan_array_q;
+
+  wire [3:0] row        = scan_array_q ? next_row_q[7:4] : next_row_q[3:0];
+  wire [4:0] link_count = scan_array_q ? link_count_q[9:5] : link_count_q[4:0];
+  wire [4:0] halo_count = scan_array_q ? halo_count_q[9:5] : halo_count_q[4:0];
+
+  wire [4:0] link_need = (row >= 4'd8) ? 5'd16 : {row, 1'b0};
+  wire [4:0] halo_need = (row == 4'd9) ? 5'd18 : {1'b0, row} + 5'd5;
+
+  wire [1:0] done       = ~opened | {next_row_q[7:4] == 4'd10, next_row_q[3:0] == 4'd10};
+  wire       row_ready  = (link_count >= link_need) & (halo_count >= halo_need);
+  wire       scan_open  = ~done[scan_array_q] & ~settling[scan_array_q];
+
+  reg        stage_valid_q;           // a fetched row waits in the compare stage
+  reg  [3:0] stage_row_q;
+  reg        stage_array_q;
+  wire       stage_done;
+
+  wire fetch = scan_open & row_ready & (~stage_valid_q | stage_done);
+
+  generate
+    for (a = 0; a < 2; a = a + 1) begin : g_pointer
+      always @(posedge clk) begin
+        if (!rst_n)
+          next_row_q[4*a+3:4*a] <= 4'd0;
+        else if (opening[a])
+          next_row_q[4*a+3:4*a] <= 4'd0;
+        else if (fetch && scan_array_q == a)
+          next_row_q[4*a+3:4*a] <= next_row_q[4*a+3:4*a] + 4'd1;
+      end
+    end
+  endgenerate
+
+  // Crossings are scanned in arrival order. The scan moves to the other array
+  // when its own is done, or when its own is reopened by a newer crossing
+  // while the other still waits.
+  wire other_waits = ~done[~scan_array_q];
+  wire move        = other_waits & (done[scan_array_q] | opening[scan_array_q]);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      scan_array_q <= 1'b0;
+    else if (move)
+      scan_array_q <= ~scan_array_q;
+  end
+
+  // ROW FETCH
+  wire [4:0]  row_index  = (scan_array_q ? 5'd10 : 5'd0) + {1'b0, row};
+  wire [19:0] row_select = 20'd1 << row_index;
+
+  reg [119:0] fetched;
+
+  integer r;
+  always @(*) begin
+    fetched = 120'd0;
+    for (r = 0; r < 20; r = r + 1) begin
+      if (row_select[r])
+        fetched = fetched | sums[120*r +: 120];
+    end
+  end
+
+  reg [119:0] upper_q;                // grid row q
+  reg [119:0] lower_q;                // grid row q - 1
+
+  always @(posedge clk) begin
+    if (fetch) begin
+      upper_q <= fetched;
+      lower_q <= upper_q;
+    end
+  end
+
+  // COMPARE STAGE
+  // Each pair of neighbours gets one comparator, true when the earlier tower
+  // in raster order is at least the later one. A seed needs strictly more
+  // than its earlier neighbours and at least its later ones.
+  wire [9:0] vertical;                // lower[e] >= upper[e]
+  wire [9:0] rising;                  // lower[e] >= upper[e+1]
+  wire [9:0] falling;                 // lower[e] >= upper[e-1]
+  wire [9:0] across;                  // lower[e] >= lower[e+1]
+  wire [9:0] above_thr;
+
+  genvar e;
+  generate
+    for (e = 0; e < 10; e = e + 1) begin : g_compare
+      wire [11:0] lower = lower_q[12*e+11:12*e];
+      if (e >= 1 && e <= 8) begin : g_mid
+        assign vertical[e]  = lower >= upper_q[12*e+11:12*e];
+        assign above_thr[e] = lower >= seed_thr;
+      end else begin : g_edge
+        assign vertical[e]  = 1'b0;
+        assign above_thr[e] = 1'b0;
+      end
+      if (e <= 8) begin : g_rise
+        assign rising[e] = lower >= upper_q[12*e+23:12*e+12];
+        assign across[e] = lower >= lower_q[12*e+23:12*e+12];
+      end else begin : g_rise_none
+        assign rising[e] = 1'b0;
+        assign across[e] = 1'b0;
+      end
+      if (e >= 1) begin : g_fall
+        assign falling[e] = lower >= upper_q[12*e-1:12*e-12];
+      end else begin : g_fall_none
+        assign falling[e] = 1'b0;
+      end
+    end
+  endgenerate
+
+  // Pairs between region row p - 1 and p, kept from the previous fetch
+  reg [9:0] vertical_q;
+  reg [9:0] rising_q;
+  reg [9:0] falling_q;
+
+  wire [7:0] seeds;
+
+  generate
+    for (e = 1; e <= 8; e = e + 1) begin : g_seed
+      assign seeds[e-1] = above_thr[e] & ~rising_q[e-1] & ~vertical_q[e] & ~falling_q[e+1] & ~across[e-1] & across[e] & falling[e] & vertical[e] & rising[e];
+    end
+  endgenerate
+
+  // EMITTER
+  reg  [7:0] mask_q;
+  reg  [2:0] mask_phi_q;
+  reg  [7:0] mask_xing_q;
+
+  wire [7:0] lowest    = mask_q & (~mask_q + 8'd1);
+  wire       emit_free = (mask_q & (mask_q - 8'd1)) == 8'd0;
+  wire       decides   = stage_row_q >= 4'd2;
+
+  assign stage_done = stage_valid_q & (~decides | emit_free);
+
+  wire stage_kill = opening[stage_array_q];
+  wire load       = stage_done & decides & ~stage_kill;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      stage_valid_q <= 1'b0;
+    else if (fetch)
+      stage_valid_q <= 1'b1;
+    else if (stage_done || stage_kill)
+      stage_valid_q <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (fetch) begin
+      stage_row_q   <= row;
+      stage_array_q <= scan_array_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stage_done) begin
+      vertical_q <= vertical;
+      rising_q   <= rising;
+      falling_q  <= falling;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      mask_q <= 8'd0;
+    else if (load)
+      mask_q <= seeds;
+    else
+      mask_q <= mask_q & ~lowest;
+  end
+
+  always @(posedge clk) begin
+    if (load) begin
+      mask_phi_q  <= stage_row_q[2:0] - 3'd2;
+      mask_xing_q <= stage_array_q ? owners[15:8] : owners[7:0];
+    end
+  end
+
+  // SEED REGISTER
+  reg [2:0] lowest_eta;
+
+  integer b;
+  always @(*) begin
+    lowest_eta = 3'd0;
+    for (b = 7; b >= 0; b = b - 1) begin
+      if (mask_q[b])
+        lowest_eta = b[2:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      seed_valid <= 1'b0;
+    else
+      seed_valid <= mask_q != 8'd0;
+  end
+
+  always @(posedge clk) begin
+    seed_xing <= mask_xing_q;
+    seed_eta  <= lowest_eta;
+    seed_phi  <= mask_phi_q;
+  end
+
+endmodule
