@@ -108,18 +108,18 @@ A read returns the register's value at the cycle in which the core domain perfor
 Address map
 -----------
 
-=================  ============  ====  ===========  ==================================================================
-address            register      type  reset        content
-=================  ============  ====  ===========  ==================================================================
-0x0000             ``CTRL``      RW    0x0000_0201  [0] ``ISO_EN``; [7:4] ``PART_RST[3:0]``; [9:8] ``SCALE_SHIFT``
-0x0004             ``SEED_THR``  RW    0x0000_0010  [11:0] seed threshold on the middle sum
-0x0008             ``STATUS``    RO    0x0000_000F  [3:0] ``iso_k`` copies; [4] write queue overflow (sticky until core reset)
-0x0010             ``SEEDS``     RC    0            [15:0] seeds found, saturating
-0x0014             ``DROP_FULL`` RC    0            [15:0] seeds dropped at a full seed queue, saturating
-0x0018             ``DROP_RING`` RC    0            [15:0] seeds dropped for age or a mixed window, saturating
-0x001C             ``TOBS``      RC    0            [15:0] TOBs sent, saturating
-0x4000 + 0x800 k   weights k     WO                 word ``w``, lane ``L`` at offset ``32 w + 4 L`` (``w`` 0-63, ``L`` 0-7)
-=================  ============  ====  ===========  ==================================================================
+================  =============  ====  ===========  ==========================================================================
+address           register       type  reset        content
+================  =============  ====  ===========  ==========================================================================
+0x0000            ``CTRL``       RW    0x0000_0201  [0] ``ISO_EN``; [7:4] ``PART_RST[3:0]``; [9:8] ``SCALE_SHIFT``
+0x0004            ``SEED_THR``   RW    0x0000_0010  [11:0] seed threshold on the middle sum
+0x0008            ``STATUS``     RO    0x0000_000F  [3:0] ``iso_k`` copies; [4] write queue overflow (sticky until core reset)
+0x0010            ``SEEDS``      RC    0            [15:0] seeds found, saturating
+0x0014            ``DROP_FULL``  RC    0            [15:0] seeds dropped at a full seed queue, saturating
+0x0018            ``DROP_RING``  RC    0            [15:0] seeds dropped for age or a mixed window, saturating
+0x001C            ``TOBS``       RC    0            [15:0] TOBs sent, saturating
+0x4000 + 0x800 k  weights k      WO    none         word ``w``, lane ``L`` at offset ``32 w + 4 L`` (``w`` 0-63, ``L`` 0-7)
+================  =============  ====  ===========  ==========================================================================
 
 RW bits not listed read as zero and are ignored on write. A write to ``STATUS`` completes with
 OKAY and changes nothing. RC counters clear on any write. ``k`` is

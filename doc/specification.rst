@@ -262,7 +262,8 @@ word          content
 34            biases: bits ``[16h+15:16h]`` hold ``B1[h]`` for ``h`` 0-7, ``B2[h-8]`` for 8-11, ``B3[h-12]`` for 12-13; bits ``[227:224]`` ``S1``, ``[231:228]`` ``S2``, ``[235:232]`` ``S3``
 ============  =======================================================================
 
-With 24 lanes, ``IPC`` is 3 and ``L1C`` is 30. The store is loaded over AHB in 32-bit lanes. The
+The block is built with 32 lanes, so ``IPC`` is 4 and ``L1C`` is 23. (With 24 lanes ``IPC`` would be 3
+and ``L1C`` 30.) The store is loaded over AHB in 32-bit lanes. The
 partition keeps lanes 0 to 6 of a word in a staging register and writes the whole word when lane
 7 is written, so lane 7 goes last.
 
@@ -275,8 +276,9 @@ weight word a cycle and the window buffer as its inputs require. Layers 2 and 3 
 requantized layer before, so they cannot follow layer 1 in the same window period. The sequencer
 runs them in slots taken from layer 1 of the next window: layer 2 takes ``ceil(32 / MAC_LANES)``
 cycles (2 at 24 lanes) and layer 3 one cycle, with accumulators of their own and a register for
-the eight layer-1 outputs. With 24 lanes a window occupies the lanes for 33 cycles, and the
-partition takes a window at most every 36 cycles. A partition returns results in window order.
+the eight layer-1 outputs. With 32 lanes a window occupies the lanes for 25 cycles (23 for layer 1,
+one each for layers 2 and 3), so the partition takes a window every 25 cycles when windows are
+offered, well inside the 36 cycles that the seed rate needs. A partition returns results in window order.
 
 Result port
 ~~~~~~~~~~~
@@ -360,14 +362,21 @@ write data) and held response (error flag, read data). Those load only on their 
 step and have no reset, because a reset of one side must never change a value that the other
 side may still be sampling.
 
-============  ============================  ==============================================================
-reset         minimum length                 what it clears
-============  ============================  ==============================================================
-``rst_n``     20 ``clk`` cycles (18.8 ns)    the core domain and the partitions, and, through the slave's copy, any
-                                             core access in flight, which ends with ERROR
-``fab_rst_n`` 4 ``fab_clk`` cycles (16 ns)   the AHB slave; the core side sees the request fall and drops a
-                                             request that it has not yet performed
-============  ============================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 20 ``clk`` cycles (18.8 ns)
+     - the core domain and the partitions, and, through the slave's copy of it, any core access in
+       flight, which ends with ERROR
+   * - ``fab_rst_n``
+     - 4 ``fab_clk`` cycles (16 ns)
+     - the AHB slave. The core side sees the request fall and drops a request that it has not yet
+       performed.
 
 The core reset is long enough for the slave's two-flop copy of it (3 ``fab_clk`` cycles, 12 ns)
 and for the partitions' pipelines, which reset synchronously in one cycle. A reset of one domain
@@ -418,15 +427,17 @@ after the window's last tower, at most)                4
 row scan, emitter, seed queue, dispatch                4
 nine reads paced every other cycle, bank, scale,
 crossbar, boundary registers, last word written        24
-layer 1, layers 2 and 3 with their drains, result      44
+layer 1 (23), layers 2 and 3, drains, result           38
 clamp, formatter queue, arbiter, TOB register          4
-total, against 100 allowed                             84
+total, against 100 allowed                             78
 =====================================================  ======
 
 The bench measures the worst case as ``tob_latency_cycles``.
 
-Throughput: a partition takes a window at most every 36 cycles, so four take a seed every 9
-cycles, against three seeds per 26.5-cycle crossing on average. The sustained workload offers
+Throughput: a partition must take a window at least every 36 cycles, so that four take a seed
+every 9 cycles, against three seeds per 26.5-cycle crossing on average. With 32 lanes a partition
+takes one every 25 cycles, and the gather engines (one seed per 18 to 20 cycles each) and the
+bank cycles left by the writes set the rate. The sustained workload offers
 more seeds than that and measures ``seed_interval_cycles``.
 
 Test
@@ -471,41 +482,82 @@ never left to a data register's reset.
 
 Signals between the top's units (all from registers unless noted):
 
-==================================  ==============  ===========================================================
-signal                              from, to        meaning
-==================================  ==============  ===========================================================
-``bank_wr_valid[7:0]``              ingest, bank    write queue head present; the bank takes it in this cycle
-``bank_wr_addr[8b+7:8b]``           ingest, bank    write address of bank ``b``
-``bank_wr_data[128b+127:128b]``     ingest, bank    bank word of bank ``b``
-``seed_valid``, ``seed_xing[7:0]``,
-``seed_eta[2:0]``, ``seed_phi[2:0]``  ingest, queue   one seed a cycle at most
-``newest_xing[7:0]``                ingest, all     ``W``, the newest crossing number
-``wq_overflow``                     ingest, control pulse, a write queue overflowed
-``seed_thr[11:0]``                  control, ingest ``SEED_THR``
-``head_valid``, ``head_xing``,
-``head_eta``, ``head_phi``          queue, gather   queue head (combinational from the FIFO registers)
-``head_pop``                        gather, queue   head taken (dispatched); combinational
-``drop_age``                        queue, control  pulse, a head seed dropped for age
-``rd_req[3:0]``, ``rd_bank_k[2:0]``,
-``rd_addr_k[7:0]``                  gather, bank    engine ``k`` requests a read of bank ``rd_bank_k``
-``rd_grant[b][k]``                  bank, gather    combinational; bank ``b`` takes engine ``k``'s read this cycle,
-                                                    only while ``bank_wr_valid[b]`` is low, round robin
-``rd_valid``, ``rd_engine[1:0]``,
-``rd_data[97:0]``                   bank, gather    scaled read word ``{epoch, T, x9..x0}``, in the third cycle after the grant
-``scale_shift[1:0]``                control, bank   ``SCALE_SHIFT``
-``win_valid_k``, ``win_data_k``     gather, top     window words for partition ``k``, before the boundary register
-``fmt_push_k`` and entry            gather, fmt     a seed dispatched to engine ``k``, with its scored flag
-``fmt_gathered_k`` and ETs, mixed   gather, fmt     the nine reads of engine ``k``'s seed are complete
-``iso[3:0]``                        top, all        the partitions' copies of ``ISO_EN``
-``credit_k``                        gather          held in the gather unit, two after reset and under ``iso[k]``
-``res_valid_k``, scores,
-``buf_release_k``                   top, gather/fmt clamped partition outputs, registered in the top
-``tob_sent``, ``drop_ring_fmt``     fmt, control    pulses for ``TOBS`` and ``DROP_RING``
-``iso_en``, ``part_reset[3:0]``,
-``seed_thr``, ``scale_shift``       control, top    CSR values; ``part_reset[k]`` is ``PART_RST[k] & ISO_EN``
-``wt_valid``, ``wt_part[1:0]``,
-``wt_addr[8:0]``, ``wt_data[31:0]``  control, top    a weight lane write for partition ``wt_part``
-==================================  ==============  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 42
+
+   * - signal
+     - from and to
+     - meaning
+   * - ``bank_wr_valid[7:0]``
+     - ingest to bank
+     - write queue head present; the bank takes it in this cycle
+   * - ``bank_wr_addr[8b+7:8b]``
+     - ingest to bank
+     - write address of bank ``b``
+   * - ``bank_wr_data[128b+127:128b]``
+     - ingest to bank
+     - bank word of bank ``b``
+   * - ``seed_valid``, ``seed_xing[7:0]``, ``seed_eta[2:0]``, ``seed_phi[2:0]``
+     - ingest to seed queue
+     - one seed a cycle at most
+   * - ``newest_xing[7:0]``
+     - ingest to all
+     - ``W``, the newest crossing number
+   * - ``wq_overflow``
+     - ingest to control
+     - pulse, a write queue overflowed
+   * - ``seed_thr[11:0]``
+     - control to ingest
+     - ``SEED_THR``
+   * - ``head_valid``, ``head_xing``, ``head_eta``, ``head_phi``
+     - seed queue to gather
+     - queue head (combinational from the FIFO registers)
+   * - ``head_pop``
+     - gather to seed queue
+     - head taken (dispatched); combinational
+   * - ``drop_age``
+     - seed queue to control
+     - pulse, a head seed dropped for age
+   * - ``rd_req[3:0]``, ``rd_bank_k[2:0]``, ``rd_addr_k[7:0]``
+     - gather to bank
+     - engine ``k`` requests a read of bank ``rd_bank_k``
+   * - ``rd_grant[b][k]``
+     - bank to gather
+     - combinational: bank ``b`` takes engine ``k``'s read this cycle, only while ``bank_wr_valid[b]`` is low, in round-robin order
+   * - ``rd_valid``, ``rd_engine[1:0]``, ``rd_data[97:0]``
+     - bank to gather
+     - scaled read word ``{epoch, T, x9..x0}``, in the third cycle after the grant
+   * - ``scale_shift[1:0]``
+     - control to bank
+     - ``SCALE_SHIFT``
+   * - ``win_valid_k``, ``win_data_k``
+     - gather to top
+     - window words for partition ``k``, before the boundary register
+   * - ``fmt_push_k`` and its entry
+     - gather to formatter
+     - a seed dispatched to engine ``k``, with its scored flag
+   * - ``fmt_gathered_k``, ETs, mixed flag
+     - gather to formatter
+     - the nine reads of engine ``k``'s seed are complete
+   * - ``iso[3:0]``
+     - top to all
+     - the partitions' copies of ``ISO_EN``
+   * - ``credit_k``
+     - gather
+     - two after reset and while ``iso[k]`` is 1, one more per ``buf_release``
+   * - ``res_valid_k``, scores, ``buf_release_k``
+     - top to gather and formatter
+     - clamped partition outputs, registered in the top
+   * - ``tob_sent``, ``drop_ring``
+     - formatter to control
+     - pulses for ``TOBS`` and ``DROP_RING``
+   * - ``iso_en``, ``part_reset[3:0]``, ``seed_thr``, ``scale_shift``
+     - control to top
+     - CSR values; ``part_reset[k]`` is ``PART_RST[k] & ISO_EN``
+   * - ``wt_valid``, ``wt_part[1:0]``, ``wt_addr[8:0]``, ``wt_data[31:0]``
+     - control to top
+     - a weight lane write for partition ``wt_part``
 
 Clocking
 --------
@@ -565,14 +617,14 @@ Power
 
 Estimated power at the typical corner for the sustained workload:
 
-==========================  ==============================  =========
-rail                        load                            estimate
-==========================  ==============================  =========
-VDD_AO                      eight banks at 3.0 mW           24 mW
-VDD_AO                      top logic and clock             about 20 mW
-VDD_SC, each partition      logic and clock                 about 12 mW
-VDD_SC, each partition      weight store 2.0, buffers 2 x 0.5  3 mW
-==========================  ==============================  =========
+======================  ===================================  ===========
+rail                    load                                 estimate
+======================  ===================================  ===========
+VDD_AO                  eight banks at 3.0 mW                24 mW
+VDD_AO                  top logic and clock                  about 20 mW
+VDD_SC, each partition  logic and clock                      about 12 mW
+VDD_SC, each partition  weight store 2.0, buffers 2 x 0.5    3 mW
+======================  ===================================  ===========
 
 The memory figures are the requirements' estimates. Bumps form a 50 um array on M9. Each bump
 is VDD_AO, VDD_SC or VSS: VDD_SC and VSS alternate over the partitions, and VDD_AO and VSS over

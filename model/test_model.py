@@ -88,12 +88,19 @@ class WeightStoreTest(unittest.TestCase):
             [rng.randint(-32768, 32767) for _ in range(4)],
             [rng.randint(-32768, 32767) for _ in range(2)],
             3, 7, 15)
-        words = model.encode_weight_store(network)
+        words = model.encode_weight_store(network, mac_lanes=24)
         self.assertEqual(model.get_byte(words[1], 2 * 3 + 0), network.w1[2][3])
         self.assertEqual(model.get_byte(words[29], 7 * 3 + 2), network.w1[7][89])
         self.assertEqual(words[34] >> 224, 15 << 8 | 7 << 4 | 3)
         self.assertEqual(words[30:32] + words[35:], [0] * 31)
-        self.assertEqual(model.decode_weight_store(words), network)
+        self.assertEqual(model.decode_weight_store(words, mac_lanes=24), network)
+
+        words = model.encode_weight_store(network, mac_lanes=32)
+        self.assertEqual(model.get_byte(words[1], 2 * 4 + 0), network.w1[2][4])
+        self.assertEqual(model.get_byte(words[22], 7 * 4 + 1), network.w1[7][89])
+        self.assertEqual(model.get_byte(words[22], 7 * 4 + 2), 0)
+        self.assertEqual(words[23:32] + words[35:], [0] * 38)
+        self.assertEqual(model.decode_weight_store(words, mac_lanes=32), network)
 
 
 if __name__ == "__main__":

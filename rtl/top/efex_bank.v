@@ -75,24 +75,23 @@ module efex_bank #(
   // INPUT REGISTER
   always @(posedge clk) begin
     if (!rst_n) begin
-      enable_q  <= 1'b0;
-      write_q   <= 1'b0;
-      addr_q    <= 8'd0;
-      read1_q   <= 1'b0;
-      engine1_q <= 2'd0;
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+      read1_q  <= 1'b0;
     end else begin
-      enable_q  <= wr_valid | read_go;
-      write_q   <= wr_valid;
-      addr_q    <= wr_valid ? wr_addr : read_addr;
-      read1_q   <= read_go;
-      engine1_q <= winner;
+      enable_q <= wr_valid | read_go;
+      write_q  <= wr_valid;
+      read1_q  <= read_go;
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      wdata_q <= 118'd0;
-    end else if (wr_valid) begin
+    addr_q    <= wr_valid ? wr_addr : read_addr;
+    engine1_q <= winner;
+  end
+
+  always @(posedge clk) begin
+    if (wr_valid) begin
       wdata_q <= wr_data[117:0];
     end
   end
@@ -109,12 +108,14 @@ module efex_bank #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read2_q   <= 1'b0;
-      engine2_q <= 2'd0;
+      read2_q <= 1'b0;
     end else begin
-      read2_q   <= read1_q;
-      engine2_q <= engine1_q;
+      read2_q <= read1_q;
     end
+  end
+
+  always @(posedge clk) begin
+    engine2_q <= engine1_q;
   end
 
   // SCALE STAGE
@@ -131,18 +132,18 @@ module efex_bank #(
   // READ REGISTER
   always @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid_q  <= 1'b0;
-      rd_engine_q <= 2'd0;
+      rd_valid_q <= 1'b0;
     end else begin
-      rd_valid_q  <= read2_q;
-      rd_engine_q <= engine2_q;
+      rd_valid_q <= read2_q;
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      rd_data_q <= 98'd0;
-    end else if (read2_q) begin
+    rd_engine_q <= engine2_q;
+  end
+
+  always @(posedge clk) begin
+    if (read2_q) begin
       rd_data_q <= {ram_rdata[117:100], scaled};
     end
   end

@@ -120,13 +120,19 @@ module efex_formatter (
   always @(posedge clk) begin
     if (!rst_n) begin
       tob_valid_q <= 1'b0;
-      tob_field_q <= 60'd0;
       drop_ring_q <= 1'b0;
     end else begin
       tob_valid_q <= send;
-      tob_field_q <= send ? field : 60'd0;
       drop_ring_q <= take & drop[winner];
     end
+  end
+
+  // The field has no reset and loads zero whenever no TOB is sent. Gating the
+  // load with rst_n keeps it zero from the first reset edge, before send is known.
+  wire send_field = send & rst_n;
+
+  always @(posedge clk) begin
+    tob_field_q <= send_field ? field : 60'd0;
   end
 
   assign tob_valid = tob_valid_q;

@@ -57,10 +57,7 @@ module efex_formatter_queue (
   generate
     for (i = 0; i < 4; i = i + 1) begin : entry
       always @(posedge clk) begin
-        if (!rst_n) begin
-          xing_q[i]     <= 8'd0;
-          position_q[i] <= 6'd0;
-        end else if (push & (write_ptr_q == i)) begin
+        if (push & (write_ptr_q == i)) begin
           xing_q[i]     <= push_xing;
           position_q[i] <= {push_eta, push_phi};
         end
@@ -68,15 +65,18 @@ module efex_formatter_queue (
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          gathered_q[i]  <= 1'b0;
-          mixed_q[i]     <= 1'b0;
-          window_et_q[i] <= 17'd0;
-          seed_et_q[i]   <= 14'd0;
+          gathered_q[i] <= 1'b0;
+          mixed_q[i]    <= 1'b0;
         end else if (push & (write_ptr_q == i)) begin
           gathered_q[i] <= 1'b0;
         end else if (gathered & (gather_ptr == i)) begin
-          gathered_q[i]  <= 1'b1;
-          mixed_q[i]     <= gathered_mixed;
+          gathered_q[i] <= 1'b1;
+          mixed_q[i]    <= gathered_mixed;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (gathered & (gather_ptr == i)) begin
           window_et_q[i] <= gathered_window_et;
           seed_et_q[i]   <= gathered_seed_et;
         end
@@ -124,12 +124,15 @@ module efex_formatter_queue (
   always @(posedge clk) begin
     if (!rst_n) begin
       result_q <= 1'b0;
-      score0_q <= 8'd0;
-      score1_q <= 8'd0;
     end else if (pop) begin
       result_q <= 1'b0;
     end else if (res_valid & scored_q[read_ptr_q] & ~iso) begin
       result_q <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~pop & res_valid & scored_q[read_ptr_q] & ~iso) begin
       score0_q <= res_score0;
       score1_q <= res_score1;
     end

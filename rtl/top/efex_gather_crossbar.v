@@ -52,9 +52,7 @@ module efex_gather_crossbar (
       end
 
       always @(posedge clk) begin
-        if (!rst_n) begin
-          data_q[98*k+97:98*k] <= 98'd0;
-        end else if (hit[8*k+7:8*k] != 8'd0) begin
+        if (hit[8*k+7:8*k] != 8'd0) begin
           data_q[98*k+97:98*k] <= merged[98*k+97:98*k];
         end
       end

@@ -68,11 +68,7 @@ module efex_gather_engine (
 
   // SEED
   always @(posedge clk) begin
-    if (!rst_n) begin
-      xing_q <= 8'd0;
-      eta_q  <= 3'd0;
-      phi_q  <= 3'd0;
-    end else if (dispatch) begin
+    if (dispatch) begin
       xing_q <= head_xing;
       eta_q  <= head_eta;
       phi_q  <= head_phi;
@@ -97,10 +93,7 @@ module efex_gather_engine (
   assign slot         = {tower_e[3:2], 2'b00} + {2'b00, tower_e[3:2]} + {1'b0, tower_p[3:1]};
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      rd_bank_q <= 3'd0;
-      rd_addr_q <= 8'd0;
-    end else if (dispatch | gap_q) begin
+    if (dispatch | gap_q) begin
       rd_bank_q <= {tower_p[0], tower_e[1:0]};
       rd_addr_q <= {crossing_low, slot};
     end
@@ -145,23 +138,27 @@ module efex_gather_engine (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      returns_q   <= 4'd0;
-      window_et_q <= 17'd0;
-      seed_et_q   <= 14'd0;
-      mixed_q     <= 1'b0;
+      returns_q <= 4'd0;
+      mixed_q   <= 1'b0;
     end else if (dispatch) begin
-      returns_q   <= 4'd0;
+      returns_q <= 4'd0;
+      mixed_q   <= 1'b0;
+    end else if (xbar_valid) begin
+      returns_q <= returns_q + 4'd1;
+      if (xbar_data[97:94] != xing_q[7:4]) begin
+        mixed_q <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dispatch) begin
       window_et_q <= 17'd0;
       seed_et_q   <= 14'd0;
-      mixed_q     <= 1'b0;
     end else if (xbar_valid) begin
-      returns_q   <= returns_q + 4'd1;
       window_et_q <= window_et_q + {3'd0, tower_total};
       if (returns_q == 4'd4) begin
         seed_et_q <= tower_total;
-      end
-      if (xbar_data[97:94] != xing_q[7:4]) begin
-        mixed_q <= 1'b1;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Seed finder: progressive row scan of the sum arrays and the seed emitter.
+// Seed finder: row scan of the sum arrays into seed masks, and the seed emitter.
 module efex_ingest_finder (
   input  wire          clk,
   input  wire          rst_n,
@@ -75,12 +75,7 @@ module efex_ingest_finder (
   wire       row_ready  = (link_count >= link_need) & (halo_count >= halo_need);
   wire       scan_open  = ~done[scan_array_q] & ~settling[scan_array_q];
 
-  reg        stage_valid_q;           // a fetched row waits in the compare stage
-  reg  [3:0] stage_row_q;
-  reg        stage_array_q;
-  wire       stage_done;
-
-  wire fetch = scan_open & row_ready & (~stage_valid_q | stage_done);
+  wire fetch = scan_open & row_ready;
 
   generate
     for (a = 0; a < 2; a = a + 1) begin : g_pointer
@@ -174,35 +169,15 @@ module efex_ingest_finder (
   reg [9:0] rising_q;
   reg [9:0] falling_q;
 
-  wire [7:0] seeds;
-
-  generate
-    for (e = 1; e <= 8; e = e + 1) begin : g_seed
-      assign seeds[e-1] = above_thr[e] & ~rising_q[e-1] & ~vertical_q[e] & ~falling_q[e+1] & ~across[e-1] & across[e] & falling[e] & vertical[e] & rising[e];
-    end
-  endgenerate
-
-  // EMITTER
-  reg  [7:0] mask_q;
-  reg  [2:0] mask_phi_q;
-  reg  [7:0] mask_xing_q;
-
-  wire [7:0] lowest    = mask_q & (~mask_q + 8'd1);
-  wire       emit_free = (mask_q & (mask_q - 8'd1)) == 8'd0;
-  wire       decides   = stage_row_q >= 4'd2;
-
-  assign stage_done = stage_valid_q & (~decides | emit_free);
-
-  wire stage_kill = opening[stage_array_q];
-  wire load       = stage_done & decides & ~stage_kill;
+  reg       stage_valid_q;            // a fetched row is in the compare stage
+  reg [3:0] stage_row_q;
+  reg       stage_array_q;
 
   always @(posedge clk) begin
     if (!rst_n)
       stage_valid_q <= 1'b0;
-    else if (fetch)
-      stage_valid_q <= 1'b1;
-    else if (stage_done || stage_kill)
-      stage_valid_q <= 1'b0;
+    else
+      stage_valid_q <= fetch;
   end
 
   always @(posedge clk) begin
@@ -213,52 +188,140 @@ module efex_ingest_finder (
   end
 
   always @(posedge clk) begin
-    if (stage_done) begin
+    if (stage_valid_q) begin
       vertical_q <= vertical;
       rising_q   <= rising;
       falling_q  <= falling;
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      mask_q <= 8'd0;
-    else if (load)
-      mask_q <= seeds;
-    else
-      mask_q <= mask_q & ~lowest;
-  end
+  wire [7:0] seeds;
 
-  always @(posedge clk) begin
-    if (load) begin
-      mask_phi_q  <= stage_row_q[2:0] - 3'd2;
-      mask_xing_q <= stage_array_q ? owners[15:8] : owners[7:0];
+  generate
+    for (e = 1; e <= 8; e = e + 1) begin : g_seed
+      assign seeds[e-1] = above_thr[e] & ~rising_q[e-1] & ~vertical_q[e] & ~falling_q[e+1] & ~across[e-1] & across[e] & falling[e] & vertical[e] & rising[e];
+    end
+  endgenerate
+
+  // SEED MASKS
+  // A row compared in the cycle its array reopens belongs to the abandoned
+  // crossing and is not written. Writing region row 0 clears the rest of the
+  // mask, so bits left by an abandoned crossing never reach the new one.
+  reg  [127:0] mask_q;                // array a at [64a+63:64a], phi at [8phi+7:8phi]
+
+  wire [2:0]  stage_phi   = stage_row_q[2:0] - 3'd2;
+  wire        stage_kill  = opening[stage_array_q];
+  wire        mask_write  = stage_valid_q & (stage_row_q >= 4'd2) & ~stage_kill;
+  wire        first_row   = stage_phi == 3'd0;
+  wire [63:0] write_clear = first_row ? {64{1'b1}} : 64'hff << {stage_phi, 3'b000};
+  wire [63:0] write_bits  = {56'd0, seeds} << {stage_phi, 3'b000};
+
+  // EMITTER
+  // The emitter keeps its crossing number, since a reopened array still holds
+  // the scanned seeds of its old crossing until the new region row 0 is written.
+  reg        emit_array_q;
+  reg  [7:0] emit_xing_q;
+
+  wire [63:0] emit_mask = emit_array_q ? mask_q[127:64] : mask_q[63:0];
+
+  wire [7:0] row_any;
+
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_row_any
+      assign row_any[e] = |emit_mask[8*e+7:8*e];
+    end
+  endgenerate
+
+  wire [7:0] row_first = row_any & (~row_any + 8'd1);
+
+  reg [7:0] row_bits;
+
+  always @(*) begin
+    row_bits = 8'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      if (row_first[r])
+        row_bits = row_bits | emit_mask[8*r +: 8];
     end
   end
 
-  // SEED REGISTER
-  reg [2:0] lowest_eta;
+  wire [7:0] eta_first = row_bits & (~row_bits + 8'd1);
+
+  wire [63:0] emit_bit;
+
+  generate
+    for (e = 0; e < 64; e = e + 1) begin : g_emit_bit
+      assign emit_bit[e] = row_first[e/8] & eta_first[e%8];
+    end
+  endgenerate
+
+  reg [2:0] emit_phi;
+  reg [2:0] emit_eta;
 
   integer b;
   always @(*) begin
-    lowest_eta = 3'd0;
+    emit_phi = 3'd0;
+    emit_eta = 3'd0;
     for (b = 7; b >= 0; b = b - 1) begin
-      if (mask_q[b])
-        lowest_eta = b[2:0];
+      if (row_any[b])
+        emit_phi = b[2:0];
+      if (row_bits[b])
+        emit_eta = b[2:0];
     end
   end
 
+  // Crossing order
+  // The emitter leaves a mask when its crossing is scanned or abandoned and
+  // nothing is left, or when the reopened array writes its new row 0. It
+  // stays while the other array has nothing pending. The last row is still
+  // in the compare stage when its pointer reaches 10, so the scan counts as
+  // finished one cycle later.
+  wire [1:0] pending    = ~done | {|mask_q[127:64], |mask_q[63:0]};
+  wire [7:0] emit_owner = emit_array_q ? owners[15:8] : owners[7:0];
+  wire       reopened   = emit_owner != emit_xing_q;
+  wire       emit_last  = (emit_mask & ~emit_bit) == 64'd0;
+  wire       overwrite  = mask_write & first_row & (stage_array_q == emit_array_q) & reopened;
+  wire       scanned    = done[emit_array_q] & ~(stage_valid_q & (stage_array_q == emit_array_q));
+  wire       finished   = (emit_last & (scanned | reopened)) | overwrite;
+  wire       emit_move  = finished & pending[~emit_array_q];
+  wire       next_array = emit_move ? ~emit_array_q : emit_array_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      emit_array_q <= 1'b0;
+      emit_xing_q  <= 8'd0;
+    end else if (finished) begin
+      emit_array_q <= next_array;
+      emit_xing_q  <= next_array ? owners[15:8] : owners[7:0];
+    end
+  end
+
+  generate
+    for (a = 0; a < 2; a = a + 1) begin : g_mask
+      wire [63:0] emitted = (emit_array_q == a) ? emit_bit : 64'd0;
+      wire        written = mask_write & (stage_array_q == a);
+      always @(posedge clk) begin
+        if (!rst_n)
+          mask_q[64*a+63:64*a] <= 64'd0;
+        else if (written)
+          mask_q[64*a+63:64*a] <= (mask_q[64*a+63:64*a] & ~emitted & ~write_clear) | write_bits;
+        else
+          mask_q[64*a+63:64*a] <= mask_q[64*a+63:64*a] & ~emitted;
+      end
+    end
+  endgenerate
+
+  // SEED REGISTER
   always @(posedge clk) begin
     if (!rst_n)
       seed_valid <= 1'b0;
     else
-      seed_valid <= mask_q != 8'd0;
+      seed_valid <= row_any != 8'd0;
   end
 
   always @(posedge clk) begin
-    seed_xing <= mask_xing_q;
-    seed_eta  <= lowest_eta;
-    seed_phi  <= mask_phi_q;
+    seed_xing <= emit_xing_q;
+    seed_eta  <= emit_eta;
+    seed_phi  <= emit_phi;
   end
 
 endmodule

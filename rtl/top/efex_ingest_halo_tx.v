@@ -85,18 +85,22 @@ module efex_ingest_halo_tx (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
-      out_first <= 1'b0;
-      out_bcid  <= 4'd0;
-      out_data  <= 200'd0;
-    end else if (send) begin
-      out_valid <= 1'b1;
+    else
+      out_valid <= send;
+  end
+
+  // The data side has no reset and loads zero on every idle beat. Gating the
+  // load with rst_n keeps it zero from the first reset edge, before send is known.
+  wire send_data = send & rst_n;
+
+  always @(posedge clk) begin
+    if (send_data) begin
       out_first <= pair[104];
       out_bcid  <= pair[103:100];
       out_data  <= {pair[204:105], pair[99:0]};
     end else begin
-      out_valid <= 1'b0;
       out_first <= 1'b0;
       out_bcid  <= 4'd0;
       out_data  <= 200'd0;

@@ -32,8 +32,6 @@ module efex_seed_queue (
   wire        pop;
   wire        push;
 
-  integer i;
-
   // HEAD
   assign head_entry = entry_q[read_ptr_q];
   assign head_age   = newest_xing - head_entry[13:6];
@@ -52,11 +50,7 @@ module efex_seed_queue (
   assign push    = seed_valid & (~full | pop);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      for (i = 0; i < 16; i = i + 1) begin
-        entry_q[i] <= 14'd0;
-      end
-    end else if (push) begin
+    if (push) begin
       entry_q[write_ptr_q] <= {seed_xing, seed_eta, seed_phi};
     end
   end

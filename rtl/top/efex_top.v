@@ -321,18 +321,13 @@ module efex_top (
       end
 
       always @(posedge clk) begin
-        if (!core_rst_n) begin
-          win_data_q[40*k+39:40*k] <= 40'd0;
-        end else if (win_valid[k]) begin
+        if (win_valid[k]) begin
           win_data_q[40*k+39:40*k] <= win_data[46*k+39:46*k];
         end
       end
 
       always @(posedge clk) begin
-        if (!core_rst_n) begin
-          wt_addr_q[9*k+8:9*k]    <= 9'd0;
-          wt_data_q[32*k+31:32*k] <= 32'd0;
-        end else if (wt_valid & (wt_part == k)) begin
+        if (wt_valid & (wt_part == k)) begin
           wt_addr_q[9*k+8:9*k]    <= wt_addr;
           wt_data_q[32*k+31:32*k] <= wt_data;
         end
@@ -352,16 +347,17 @@ module efex_top (
       // PARTITION OUTPUT REGISTERS
       always @(posedge clk) begin
         if (!core_rst_n) begin
-          res_valid_q[k]            <= 1'b0;
-          res_score0_q[8*k+7:8*k]   <= 8'd0;
-          res_score1_q[8*k+7:8*k]   <= 8'd0;
-          buf_release_q[k]          <= 1'b0;
+          res_valid_q[k]   <= 1'b0;
+          buf_release_q[k] <= 1'b0;
         end else begin
-          res_valid_q[k]            <= part_out_clamped[22*k];
-          res_score0_q[8*k+7:8*k]   <= part_out_clamped[22*k+8:22*k+1];
-          res_score1_q[8*k+7:8*k]   <= part_out_clamped[22*k+16:22*k+9];
-          buf_release_q[k]          <= part_out_clamped[22*k+17];
+          res_valid_q[k]   <= part_out_clamped[22*k];
+          buf_release_q[k] <= part_out_clamped[22*k+17];
         end
+      end
+
+      always @(posedge clk) begin
+        res_score0_q[8*k+7:8*k] <= part_out_clamped[22*k+8:22*k+1];
+        res_score1_q[8*k+7:8*k] <= part_out_clamped[22*k+16:22*k+9];
       end
 
       assign scan_out[8+4*k+3:8+4*k] = part_out_clamped[22*k+21:22*k+18];
