@@ -37,3 +37,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
+
+# PORTS
+# Every data port is registered on both sides. The top's share of a period at a partition pin is
+# its flop or clamp, the 12 um channel and the skew between the levels, about 185 ps, so each
+# side is given 35% of the period.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "iso", "shift"]
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# the test inputs and chains keep the top's half period, plus its buffering
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func", "iso", "shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
