@@ -196,9 +196,11 @@ queue has a free entry, and for which either
 * partition ``k`` is isolated (``iso_k`` is 1): the seed is gathered unscored, or
 * partition ``k`` has a free window buffer (credit): the seed is gathered scored.
 
-Engine ``k`` reads the nine towers of the window in order ``t = 0`` to 8, with
-``e = e_seed + (t mod 3) - 1`` and ``p = p_seed + (t div 3) - 1``. It requests a tower's bank and
-waits for a grant, and its next request comes at least two cycles after a grant. Each bank
+Engine ``k`` reads the nine towers of the window, ``t = 0`` to 8, with ``e = e_seed + (t mod 3) - 1``
+and ``p = p_seed + (t div 3) - 1``. It requests one tower's bank at a time and can make a new
+request every cycle. After a grant it requests the lowest-numbered tower not yet granted. When a
+request is not granted, it requests the next tower not yet granted after that one, wrapping to
+the lowest, so a bank held by its write queue does not stop the reads of other banks. Each bank
 grants one read a cycle, when its write queue is empty, to the requesting engine next after its
 last grant in round-robin order.
 
@@ -207,6 +209,12 @@ channel, and a boundary register at the partition's pins. The scale stage turns 
 ``x = min(255, ET >> SCALE_SHIFT)``. The engine sums the nine stored totals into the window ET
 (17 bits), keeps the central tower's total as the seed ET (14 bits), and marks the seed mixed when
 any epoch differs from ``X[7:4]``.
+
+The engine stores each returned tower's scaled ETs (80 bits) in a slot of its own and sends the
+words in order 0 to 17, each as soon as its tower is stored. The engine is idle again when word
+17 has left, or, for an unscored seed, in the cycle in which it would have left, so an engine
+gathers one seed at a time. In-order reads would be cheaper, but a bank held by its write queue
+then stalls the other eight reads, and the sustained workload measured a seed every 10.1 cycles.
 
 Window packing
 ~~~~~~~~~~~~~~
@@ -425,19 +433,19 @@ port register, ET sums, write queue, bank write        4
 rows of the window complete (halo and link beats
 after the window's last tower, at most)                4
 row scan, emitter, seed queue, dispatch                4
-nine reads paced every other cycle, bank, scale,
-crossbar, boundary registers, last word written        24
+nine reads, bank, scale, crossbar, tower store,
+boundary registers, last word written                  25
 layer 1 (23), layers 2 and 3, drains, result           38
 clamp, formatter queue, arbiter, TOB register          4
-total, against 100 allowed                             78
+total, against 100 allowed                             79
 =====================================================  ======
 
 The bench measures the worst case as ``tob_latency_cycles``.
 
 Throughput: a partition must take a window at least every 36 cycles, so that four take a seed
 every 9 cycles, against three seeds per 26.5-cycle crossing on average. With 32 lanes a partition
-takes one every 25 cycles, and the gather engines (one seed per 18 to 20 cycles each) and the
-bank cycles left by the writes set the rate. The sustained workload offers
+takes one every 25 cycles, and the gather engines (one seed per 24 cycles each without contention, since an engine stays
+busy until its 18th word leaves) and the bank cycles left by the writes set the rate. The sustained workload offers
 more seeds than that and measures ``seed_interval_cycles``.
 
 Test
@@ -459,7 +467,7 @@ module                   file          job
 ``efex_top``             rtl/top       pins, reset synchronizers, unit instances, partition boundary
 ``efex_ingest``          rtl/top       link and halo receivers, crossing numbers, write queues, seed finder, halo transmitter
 ``efex_seed_queue``      rtl/top       16-entry seed FIFO, head age check
-``efex_gather``          rtl/top       dispatch, four gather engines, bank read arbitration, crossbar, window packing
+``efex_gather``          rtl/top       dispatch, four gather engines with tower stores, bank read arbitration, crossbar, window packing
 ``efex_bank``            rtl/top       one bank: write or read select, RAM wrapper, scale stage, read register
 ``efex_formatter``       rtl/top       formatter queues, result pairing, output arbiter, TOB register
 ``efex_control``         rtl/top       AHB-Lite slave, fabric-core handshake, CSRs, counters, weight writes

@@ -23,6 +23,11 @@ sdc = ["constraints/efex_scorer.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # MEMORIES
+# The banks stand in the rest of the top's RTL, which the bench needs around the partition.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
 [[macro]]
 name = "fakeram_32x46"
 model = ["rtl/macros/fakeram_32x46.v"]

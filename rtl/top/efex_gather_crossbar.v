@@ -30,7 +30,8 @@ module efex_gather_crossbar (
   endgenerate
 
   // AND-OR SELECT
-  // An engine has one read in flight, so at most one bank carries its tag in a cycle.
+  // An engine is granted one read a cycle at most and every read takes the same number of cycles,
+  // so at most one bank carries its tag in a cycle.
   generate
     for (k = 0; k < 4; k = k + 1) begin : select
       assign merged[98*k+97:98*k] = masked[784*k+97:784*k]     | masked[784*k+195:784*k+98]  |

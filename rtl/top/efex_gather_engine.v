@@ -28,28 +28,47 @@ module efex_gather_engine (
   reg  [7:0]  xing_q;
   reg  [2:0]  eta_q;
   reg  [2:0]  phi_q;
-  reg  [1:0]  column_q;
-  reg  [1:0]  row_q;
   reg         req_q;
-  reg         gap_q;
+  reg  [3:0]  tower_q;              // tower of the current request
+  reg  [8:0]  pending_q;            // towers not yet granted
   reg  [2:0]  rd_bank_q;
   reg  [7:0]  rd_addr_q;
+  reg  [3:0]  flight_q [0:3];       // granted tower, one stage per cycle of the read path
   reg  [3:0]  returns_q;
   reg  [16:0] window_et_q;
   reg  [13:0] seed_et_q;
   reg         mixed_q;
   reg         gathered_q;
-  reg         upper_q;
+  reg  [79:0] stored_q [0:8];       // scaled ETs of each returned tower
+  reg  [8:0]  present_q;
+  reg  [4:0]  word_q;
   reg  [1:0]  credit_q;
+  reg  [3:0]  lowest;
+  reg  [3:0]  following;
 
-  wire [3:0]  tower_e;
-  wire [3:0]  tower_p;
-  wire [3:0]  crossing_low;
-  wire [3:0]  slot;
-  wire        last_read;
+  wire        credit_used;
+  wire        granted;
+  wire [8:0]  current;
+  wire [8:0]  others;
+  wire [8:0]  later;
+  wire [2:0]  first_eta;
+  wire [2:0]  first_phi;
+  wire [3:0]  first_crossing;
+  wire [3:0]  first_tower;
+  wire [2:0]  lowest_bank;
+  wire [7:0]  lowest_addr;
+  wire [2:0]  following_bank;
+  wire [7:0]  following_addr;
+  wire [3:0]  return_tower;
   wire        last_return;
   wire [13:0] tower_total;
-  wire        credit_used;
+  wire [3:0]  word_tower;
+  wire [79:0] word_source;
+  wire        word_ready;
+  wire        last_word;
+
+  integer i;
+  genvar t;
 
   // CREDITS
   assign credit_used = dispatch & ~iso;
@@ -86,51 +105,97 @@ module efex_gather_engine (
     end
   end
 
-  // TOWER ADDRESS
-  assign tower_e      = dispatch ? {1'b0, head_eta} : {1'b0, eta_q} + {2'b00, column_q};
-  assign tower_p      = dispatch ? {1'b0, head_phi} : {1'b0, phi_q} + {2'b00, row_q};
-  assign crossing_low = dispatch ? head_xing[3:0] : xing_q[3:0];
-  assign slot         = {tower_e[3:2], 2'b00} + {2'b00, tower_e[3:2]} + {1'b0, tower_p[3:1]};
+  // NEXT TOWER
+  // After a grant the oldest pending tower is asked for next. A refused tower waits while the
+  // other pending towers are tried in turn, so one bank busy with writes does not hold the rest.
+  assign granted = req_q & rd_grant;
+  assign current = 9'd1 << tower_q;
+  assign others  = pending_q & ~current;
+  assign later   = others & ~((9'd2 << tower_q) - 9'd1);
 
-  always @(posedge clk) begin
-    if (dispatch | gap_q) begin
-      rd_bank_q <= {tower_p[0], tower_e[1:0]};
-      rd_addr_q <= {crossing_low, slot};
+  always @(*) begin
+    lowest = tower_q;
+    for (i = 8; i >= 0; i = i - 1) begin
+      if (others[i]) begin
+        lowest = i;
+      end
     end
   end
 
-  // READ REQUESTS
-  assign last_read = (column_q == 2'd2) & (row_q == 2'd2);
+  always @(*) begin
+    following = lowest;
+    for (i = 8; i >= 0; i = i - 1) begin
+      if (later[i]) begin
+        following = i;
+      end
+    end
+  end
 
+  // TOWER ADDRESS
+  assign first_eta      = dispatch ? head_eta : eta_q;
+  assign first_phi      = dispatch ? head_phi : phi_q;
+  assign first_crossing = dispatch ? head_xing[3:0] : xing_q[3:0];
+  assign first_tower    = dispatch ? 4'd0 : lowest;
+
+  efex_gather_locate u_lowest (
+    .eta         (first_eta),
+    .phi         (first_phi),
+    .crossing_low(first_crossing),
+    .tower       (first_tower),
+    .bank        (lowest_bank),
+    .addr        (lowest_addr)
+  );
+
+  efex_gather_locate u_following (
+    .eta         (eta_q),
+    .phi         (phi_q),
+    .crossing_low(xing_q[3:0]),
+    .tower       (following),
+    .bank        (following_bank),
+    .addr        (following_addr)
+  );
+
+  // READ REQUESTS
   always @(posedge clk) begin
     if (!rst_n) begin
-      req_q    <= 1'b0;
-      gap_q    <= 1'b0;
-      column_q <= 2'd0;
-      row_q    <= 2'd0;
+      req_q     <= 1'b0;
+      pending_q <= 9'd0;
     end else if (dispatch) begin
-      req_q    <= 1'b1;
-      gap_q    <= 1'b0;
-      column_q <= 2'd0;
-      row_q    <= 2'd0;
-    end else if (req_q & rd_grant) begin
-      req_q <= 1'b0;
-      gap_q <= ~last_read;
-      if (column_q == 2'd2) begin
-        column_q <= 2'd0;
-        row_q    <= row_q + 2'd1;
-      end else begin
-        column_q <= column_q + 2'd1;
-      end
-    end else if (gap_q) begin
-      req_q <= 1'b1;
-      gap_q <= 1'b0;
+      req_q     <= 1'b1;
+      pending_q <= 9'h1FF;
+    end else if (granted) begin
+      req_q     <= (others != 9'd0);
+      pending_q <= others;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dispatch | granted) begin
+      tower_q   <= first_tower;
+      rd_bank_q <= lowest_bank;
+      rd_addr_q <= lowest_addr;
+    end else if (req_q) begin
+      tower_q   <= following;
+      rd_bank_q <= following_bank;
+      rd_addr_q <= following_addr;
     end
   end
 
   assign rd_req  = req_q;
   assign rd_bank = rd_bank_q;
   assign rd_addr = rd_addr_q;
+
+  // READS IN FLIGHT
+  // A read returns through the crossbar register exactly four cycles after its grant, so the
+  // tower number travels beside it in a delay line instead of through the banks.
+  always @(posedge clk) begin
+    flight_q[0] <= tower_q;
+    flight_q[1] <= flight_q[0];
+    flight_q[2] <= flight_q[1];
+    flight_q[3] <= flight_q[2];
+  end
+
+  assign return_tower = flight_q[3];
 
   // RETURNED TOWERS
   assign tower_total = xbar_data[93:80];
@@ -157,25 +222,17 @@ module efex_gather_engine (
       seed_et_q   <= 14'd0;
     end else if (xbar_valid) begin
       window_et_q <= window_et_q + {3'd0, tower_total};
-      if (returns_q == 4'd4) begin
+      if (return_tower == 4'd4) begin
         seed_et_q <= tower_total;
       end
     end
   end
 
-  // The engine is free again once its last tower is back, and the upper half of that tower still
-  // leaves from the held crossbar register in the next cycle.
   always @(posedge clk) begin
     if (!rst_n) begin
-      busy_q     <= 1'b0;
       gathered_q <= 1'b0;
     end else begin
       gathered_q <= last_return;
-      if (dispatch) begin
-        busy_q <= 1'b1;
-      end else if (last_return) begin
-        busy_q <= 1'b0;
-      end
     end
   end
 
@@ -184,16 +241,51 @@ module efex_gather_engine (
   assign seed_et   = seed_et_q;
   assign mixed     = mixed_q;
 
-  // WINDOW WORDS
+  // TOWER STORE
+  generate
+    for (t = 0; t < 9; t = t + 1) begin : store
+      always @(posedge clk) begin
+        if (xbar_valid & (return_tower == t)) begin
+          stored_q[t] <= xbar_data[79:0];
+        end
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      upper_q <= 1'b0;
-    end else begin
-      upper_q <= xbar_valid;
+      present_q <= 9'd0;
+    end else if (dispatch) begin
+      present_q <= 9'd0;
+    end else if (xbar_valid) begin
+      present_q <= present_q | (9'd1 << return_tower);
     end
   end
 
-  assign win_valid = scored_q & ~iso & (xbar_valid | upper_q);
-  assign win_data  = upper_q ? {6'd0, xbar_data[79:40]} : {6'd0, xbar_data[39:0]};
+  // WINDOW WORDS
+  // Words leave in window order, each as soon as its tower is stored, and the engine stays busy
+  // until the last one has left.
+  assign word_tower  = word_q[4:1];
+  assign word_source = stored_q[word_tower];
+  assign word_ready  = busy_q & present_q[word_tower];
+  assign last_word   = word_ready & (word_q == 5'd17);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      word_q <= 5'd0;
+    end else if (dispatch) begin
+      busy_q <= 1'b1;
+      word_q <= 5'd0;
+    end else if (last_word) begin
+      busy_q <= 1'b0;
+      word_q <= 5'd0;
+    end else if (word_ready) begin
+      word_q <= word_q + 5'd1;
+    end
+  end
+
+  assign win_valid = scored_q & ~iso & word_ready;
+  assign win_data  = word_q[0] ? {6'd0, word_source[79:40]} : {6'd0, word_source[39:0]};
 
 endmodule
