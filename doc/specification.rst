@@ -129,18 +129,19 @@ overwrites the same address.
 Write distributor
 ~~~~~~~~~~~~~~~~~
 
-Each bank has a write queue of four entries that takes up to two writes a cycle, one from its
+Each bank has a write queue of three entries that takes up to two writes a cycle, one from its
 link lane and one from the halo receiver (link first when both arrive), and writes one entry a
 cycle. A write always takes the bank ahead of a read. Writes are never lost, which follows
 from the formats above:
 
-* In any ``n`` consecutive cycles a bank receives at most ``n/2 + 2`` link writes (two beats in a row
-  for each phi row, then two beats for the other bank of its pair, and beat 15 and the next
+* In any ``n`` consecutive cycles a bank receives at most ``(n + 2) / 2`` link writes (two beats in
+  a row for each phi row, then two beats for the other bank of its pair, and beat 15 and the next
   crossing's beat 0 have opposite phi parity).
-* In any ``n`` consecutive cycles a bank receives at most ``n/2 + 1`` halo writes (consecutive halo
-  beats, and beat 17 and the next beat 0, write different banks).
-* The queue is written out every cycle while it is not empty, so it never holds more than three
-  entries.
+* In any ``n`` consecutive cycles a bank receives at most ``(n + 1) / 2`` halo writes (consecutive
+  halo beats, and beat 17 and the next beat 0, write different banks).
+* So at most ``n + 1`` writes arrive in any ``n`` cycles. The queue is written out every cycle
+  while it is not empty, so at most two entries wait after a cycle, and the third entry is
+  margin.
 
 The bench checks this bound under the largest allowed skew, with an assertion on the queue's
 overflow flag. The flag is also visible in ``STATUS``.
