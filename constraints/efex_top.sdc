@@ -49,6 +49,13 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+if {$sdc_mode eq "flow"} {
+  # The flow times scan_en at the core period only for hold repair of the shift paths. Shift
+  # runs at 10 ns and the mission modes hold scan_en at 0, so its setup at 941 ps never occurs,
+  # and repairing it would buffer every SE pin for nothing.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # ISOLATION
 # In iso the partitions are off. ISO_EN (u_control.u_csr.iso_en_q) and its four copies (iso_q)
 # are held at 1 on their register outputs, which closes every clamp and holds the flush, credit

@@ -1,0 +1,55 @@
+# BACK END
+# Included by the Makefile after the front-end rules, whose variables and run_stage it uses.
+
+.PHONY: scorer-final top-final scorer-views
+
+BACKEND_COMMON := flow/scripts/common.tcl flow/scripts/backend.tcl $(FLOW_COMMON)
+PARTITION_VIEWS := $(BUILD)/efex_scorer/efex_scorer.lef $(BUILD)/efex_scorer/efex_scorer_ss.latency \
+  $(foreach corner,ss tt ff,$(BUILD)/efex_scorer/efex_scorer_$(corner).lib)
+VIEWS_efex_scorer :=
+VIEWS_efex_top := $(PARTITION_VIEWS)
+
+scorer-final: $(BUILD)/efex_scorer/6_final.gds scorer-views
+
+scorer-views: $(PARTITION_VIEWS)
+
+top-final: $(BUILD)/efex_top/6_final.gds
+
+# CLOCK TREE
+$(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb $$(VIEWS_$$*) FORCE
+	@$(STAMP) $@ $(BUILD)/$*/4_place.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/cts.tcl \
+	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
+	$(call run_stage,5_cts,$*,$(OPENROAD) flow/scripts/cts.tcl)
+
+# ROUTING
+$(BUILD)/%/5_route.stamp: $(BUILD)/%/5_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/$*/5_cts.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/route.tcl \
+	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
+	$(call run_stage,5_route,$*,$(OPENROAD) flow/scripts/route.tcl)
+
+# FILL, FINAL CHECKS AND GDS
+# The top streams the partition's own GDS into its layout.
+GDS_efex_scorer :=
+GDS_efex_top := $(BUILD)/efex_scorer/6_final.gds
+
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/5_route.odb $$(GDS_$$*) FORCE
+	@$(STAMP) $@ $(BUILD)/$*/5_route.odb $(GDS_$*) $(SDC_$*) flow/scripts/finish.tcl \
+	  flow/scripts/picture.py $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.v &: $(BUILD)/%/6_final.stamp
+	$(call run_stage,6_final,$*,$(OPENROAD) flow/scripts/finish.tcl)
+
+# PARTITION VIEWS
+# One session a corner, each with only its own Liberty loaded.
+$(BUILD)/efex_scorer/views.stamp: $(BUILD)/efex_scorer/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/efex_scorer/6_final.odb $(SDC_efex_scorer) flow/scripts/views.tcl \
+	  flow/scripts/common.tcl $(FLOW_COMMON)
+
+$(PARTITION_VIEWS) &: $(BUILD)/efex_scorer/views.stamp
+	$(call run_stage,6_views_ss,efex_scorer,CORNER=ss $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,6_views_tt,efex_scorer,CORNER=tt $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,6_views_ff,efex_scorer,CORNER=ff $(OPENROAD) flow/scripts/views.tcl)

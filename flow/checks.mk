@@ -1,0 +1,98 @@
+# OWN SIGN-OFF CHECKS
+.PHONY: own-checks scan-shift iso-xsim reset-xsim ir-budget ir-budget-case slvt-share flat-timing clock-report
+
+BUILD ?= build
+PYTHON ?= python3
+# LEVEL picks the level, and every path below can be given on the command line.
+CHECK_LEVEL = $(or $(LEVEL),efex_scorer)
+CHECK_DIR = $(BUILD)/checks/$(CHECK_LEVEL)
+CORE_CHAINS_efex_scorer := 4
+CORE_CHAINS_efex_top := 8
+
+PARTITION_NETLIST ?= $(BUILD)/efex_scorer/6_final.v
+PARTITION_CHAINS ?= $(BUILD)/efex_scorer/4_place_chains.rpt
+PARTITION_SPEF ?= $(BUILD)/efex_scorer/6_final.spef
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/6_final.v
+SCAN_CHAINS ?= $(BUILD)/$(CHECK_LEVEL)/4_place_chains.rpt
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --level $(CHECK_LEVEL) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --core-chains $(CORE_CHAINS_$(CHECK_LEVEL)) --partition-netlist $(PARTITION_NETLIST) \
+	  --partition-chains $(PARTITION_CHAINS) --work $(CHECK_DIR)/scan_shift
+
+# FOUR-STATE SIMULATIONS
+ISO_NETLIST ?= $(BUILD)/efex_top/6_final.v
+RESET_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/6_final.v
+
+iso-xsim:
+	$(PYTHON) scripts/xsim.py iso --level efex_top --netlist $(ISO_NETLIST) \
+	  --partition-netlist $(PARTITION_NETLIST) --work $(BUILD)/checks/efex_top/iso_xsim
+
+reset-xsim:
+	$(PYTHON) scripts/xsim.py reset --level $(CHECK_LEVEL) --netlist $(RESET_NETLIST) \
+	  --partition-netlist $(PARTITION_NETLIST) --work $(CHECK_DIR)/reset_xsim
+
+# IR DROP AT THE PARTITION PINS
+IR_DIR ?= $(BUILD)/signoff/efex_top/ir
+IR_LIMIT_PCT ?= 2.0
+
+ir-budget:
+	$(PYTHON) scripts/ir_budget.py --ir-dir $(IR_DIR) --limit-pct $(IR_LIMIT_PCT)
+
+# The hand-made maps put u_scorer2 at 2.26% of VDD_SC drop, so the check must refuse them.
+ir-budget-case:
+	@output=$$($(PYTHON) scripts/ir_budget.py --ir-dir tests/cases/ir_over_budget --limit-pct $(IR_LIMIT_PCT) 2>&1); \
+	status=$$?; echo "$$output" | sed 's/^/  /'; \
+	if [ $$status -eq 0 ]; then echo "ir-budget-case: FAIL the over-budget maps passed"; exit 1; fi; \
+	echo "ir-budget-case: PASS the over-budget maps were refused"
+
+# THRESHOLD VOLTAGE SHARE
+SLVT_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/6_final.v
+SLVT_LIMIT_PCT ?= 32
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --level $(CHECK_LEVEL) --netlist $(SLVT_NETLIST) --limit-pct $(SLVT_LIMIT_PCT)
+
+# FLAT TIMING
+TOP_NETLIST ?= $(BUILD)/efex_top/6_final.v
+TOP_SPEF ?= $(BUILD)/efex_top/6_final.spef
+TOP_SDC ?= constraints/efex_top.sdc
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST) \
+	  --top-spef $(TOP_SPEF) --partition-spef $(PARTITION_SPEF) --sdc $(TOP_SDC) \
+	  --work $(BUILD)/checks/efex_top/flat_timing
+
+# CLOCK SKEW AND INSERTION DELAY
+CLOCK_ODB ?= $(BUILD)/$(CHECK_LEVEL)/6_final.odb
+CLOCK_SPEF ?= $(BUILD)/$(CHECK_LEVEL)/6_final.spef
+CLOCK_SDC ?= constraints/$(CHECK_LEVEL).sdc
+CLOCK_MODES ?= func
+SKEW_LIMIT_PCT ?= 5
+CLOCK_LIBS_efex_scorer :=
+CLOCK_LIBS_efex_top := $(BUILD)/efex_scorer/efex_scorer_ss.lib
+
+clock-report:
+	@status=0; for mode in $(CLOCK_MODES); do \
+	  $(PYTHON) scripts/clock_report.py --level $(CHECK_LEVEL) --odb $(CLOCK_ODB) --spef $(CLOCK_SPEF) \
+	    --sdc $(CLOCK_SDC) --mode $$mode --limit-pct $(SKEW_LIMIT_PCT) \
+	    $(foreach lib,$(CLOCK_LIBS_$(CHECK_LEVEL)),--extra-lib $(lib)) --work $(CHECK_DIR)/clock_report || status=1; \
+	done; exit $$status
+
+# ALL OF THEM
+# Every check runs even after one fails, and the target fails if any did.
+OWN_CHECKS := \
+  "scan-shift LEVEL=efex_scorer" "scan-shift LEVEL=efex_top" \
+  "reset-xsim LEVEL=efex_scorer" "reset-xsim LEVEL=efex_top" "iso-xsim" \
+  "slvt-share LEVEL=efex_scorer" "slvt-share LEVEL=efex_top" \
+  "clock-report LEVEL=efex_scorer" "clock-report LEVEL=efex_top" \
+  "flat-timing" "ir-budget" "ir-budget-case"
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed, $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$${failed#,}"; exit 1; fi; \
+	echo "own-checks: PASS"

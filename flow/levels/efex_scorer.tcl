@@ -1,0 +1,37 @@
+set top_module efex_scorer
+
+# SYNTHESIS
+set rtl_dirs {rtl/lib rtl/scorer}
+set black_boxes {}
+set flatten 1
+
+# FLOORPLAN
+# The width lets two partitions and one channel span the top's spine, so it follows the bank
+# size and the channel width of the top's settings.
+set bank_width 16.720
+set channel 12.0
+set spine_width [expr {8 * $bank_width + 5 * $channel}]
+set utilization 0.54
+# Taps, repair buffers and resizing grew the scan netlist by about 5% at the first placement.
+set repair_allowance 1.05
+set die_width [expr {($spine_width - $channel) / 2.0}]
+set core_margin 2.16
+set macro_halo 2.0
+set pin_edge top
+set pin_pitch 0.288
+set top_routing_layer M6
+set power_pin_layer M6
+
+# POWER
+set power_net VDD
+set ground_net VSS
+
+# SCAN
+set scan_chains 4
+set scan_chain_clocks {clk clk clk clk}
+set scan_max_length 600
+
+# PLACEMENT
+set place_density 0.62
+set timing_driven 0
+set repair_setup 1
