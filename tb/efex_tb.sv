@@ -6,6 +6,7 @@ module efex_tb;
   localparam int MAX_XINGS = 64;
   localparam int MAX_SEEDS = 1100;
   localparam int MAX_SLOTS = 512;
+  localparam int BLANK = MAX_XINGS;          // vector index of a crossing with all towers zero
   localparam int RING = 4096;                // AHB transfer records
   localparam int FOREVER = 32'h3FFF_FFFF;
   localparam int OKAY = 0;
@@ -121,14 +122,14 @@ module efex_tb;
   endtask
 
   // VECTOR SETS
-  logic [99:0]  towers [0:100*MAX_XINGS-1];
+  logic [99:0]  towers [0:100*(MAX_XINGS+1)-1];
   logic [127:0] seeds [0:MAX_SEEDS-1];
   logic [11:0]  params [0:1];
   logic [255:0] weights [0:255];
   int           num_xings = 0;
   int           num_seeds = 0;
-  int           exp_first [MAX_XINGS];
-  int           exp_count [MAX_XINGS];
+  int           exp_first [MAX_XINGS+1];
+  int           exp_count [MAX_XINGS+1];
   logic [11:0]  set_thr = 12'h010;
   logic [1:0]   set_shift = 2'd2;
 
@@ -170,10 +171,12 @@ module efex_tb;
     $readmemh({cases_dir, "/", name, "_params.hex"}, params);
     set_thr = params[0];
     set_shift = params[1][1:0];
-    for (index = 0; index < MAX_XINGS; index = index + 1) begin
+    for (index = 0; index <= MAX_XINGS; index = index + 1) begin
       exp_first[index] = 0;
       exp_count[index] = 0;
     end
+    for (index = 0; index < 100; index = index + 1)
+      towers[100 * BLANK + index] = '0;
     num_seeds = 0;
     previous = -1;
     while (num_seeds < MAX_SEEDS && seeds[num_seeds] != '1) begin
@@ -221,7 +224,7 @@ module efex_tb;
 
   task automatic schedule_crossing(input int vector, input int link_t0, input int halo_t0,
                                    input int link_gaps, input int halo_gaps, input bit extra_beat,
-                                   input bit deliver, input int xstep);
+                                   input bit deliver, input int xstep, input int halo_hold);
     int slot;
     int time_now;
     int beat;
@@ -251,6 +254,7 @@ module efex_tb;
     for (beat = 0; beat < halo_beats; beat = beat + 1) begin
       halo_time[slot][beat] = time_now;
       time_now = time_now + 1;
+      if (beat == 0) time_now = time_now + halo_hold;
       if (gaps > 0 && beat < 17 && ($urandom % 3) == 0) begin
         time_now = time_now + 1;
         gaps = gaps - 1;
@@ -274,7 +278,7 @@ module efex_tb;
 
   task automatic send_crossing(input int vector, input int spacing, input int skew,
                                input int gaps, input bit extra_beat, input bit deliver,
-                               input int xstep);
+                               input int xstep, input int halo_hold = 0);
     int step;
     int link_t0;
     int halo_t0;
@@ -297,7 +301,7 @@ module efex_tb;
     if (link_t0 <= last_link_end) link_t0 = last_link_end + 1;
     if (link_t0 + skew <= last_halo_end) link_t0 = last_halo_end + 1 - skew;
     halo_t0 = link_t0 + skew;
-    schedule_crossing(vector, link_t0, halo_t0, gaps, gaps, extra_beat, deliver, xstep);
+    schedule_crossing(vector, link_t0, halo_t0, gaps, gaps, extra_beat, deliver, xstep, halo_hold);
   endtask
 
   task automatic wait_streams_done();
@@ -367,6 +371,7 @@ module efex_tb;
   localparam int MAX_TIMES = 4096;
   int scored_time [MAX_TIMES];
   int scored_times = 0;
+  logic [1:0] live_shift = 2'd2;              // SCALE_SHIFT last written
 
   function automatic int tower_time(input int slot, input int e, input int p);
     if (e >= 1 && e <= 8 && p >= 1 && p <= 8)
@@ -376,6 +381,59 @@ module efex_tb;
     if (p == 9)
       return halo_time[slot][13 + e / 2];
     return halo_time[slot][p + 4];
+  endfunction
+
+  // REFERENCE NETWORK
+  // Scores a window from the towers and the loaded weights, for shifts that the vector set
+  // does not cover.
+  function automatic int requant(input int sum, input logic [3:0] shift);
+    int value;
+    if (sum < 0) return 0;
+    value = sum >>> shift;
+    return (value > 255) ? 255 : value;
+  endfunction
+
+  function automatic logic [15:0] network_scores(input int vector, input int eta, input int phi,
+                                                 input int set, input logic [1:0] shift);
+    int x [90];
+    int hidden [8];
+    int middle [4];
+    int result [2];
+    int t;
+    int l;
+    int n;
+    int j;
+    int et;
+    int sum;
+    logic [99:0]  word;
+    logic [255:0] bias;
+    for (t = 0; t < 9; t = t + 1) begin
+      word = tower(vector, eta + t % 3, phi + t / 3);
+      for (l = 0; l < 10; l = l + 1) begin
+        et = int'(word[10 * l +: 10]) >> shift;
+        x[10 * t + l] = (et > 255) ? 255 : et;
+      end
+    end
+    bias = weights[64 * set + 34];
+    for (n = 0; n < 8; n = n + 1) begin
+      sum = int'($signed(bias[16 * n +: 16]));
+      for (j = 0; j < 90; j = j + 1)
+        sum = sum + int'($signed(weights[64 * set + j / 4][8 * (4 * n + j % 4) +: 8])) * x[j];
+      hidden[n] = requant(sum, bias[227:224]);
+    end
+    for (n = 0; n < 4; n = n + 1) begin
+      sum = int'($signed(bias[16 * (n + 8) +: 16]));
+      for (j = 0; j < 8; j = j + 1)
+        sum = sum + int'($signed(weights[64 * set + 32][8 * (8 * n + j) +: 8])) * hidden[j];
+      middle[n] = requant(sum, bias[231:228]);
+    end
+    for (n = 0; n < 2; n = n + 1) begin
+      sum = int'($signed(bias[16 * (n + 12) +: 16]));
+      for (j = 0; j < 4; j = j + 1)
+        sum = sum + int'($signed(weights[64 * set + 33][8 * (4 * n + j) +: 8])) * middle[j];
+      result[n] = requant(sum, bias[235:232]);
+    end
+    return {8'(result[0]), 8'(result[1])};
   endfunction
 
   task automatic check_tob(input int edge_number, input logic [63:0] word);
@@ -396,6 +454,7 @@ module efex_tb;
     int   p;
     int   source;
     logic [127:0] seed;
+    logic [15:0]  scores;
     bcid = int'(word[62:59]);
     eta = int'(word[58:56]);
     phi = int'(word[55:53]);
@@ -461,10 +520,14 @@ module efex_tb;
       fail($sformatf("TOB %016h scored under isolation", word));
     source = weight_map[engine];
     if (word[63]) begin
-      if (word[21:14] != seed[16 * source + 15 -: 8] || word[13:6] != seed[16 * source + 7 -: 8])
-        fail($sformatf("TOB %016h scores %0d %0d, expected %0d %0d (engine %0d)", word,
-                       word[21:14], word[13:6], seed[16 * source + 15 -: 8],
-                       seed[16 * source + 7 -: 8], engine));
+      if (live_shift == set_shift)
+        scores = seed[16 * source +: 16];
+      else
+        scores = network_scores(vector, eta, phi, source, live_shift);
+      if (word[21:6] != scores)
+        fail($sformatf("TOB %016h scores %0d %0d, expected %0d %0d (engine %0d, SCALE_SHIFT %0d)",
+                       word, word[21:14], word[13:6], scores[15:8], scores[7:0], engine,
+                       live_shift));
     end else if (word[21:6] != 16'd0) begin
       fail($sformatf("TOB %016h unscored with nonzero scores", word));
     end
@@ -934,6 +997,7 @@ module efex_tb;
     reg_write(A_CTRL, value);
     if (change) iso_end();
     ctrl_value = value & 32'h0000_03F1;
+    live_shift = value[9:8];
   endtask
 
   function automatic logic [31:0] ctrl_word(input bit iso, input logic [3:0] part_reset,
@@ -993,6 +1057,7 @@ module efex_tb;
       end
     iso_begin(1'b1);
     ctrl_value = 32'h0000_0201;
+    live_shift = 2'd2;
     last_key = '{-1, -1, -1, -1};
     rr_previous = -1;
     halo_out_resync = 1'b1;
@@ -1241,6 +1306,7 @@ module efex_tb;
     ahb_push(A_SEED_THR, 1'b0, 32'd0, 3'd2, 0, 1'b1, 2'b11, 1'b1, 0, id);
     ahb_wait(id);
     ctrl_value = 32'h0000_0301;
+    live_shift = 2'd3;
     if (x_resp[(first + 0) % RING] != OKAY) fail("pipelined write not OKAY");
     if (x_resp[(first + 1) % RING] != OKAY || x_rdata[(first + 1) % RING] !== 32'h123)
       fail("pipelined read after write wrong");
@@ -1548,7 +1614,7 @@ module efex_tb;
     op(OP_STREAMS);
     op(OP_WAIT, 150);
 
-    // power-down, partition reset and reload with other weights
+    // power-down, partition reset and reload with other weights, then scoring at full scale
     op(OP_CTRL, ctrl_word(1'b1, 4'hF, set_shift));
     op(OP_EXPECT, A_STATUS, 32'h0000_000F);
     op(OP_ERROR, A_WEIGHTS + 32'h800 + 32 * 3 + 4 * 7, 1, 2);
@@ -1556,7 +1622,7 @@ module efex_tb;
     op(OP_CTRL, ctrl_word(1'b1, 4'h0, set_shift));
     weight_map = '{1, 0, 3, 2};
     op(OP_LOAD);
-    op(OP_CTRL, ctrl_word(1'b0, 4'h0, set_shift));
+    op(OP_CTRL, ctrl_word(1'b0, 4'h0, 2'd0));
     for (index = 0; index < num_xings; index = index + 1)
       send_crossing(index, 60, 0, 0, 1'b0, 1'b1, 1);
     op(OP_FINISH, 0);
@@ -1702,6 +1768,12 @@ module efex_tb;
     for (index = 0; index < 24; index = index + 1)
       send_crossing(index % num_xings, 0, skews[index], (index % 3 == 2) ? 4 : 0,
                     index % 4 == 1, 1'b1, 1);
+
+    // A crossing X + 2 opens the array while the halo of X is still arriving. The late halo
+    // beats of X must not be summed, so the seeds of X + 2 are all found.
+    send_crossing(BLANK, 0, 8, 0, 1'b0, 1'b1, 2, 8);
+    send_crossing(0, 26, 8, 0, 1'b0, 1'b1, 1);
+    send_crossing(1, 0, -8, 0, 1'b0, 1'b1, 1);
     op(OP_FINISH, 0);
   endtask
 
