@@ -3,7 +3,7 @@ source [file dirname [file normalize [info script]]]/../flow/scripts/common.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out_dir/4_place.odb"}]
 read_db $database
 if {$level eq "efex_top"} {
-  read_libraries $build_root/efex_scorer/efex_scorer_place_SS.lib
+  read_libraries $partition_lib
 } else {
   read_libraries
 }

@@ -139,7 +139,7 @@ proc scan_enable_buffer {enable flops} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set first [lindex $flops 0]
-  set buffer [odb::dbInst_create $block $master scan_enable_[$first getId]]
+  set buffer [odb::dbInst_create $block $master scan_enable_buffer_[$first getId]]
   set net [odb::dbNet_create $block scan_enable_[$first getId]]
   [$buffer findITerm A] connect $enable
   [$buffer findITerm Y] connect $net
