@@ -57,11 +57,11 @@ if {$sdc_mode eq "flow"} {
 }
 
 # ISOLATION
-# In iso the partitions are off. ISO_EN (u_control.u_csr.iso_en_q) and its four copies (iso_q)
+# In iso the partitions are off. ISO_EN (u_control.u_csr.iso_en_q) and its four copies (iso_copy_q)
 # are held at 1 on their register outputs, which closes every clamp and holds the flush, credit
 # and formatter logic that the copies drive. Every other mode times them as ordinary registers.
 if {$sdc_mode eq "iso"} {
-  set iso_registers [get_cells -hierarchical {iso_q* *iso_en_q*}]
+  set iso_registers [get_cells -hierarchical {*iso_copy_q* *iso_en_q*}]
   foreach pin [get_pins -of_objects $iso_registers -filter "direction == output"] {
     if {[get_property $pin lib_pin_name] eq "QN"} {
       # An inverted output, so 0 holds the register at 1.

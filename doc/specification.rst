@@ -182,7 +182,7 @@ crossing's first row is ready.
 Seed queue
 ~~~~~~~~~~
 
-A FIFO of 16 seeds. A seed that arrives while the queue holds 16 entries and none leaves in that
+A FIFO of 16 seeds, held as a head register and 15 entries behind it. A seed that arrives while the queue holds 16 entries and none leaves in that
 cycle is dropped and counted in ``DROP_FULL``. Two seeds never arrive in one cycle. At the head, a
 seed whose crossing has age 13 or more is dropped and counted in ``DROP_RING``, one a cycle, since
 its TOB could no longer leave before its crossing number is reused.
@@ -371,6 +371,12 @@ write data) and held response (error flag, read data). Those load only on their 
 step and have no reset, because a reset of one side must never change a value that the other
 side may still be sampling.
 
+The synchronized core reset drives the port registers, the control unit and the isolation
+copies directly. Every other unit (the ingest logic, the seed queue, the gather unit, each bank,
+the formatter and each partition boundary) resets from a registered copy of it, one cycle
+later, so that no single net reaches thousands of flops across the die. The partitions therefore
+enter and leave reset one cycle after the top's ports. The 20-cycle minimum covers this.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 60
@@ -452,7 +458,8 @@ more seeds than that and measures ``seed_interval_cycles``.
 Test
 ----
 
-Scan flops replace every flop but the reset synchronizers'. The top has seven core chains and one
+Scan flops replace every flop but the reset synchronizers' (the registered reset copies are
+ordinary flops and are scanned). The top has seven core chains and one
 fabric chain on ``scan_in[7:0]`` and ``scan_out[7:0]``, and partition ``k`` four chains on ``scan_in`` and
 ``scan_out`` bits ``8 + 4k`` to ``11 + 4k``. In the RTL the scan outputs of both levels are tied low.
 ``scan_en`` and ``test_mode`` are buffered to their loads and never registered.
@@ -521,7 +528,8 @@ Signals between the top's units (all from registers unless noted):
      - ``SEED_THR``
    * - ``head_valid``, ``head_xing``, ``head_eta``, ``head_phi``
      - seed queue to gather
-     - queue head (combinational from the FIFO registers)
+     - queue head, from the queue's head register; ``head_valid`` also applies the age check
+       against ``newest_xing``
    * - ``head_pop``
      - gather to seed queue
      - head taken (dispatched); combinational

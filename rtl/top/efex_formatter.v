@@ -2,6 +2,7 @@
 module efex_formatter (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,      // synchronizer output, one cycle ahead of rst_n
   input  wire [3:0]   iso,
   input  wire [7:0]   newest_xing,
   input  wire [3:0]   fmt_push,
@@ -117,8 +118,10 @@ module efex_formatter (
                   score1[8*winner +: 8],
                   winner};
 
+  // The TOB register follows port_rst_n, so the port is idle from the first
+  // edge of a core reset although the queues reset one cycle later.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       tob_valid_q <= 1'b0;
       drop_ring_q <= 1'b0;
     end else begin
@@ -128,8 +131,8 @@ module efex_formatter (
   end
 
   // The field has no reset and loads zero whenever no TOB is sent. Gating the
-  // load with rst_n keeps it zero from the first reset edge, before send is known.
-  wire send_field = send & rst_n;
+  // load with port_rst_n keeps it zero from the first reset edge, before send is known.
+  wire send_field = send & port_rst_n;
 
   always @(posedge clk) begin
     tob_field_q <= send_field ? field : 60'd0;

@@ -2,6 +2,7 @@
 module efex_ingest (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          port_rst_n,       // synchronizer output, one cycle ahead of rst_n
   input  wire          link_valid,
   input  wire          link_first,
   input  wire [3:0]    link_bcid,
@@ -29,6 +30,7 @@ module efex_ingest (
   // PORT REGISTERS
   // The pins go straight to flops without reset. A beat captured during
   // reset is dropped by running_q, which rises one cycle after reset ends.
+  // It follows port_rst_n, since the unit's own reset copy is one cycle late.
   reg         link_valid_q;
   reg         link_first_q;
   reg [3:0]   link_bcid_q;
@@ -51,7 +53,7 @@ module efex_ingest (
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       running_q <= 1'b0;
     else
       running_q <= 1'b1;
@@ -227,9 +229,11 @@ module efex_ingest (
   );
 
   // HALO TRANSMITTER
+  // The transmitter follows port_rst_n, so halo_out is idle from the first
+  // edge of a core reset.
   efex_ingest_halo_tx u_halo_tx (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (port_rst_n),
     .beat_valid (link_beat_valid),
     .beat_first (link_beat_first),
     .beat_number(link_beat),

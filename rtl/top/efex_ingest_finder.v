@@ -33,7 +33,9 @@ module efex_ingest_finder (
   end
 
   // An array stays closed to the scan until its opening has reached the counts.
-  wire [1:0] settling = opening | delay_q[5:4] | delay_q[11:10] | delay_q[17:16] | delay_q[23:22];
+  // The opening cycle itself is left out to keep the beat compare off the
+  // fetch path. A row fetched in that cycle is killed in the compare stage.
+  wire [1:0] settling = delay_q[5:4] | delay_q[11:10] | delay_q[17:16] | delay_q[23:22];
 
   reg  [9:0] link_count_q;            // array a at [5a+4:5a]
   reg  [9:0] halo_count_q;
@@ -204,13 +206,14 @@ module efex_ingest_finder (
   endgenerate
 
   // SEED MASKS
-  // A row compared in the cycle its array reopens belongs to the abandoned
-  // crossing and is not written. Writing region row 0 clears the rest of the
-  // mask, so bits left by an abandoned crossing never reach the new one.
+  // A row compared in the cycle its array reopens, or in the cycle after,
+  // belongs to the abandoned crossing and is not written. Writing region
+  // row 0 clears the rest of the mask, so bits left by an abandoned crossing
+  // never reach the new one.
   reg  [127:0] mask_q;                // array a at [64a+63:64a], phi at [8phi+7:8phi]
 
   wire [2:0]  stage_phi   = stage_row_q[2:0] - 3'd2;
-  wire        stage_kill  = opening[stage_array_q];
+  wire        stage_kill  = opening[stage_array_q] | delay_q[4+stage_array_q];
   wire        mask_write  = stage_valid_q & (stage_row_q >= 4'd2) & ~stage_kill;
   wire        first_row   = stage_phi == 3'd0;
   wire [63:0] write_clear = first_row ? {64{1'b1}} : 64'hff << {stage_phi, 3'b000};

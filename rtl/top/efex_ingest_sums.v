@@ -69,9 +69,35 @@ module efex_ingest_sums (
     end
   end
 
-  // BEAT DECODE
+  // WRITE STAGE
+  // The array is written one cycle after the beat, from registered per-beat
+  // enables, because the ownership compare and the fanout to 2,400 bits do
+  // not fit in one cycle. The finder's four-cycle count delay covers it.
   wire [15:0] link_hot = 16'd1 << link_beat;
   wire [17:0] halo_hot = 18'd1 << halo_beat;
+
+  reg [31:0] link_write_q;            // array a, beat b at [16a+b]
+  reg [35:0] halo_write_q;            // array a, beat b at [18a+b]
+  reg [1:0]  clear_q;
+  reg [47:0] link_middles_q;
+  reg [23:0] halo_middles_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      link_write_q <= 32'd0;
+      halo_write_q <= 36'd0;
+      clear_q      <= 2'b00;
+    end else begin
+      link_write_q <= {{16{link_ok[1]}} & link_hot, {16{link_ok[0]}} & link_hot};
+      halo_write_q <= {{18{halo_ok[1]}} & halo_hot, {18{halo_ok[0]}} & halo_hot};
+      clear_q      <= opening;
+    end
+  end
+
+  always @(posedge clk) begin
+    link_middles_q <= link_middles;
+    halo_middles_q <= halo_middles;
+  end
 
   // SUM ENTRIES
   // Every entry has exactly one source: lane (e-1) mod 4 of one link beat
@@ -87,18 +113,18 @@ module efex_ingest_sums (
             localparam integer LANE = (e - 1) % 4;
             localparam integer BEAT = 2 * (p - 1) + (e - 1) / 4;
             always @(posedge clk) begin
-              if (link_ok[a] && link_hot[BEAT])
-                sums_q[INDEX+11:INDEX] <= link_middles[12*LANE+11:12*LANE];
-              else if (opening[a])
+              if (link_write_q[16*a+BEAT])
+                sums_q[INDEX+11:INDEX] <= link_middles_q[12*LANE+11:12*LANE];
+              else if (clear_q[a])
                 sums_q[INDEX+11:INDEX] <= 12'd0;
             end
           end else begin : g_halo
             localparam integer SLOT = e % 2;
             localparam integer BEAT = (p == 0) ? e / 2 : (p == 9) ? 13 + e / 2 : p + 4;
             always @(posedge clk) begin
-              if (halo_ok[a] && halo_hot[BEAT])
-                sums_q[INDEX+11:INDEX] <= halo_middles[12*SLOT+11:12*SLOT];
-              else if (opening[a])
+              if (halo_write_q[18*a+BEAT])
+                sums_q[INDEX+11:INDEX] <= halo_middles_q[12*SLOT+11:12*SLOT];
+              else if (clear_q[a])
                 sums_q[INDEX+11:INDEX] <= 12'd0;
             end
           end

@@ -16,42 +16,59 @@ module efex_seed_queue (
   output wire       drop_age
 );
 
-  reg  [13:0] entry_q [0:15];  // {xing, eta, phi}
+  reg  [13:0] head_q;           // {xing, eta, phi}
+  reg  [13:0] entry_q [0:15];   // entries behind the head
   reg  [3:0]  write_ptr_q;
   reg  [3:0]  read_ptr_q;
-  reg  [4:0]  count_q;
+  reg  [4:0]  count_q;          // head and entries
   reg         drop_full_q;
   reg         drop_age_q;
 
-  wire [13:0] head_entry;
   wire [7:0]  head_age;
   wire        not_empty;
+  wire        stored;
   wire        full;
   wire        too_old;
   wire        age_pop;
   wire        pop;
   wire        push;
+  wire        push_head;
 
   // HEAD
-  assign head_entry = entry_q[read_ptr_q];
-  assign head_age   = newest_xing - head_entry[13:6];
-  assign not_empty  = (count_q != 5'd0);
-  assign too_old    = (head_age >= 8'd13);
+  // The head seed has a register of its own, so the age check and the
+  // dispatch start at flops rather than behind the 16-way read mux.
+  assign head_age  = newest_xing - head_q[13:6];
+  assign not_empty = (count_q != 5'd0);
+  assign too_old   = (head_age >= 8'd13);
 
   assign head_valid = not_empty & ~too_old;
-  assign head_xing  = head_entry[13:6];
-  assign head_eta   = head_entry[5:3];
-  assign head_phi   = head_entry[2:0];
+  assign head_xing  = head_q[13:6];
+  assign head_eta   = head_q[5:3];
+  assign head_phi   = head_q[2:0];
 
   // PUSH AND POP
-  assign age_pop = not_empty & too_old;
-  assign pop     = age_pop | (head_valid & head_pop);
-  assign full    = count_q[4];
-  assign push    = seed_valid & (~full | pop);
+  assign age_pop   = not_empty & too_old;
+  assign pop       = age_pop | (head_valid & head_pop);
+  assign full      = count_q[4];
+  assign push      = seed_valid & (~full | pop);
+  assign stored    = count_q > 5'd1;
+  assign push_head = push & (~not_empty | (pop & ~stored));
+
+  // ENTRIES
+  // At most 15 seeds wait behind the head, so the slot at the write pointer
+  // is always free. It is written on every arriving seed, which keeps the pop
+  // off the entry enables, and the pointer moves only if the seed was taken.
+  always @(posedge clk) begin
+    if (seed_valid) begin
+      entry_q[write_ptr_q] <= {seed_xing, seed_eta, seed_phi};
+    end
+  end
 
   always @(posedge clk) begin
-    if (push) begin
-      entry_q[write_ptr_q] <= {seed_xing, seed_eta, seed_phi};
+    if (push_head) begin
+      head_q <= {seed_xing, seed_eta, seed_phi};
+    end else if (pop) begin
+      head_q <= entry_q[read_ptr_q];
     end
   end
 
@@ -61,10 +78,10 @@ module efex_seed_queue (
       read_ptr_q  <= 4'd0;
       count_q     <= 5'd0;
     end else begin
-      if (push) begin
+      if (push & ~push_head) begin
         write_ptr_q <= write_ptr_q + 4'd1;
       end
-      if (pop) begin
+      if (pop & stored) begin
         read_ptr_q <= read_ptr_q + 4'd1;
       end
       if (push & ~pop) begin

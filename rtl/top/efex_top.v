@@ -40,6 +40,12 @@ module efex_top (
   // RESETS
   wire         core_rst_n;
   wire         fabric_rst_n;
+  reg          ingest_rst_n_q;       // unit copies of core_rst_n
+  reg          queue_rst_n_q;
+  reg          gather_rst_n_q;
+  reg  [7:0]   bank_rst_n_q;
+  reg          format_rst_n_q;
+  reg  [3:0]   boundary_rst_n_q;
 
   // INGEST
   wire [7:0]   bank_wr_valid;
@@ -53,7 +59,7 @@ module efex_top (
   wire         wq_overflow;
 
   // CONTROL
-  wire         iso_en;
+  wire         iso_en_q;            // ISO_EN, named as its register so that the constraints find it
   wire [3:0]   part_reset;
   wire [1:0]   scale_shift;
   wire [11:0]  seed_thr;
@@ -97,7 +103,7 @@ module efex_top (
   wire         drop_ring_fmt;
 
   // PARTITION BOUNDARY
-  reg  [3:0]   iso_q;                // one copy per partition, placed beside its clamps
+  wire [3:0]   iso_q;                // one copy per partition, placed beside its clamps
   reg  [3:0]   part_rst_n_q;
   reg  [3:0]   flush_q;
   reg  [3:0]   win_valid_q;
@@ -130,10 +136,37 @@ module efex_top (
     .rst_n    (fabric_rst_n)
   );
 
+  // RESET COPIES
+  // Every unit resets from its own registered copy of core_rst_n, placed
+  // beside it, so no single net reaches every synchronous reset on the die.
+  // The copies follow core_rst_n one cycle late. The port registers, the
+  // control unit and the isolation copies stay on core_rst_n, so the ports,
+  // the slave and iso_k keep their reset timing. The keep stops
+  // synthesis from merging the copies.
+  (* keep *)
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      ingest_rst_n_q   <= 1'b0;
+      queue_rst_n_q    <= 1'b0;
+      gather_rst_n_q   <= 1'b0;
+      bank_rst_n_q     <= 8'h00;
+      format_rst_n_q   <= 1'b0;
+      boundary_rst_n_q <= 4'h0;
+    end else begin
+      ingest_rst_n_q   <= 1'b1;
+      queue_rst_n_q    <= 1'b1;
+      gather_rst_n_q   <= 1'b1;
+      bank_rst_n_q     <= 8'hff;
+      format_rst_n_q   <= 1'b1;
+      boundary_rst_n_q <= 4'hf;
+    end
+  end
+
   // INGEST
   efex_ingest u_ingest (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (ingest_rst_n_q),
+    .port_rst_n    (core_rst_n),
     .link_valid    (link_valid),
     .link_first    (link_first),
     .link_bcid     (link_bcid),
@@ -177,7 +210,7 @@ module efex_top (
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata   (ahb_hrdata),
     .ahb_hresp    (ahb_hresp),
-    .iso_en       (iso_en),
+    .iso_en       (iso_en_q),
     .part_reset   (part_reset),
     .scale_shift  (scale_shift),
     .seed_thr     (seed_thr),
@@ -196,7 +229,7 @@ module efex_top (
   // SEED QUEUE
   efex_seed_queue u_seed_queue (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (queue_rst_n_q),
     .seed_valid (seed_valid),
     .seed_xing  (seed_xing),
     .seed_eta   (seed_eta),
@@ -214,7 +247,7 @@ module efex_top (
   // GATHER
   efex_gather u_gather (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (gather_rst_n_q),
     .iso          (iso_q),
     .head_valid   (head_valid),
     .head_xing    (head_xing),
@@ -250,7 +283,7 @@ module efex_top (
         .BANK(k)
       ) u_bank (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (bank_rst_n_q[k]),
         .wr_valid   (bank_wr_valid[k]),
         .wr_addr    (bank_wr_addr[8*k+7:8*k]),
         .wr_data    (bank_wr_data[128*k+127:128*k]),
@@ -269,7 +302,8 @@ module efex_top (
   // FORMATTER
   efex_formatter u_formatter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (format_rst_n_q),
+    .port_rst_n   (core_rst_n),
     .iso          (iso_q),
     .newest_xing  (newest_xing),
     .fmt_push     (fmt_push),
@@ -297,17 +331,21 @@ module efex_top (
       // Each copy drives its partition's clamps, flush, credits and formatter queue, so all of them
       // change state in the same cycle. The keep stops synthesis from merging the four copies.
       (* keep *)
+      reg iso_copy_q;
+
       always @(posedge clk) begin
         if (!core_rst_n) begin
-          iso_q[k] <= 1'b1;
+          iso_copy_q <= 1'b1;
         end else begin
-          iso_q[k] <= iso_en;
+          iso_copy_q <= iso_en_q;
         end
       end
 
+      assign iso_q[k] = iso_copy_q;
+
       // PARTITION INPUT REGISTERS
       always @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!boundary_rst_n_q[k]) begin
           part_rst_n_q[k] <= 1'b0;
           flush_q[k]      <= 1'b1;
           win_valid_q[k]  <= 1'b0;
@@ -346,7 +384,7 @@ module efex_top (
 
       // PARTITION OUTPUT REGISTERS
       always @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!boundary_rst_n_q[k]) begin
           res_valid_q[k]   <= 1'b0;
           buf_release_q[k] <= 1'b0;
         end else begin

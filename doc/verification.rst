@@ -1,0 +1,88 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench (``efex_tb``), written from
+the specification and the interface specification, and by the sign-off command's function checks.
+The expected TOBs come from the reference model (``model/efex_model.py``), which writes the vector
+sets in ``tests/cases`` with ``model/make_vectors.py``. The partition is tested where it stands,
+inside the top, on all four copies.
+
+Bench runs
+----------
+
+Each run is selected by ``+test=NAME``. All ten take about 3 s of simulation together after a
+40 s Verilator build.
+
+==============  ==================================================================================
+run             what it drives and checks
+==============  ==================================================================================
+``workload``    the sustained workload at full link rate, 40 crossings with four to six seeds each,
+                more than the block can take; prints ``seed_interval_cycles`` and gives the
+                activity for power
+``latency``     one seed per crossing at corners, edges and the interior, aligned streams, no
+                contention; prints ``tob_latency_cycles`` and fails above 100
+``resets``      a core reset in mid-traffic (one of minimum length, one ending on a first beat)
+                and a fabric reset in mid-traffic, each with an access in the first cycle after it
+``reset_min``   minimum-length resets alone and together, started in every cycle of an AHB
+                register write and read
+``isolation``   ``ISO_EN`` set and cleared at 140 offsets around a window in flight, then steady
+                isolation and steady scoring; stale scores never reach a later seed
+``powerup``     the power-up sequence of the specification, refused weight writes, ``PART_RST``
+                under ``ISO_EN`` 0, reload with the partitions' weights swapped, scoring at
+                ``SCALE_SHIFT`` 0 against the bench's own network
+``ahb``         every register's reset value, reads and writes, reserved bits, counters cleared on
+                write, every ERROR case, back-to-back, IDLE- and BUSY-separated and waited
+                transfers
+``overflow``    the dense set, 16 seeds a crossing, with ``DROP_FULL`` and ``DROP_RING`` both
+                required to count
+``skew``        link and halo skewed from -8 to +8 cycles, idle cycles inside crossings, ignored
+                extra beats, and a halo stream that runs past the opening of crossing ``X + 2``
+``edges``       the tie rule, the threshold, saturation and edge maxima, at ``SEED_THR`` 0x12C and
+                ``SCALE_SHIFT`` 1
+==============  ==================================================================================
+
+The scoreboard matches every TOB to one expected seed of a crossing sent within the last 16
+crossings with that bcid, and at the end requires ``SEEDS`` to equal the seeds sent and
+``TOBS + DROP_FULL + DROP_RING`` to equal ``SEEDS``.
+
+Mutants
+-------
+
+The sign-off mutant check drew 50 mutants at the top. 45 are caught or proved equivalent, and
+the bars pass. The five survivors cannot be seen at the ports under this specification:
+
+* the clamp on partition 3's ``scan_out[1]``, whose input the RTL ties low;
+* ``buf_release`` of partition 3 pulsing on words other than the last, which with a 2-bit credit
+  count only changes when a window is sent, and which never overwrites a word before it is read;
+* the reset value of the TOB arbiter's pointer, since TOB order is free;
+* the round-robin pointer of bank 5, which only changes which engine waits a cycle;
+* the clear of one sum entry (e 8, p 7) on opening, which 14 counted link beats always rewrite
+  before a scan can read it.
+
+Not yet run
+-----------
+
+* Coverage (it joins CI at RTL freeze).
+* Gate-level simulation of the bench on the synthesized and final netlists.
+* Equivalence of the final netlists.
+
+Own scripts
+-----------
+
+``make own-checks`` runs the checks that the sign-off command does not make. Each prints one
+PASS or FAIL line and fails when its input is missing.
+
+================  ==================================================================================
+target            check
+================  ==================================================================================
+``scan-shift``    a pattern shifted through every chain of a level (both clocks at 10 ns), each
+                  flop inverting, with the partitions' chains through the open clamps at the top
+``iso-xsim``      four-state simulation of the final top netlist with every partition output
+                  unknown and isolation on: no top output is unknown after reset
+``reset-xsim``    four-state simulation of each level: no control output is unknown after reset
+``ir-budget``     VDD_SC and VSS at the partition pins within 2.0% in the top's drop maps
+``slvt-share``    SLVT cells at most 32% at each level
+``flat-timing``   setup and hold across the hierarchy, both final netlists and SPEFs, every mode at
+                  SS and FF
+``clock-report``  clock skew and insertion delay per clock on a routed database
+================  ==================================================================================

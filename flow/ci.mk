@@ -1,0 +1,22 @@
+# CONTINUOUS INTEGRATION
+# The landing checks: the sign-off command's function group at both levels, the partition
+# through placement with the floorplan and scan check, the early constraint check at both
+# levels, and the reference model's self-check.
+SIGNOFF_JOBS ?= 8
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-early
+
+ci: ci-model ci-function ci-flow ci-early
+	@echo "ci: every check passed"
+
+ci-model:
+	python3 -m unittest model/test_model.py
+
+ci-function:
+	signoff run signoff/efex_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/efex_scorer.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/scorer_function
+
+ci-early: ci-flow $(BUILD)/efex_top/1_synth.v
+	signoff run signoff/efex_scorer.toml --early $(BUILD)/efex_scorer/4_place.odb --out $(CI_OUT)/scorer_early
+	signoff run signoff/efex_top.toml --early $(BUILD)/efex_top/1_synth.v --out $(CI_OUT)/top_early

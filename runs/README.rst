@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something. Figures are at SS (0.63 V, 100 C) in ``func`` with 5% OCV
+and 28 ps setup uncertainty, hold at FF, unless a row says otherwise. Placed figures use the
+placement parasitic estimate; routed figures use extracted parasitics. The memories have a
+typical-only Liberty view, so every figure that crosses them is an estimate.
+
+=====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
+run    level        stage reached     WNS (ps)    TNS (ps)     hold      overflow  DRC  cells / util.      record
+=====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
+r01    efex_scorer  placement         -8.6        -106         n/a       n/a       n/a  17,784 / 55.9%     ``r01_mac_lanes`` (24 lanes)
+r02    efex_scorer  placement         -18.4       -2,121       n/a       n/a       n/a  19,088 / 54.1%     ``r01_mac_lanes`` (32 lanes)
+r03    efex_scorer  placement         -6.7        -27          n/a       n/a       n/a  19,025 / 53.8%     ``r03_scorer_repair``
+r04    efex_scorer  final (trial)     +0.8        0            +2.1 FF   0         0    21,009 / 58.4%     ``r04_scorer_trial_route``
+r05    efex_top     global placement  -865        -5,578,640   n/a       n/a       n/a  56,859 synth       ``r05_top_channels``
+b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
+b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
+=====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
+
+r04 ran on the 24-lane placement of r01, so it tested the back end, not the final partition.
