@@ -24,8 +24,25 @@ RTL_efex_scorer := $(sort $(wildcard rtl/lib/*.v rtl/scorer/*.v))
 RTL_efex_top := $(sort $(wildcard rtl/lib/*.v rtl/scorer/*.v rtl/top/*.v))
 SDC_efex_scorer ?= $(or $(SDC_FILE),constraints/efex_scorer.sdc)
 SDC_efex_top ?= $(or $(SDC_FILE),constraints/efex_top.sdc)
+
+# PARTITION VIEWS AT THE TOP
+# The top is floorplanned and placed on the routed partition's LEF and slow Liberty, the views
+# that sign-off reads. Until they exist, or with TOP_VIEWS=place, an early run takes the placed
+# partition's. A top that goes on to the clock tree must start from the routed views.
+FINAL_GOALS := top-final $(BUILD)/efex_top/5_% $(BUILD)/efex_top/6_%
+ROUTED_PARTITION := $(wildcard $(BUILD)/efex_scorer/efex_scorer.lef)
+TOP_VIEWS ?= $(if $(filter $(FINAL_GOALS),$(MAKECMDGOALS))$(ROUTED_PARTITION),final,place)
+ifeq ($(TOP_VIEWS),final)
+PARTITION_LEF := $(BUILD)/efex_scorer/efex_scorer.lef
+PARTITION_LIB := $(BUILD)/efex_scorer/efex_scorer_ss.lib
+else
+PARTITION_LEF := $(BUILD)/efex_scorer/efex_scorer_place.lef
+PARTITION_LIB := $(BUILD)/efex_scorer/efex_scorer_place_SS.lib
+endif
+export PARTITION_LEF_FILE = $(abspath $(PARTITION_LEF))
+export PARTITION_LIB_FILE = $(abspath $(PARTITION_LIB))
 ABSTRACT_efex_scorer :=
-ABSTRACT_efex_top := $(BUILD)/efex_scorer/efex_scorer_place.lef $(BUILD)/efex_scorer/efex_scorer_place_SS.lib
+ABSTRACT_efex_top := $(PARTITION_LEF) $(PARTITION_LIB)
 LEVEL_SCRIPTS_efex_scorer :=
 LEVEL_SCRIPTS_efex_top := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl flow/scripts/bumps.tcl
 
@@ -79,7 +96,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 
 # PLACEMENT
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/$*/3_pdn.odb $(SDC_$*) flow/scripts/place.tcl flow/scripts/scan.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/3_pdn.odb $(ABSTRACT_$*) $(SDC_$*) flow/scripts/place.tcl flow/scripts/scan.tcl \
 	  flow/scripts/common.tcl $(LEVEL_SETTINGS) SIGNOFF_MODE=$(SIGNOFF_MODE)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
@@ -88,11 +105,11 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/scripts/picture.py
 	cd $(BUILD)/$* && klayout -zz -r $(CURDIR)/flow/scripts/picture.py \
 	  -rd layout_file=4_place.def -rd image=4_place.png -rd lefs="$(FLOW_HOME)/platforms/asap7/lef" \
-	  -rd extra_lefs="$(if $(filter efex_top,$*),$(CURDIR)/$(BUILD)/efex_scorer/efex_scorer_place.lef)" \
+	  -rd extra_lefs="$(if $(filter efex_top,$*),$(PARTITION_LEF_FILE))" \
 	  > logs/4_place_picture.log 2>&1
 
-# PARTITION VIEWS
-# The top reads the placed partition as an abstract LEF and a slow-corner timing model.
+# EARLY PARTITION VIEWS
+# The placed partition as an abstract LEF and a slow-corner timing model, for an early top run.
 $(BUILD)/efex_scorer/efex_scorer_place.lef $(BUILD)/efex_scorer/efex_scorer_place_SS.lib &: \
     $(BUILD)/efex_scorer/4_place.odb flow/scripts/abstract.tcl
 	$(call run_stage,4_abstract,efex_scorer,$(OPENROAD) flow/scripts/abstract.tcl)
@@ -119,3 +136,5 @@ clean-flow:
 	rm -rf $(BUILD)/efex_scorer $(BUILD)/efex_top
 
 include flow/backend.mk
+include flow/checks.mk
+include flow/ci.mk

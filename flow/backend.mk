@@ -3,7 +3,7 @@
 
 .PHONY: scorer-final top-final scorer-views
 
-BACKEND_COMMON := flow/scripts/common.tcl flow/scripts/backend.tcl $(FLOW_COMMON)
+BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl $(FLOW_COMMON)
 PARTITION_VIEWS := $(BUILD)/efex_scorer/efex_scorer.lef $(BUILD)/efex_scorer/efex_scorer_ss.latency \
   $(foreach corner,ss tt ff,$(BUILD)/efex_scorer/efex_scorer_$(corner).lib)
 VIEWS_efex_scorer :=
@@ -47,7 +47,7 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.v &: $(BUILD)/%
 # One session a corner, each with only its own Liberty loaded.
 $(BUILD)/efex_scorer/views.stamp: $(BUILD)/efex_scorer/6_final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/efex_scorer/6_final.odb $(SDC_efex_scorer) flow/scripts/views.tcl \
-	  flow/scripts/common.tcl $(FLOW_COMMON)
+	  flow/scripts/common.tcl flow/platform.tcl flow/levels/efex_scorer.tcl
 
 $(PARTITION_VIEWS) &: $(BUILD)/efex_scorer/views.stamp
 	$(call run_stage,6_views_ss,efex_scorer,CORNER=ss $(OPENROAD) flow/scripts/views.tcl)

@@ -35,3 +35,10 @@ set scan_max_length 600
 set place_density 0.62
 set timing_driven 0
 set repair_setup 1
+
+# CLOCK TREE AND ROUTING
+# Extraction took about 8 ps of a 10 ps hold margin at the fast corner, and flat timing reads
+# hold inside the partition 4 to 6 ps worse than the partition alone. At this margin nearly every
+# scan link needs a hold buffer, which is more than the repair's default share of 20% of the cells.
+set hold_margin 15
+set hold_buffer_percent 40

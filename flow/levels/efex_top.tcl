@@ -6,12 +6,17 @@ set black_boxes {efex_scorer}
 set flatten 1
 
 # FLOORPLAN
-# Spine of four back-to-back bank pairs with a logic channel between pairs and at both ends.
+# No gap between macros, or between a macro and the core edge, is wider than one channel.
+# Logic strips line all four core edges. The partition level sets the partition's width, so the
+# spine keeps a full channel at both ends and between pairs, and the rest, about 6 um, goes
+# between the two banks of each pair, whose pins face away from it.
 set bank_width 16.720
 set bank_height 84.0
 set pin_pitch 0.192
 set channel 12.0
-set spine_width [expr {8 * $bank_width + 5 * $channel}]
+set core_width_sum {$channel + $partition_width + $channel + $partition_width + $channel}
+set core_height_sum {$channel + $partition_height + $channel + $bank_height + $channel + $partition_height + $channel}
+set pair_gap_sum {($core_width - 8 * $bank_width - 5 * $channel) / 4}
 set core_margin 2.16
 set repair_allowance 1.0
 set macro_halo 1.0
@@ -32,8 +37,10 @@ set scan_chain_clocks {clk clk clk clk clk clk clk fab_clk}
 set scan_max_length 600
 
 # PLACEMENT
-# The channels hold the top's cells at about 85% of their free area.
-set place_density 0.95
-set timing_driven 0
-# Setup repair waits for the top to come within reach of its clock.
-set repair_setup 0
+set place_density 0.70
+set timing_driven 1
+set repair_setup 1
+
+# CLOCK TREE AND ROUTING
+set hold_margin 10
+set hold_buffer_percent 20

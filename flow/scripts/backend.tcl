@@ -2,7 +2,6 @@
 # Repair and reports see both corners. The fakeram macros have one typical view, read at both.
 set corners {slow SS fast FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin 10
 # Each threshold voltage has its own implant layer, so its gaps take its own filler.
 set fill_cells {}
 foreach vt {L R SL} {

@@ -5,6 +5,11 @@ set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$build_root
 file mkdir $out_dir
 set_thread_count 4
 
+# Partition views read by the top before its clock tree, the routed ones unless make says otherwise
+set partition_dir $build_root/efex_scorer
+set partition_lef [expr {[info exists ::env(PARTITION_LEF_FILE)] ? $::env(PARTITION_LEF_FILE) : "$partition_dir/efex_scorer.lef"}]
+set partition_lib [expr {[info exists ::env(PARTITION_LIB_FILE)] ? $::env(PARTITION_LIB_FILE) : "$partition_dir/efex_scorer_ss.lib"}]
+
 # The flow's own SDC leaves both test inputs free, so that repair sees the shift paths.
 if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
   set sdc_file $::env(SDC_FILE)

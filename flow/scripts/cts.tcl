@@ -162,7 +162,7 @@ estimate_parasitics -placement
 report_stage 5_cts_pre_repair
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 global_connect

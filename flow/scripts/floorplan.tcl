@@ -1,8 +1,9 @@
 source [file dirname [info script]]/common.tcl
 
 if {$level eq "efex_top"} {
-  read_platform $build_root/efex_scorer/efex_scorer_place.lef
-  read_liberty $build_root/efex_scorer/efex_scorer_place_SS.lib
+  read_platform $partition_lef
+  read_liberty $partition_lib
+  puts "partition views $partition_lef $partition_lib"
 } else {
   read_platform
 }
@@ -43,11 +44,10 @@ if {$level eq "efex_scorer"} {
   set partition [lindex [instances_of efex_scorer] 0]
   set partition_width [microns [[$partition getMaster] getWidth]]
   set partition_height [microns [[$partition getMaster] getHeight]]
-  # The core is the spine's width, rounded up to whole sites, and the stack of the south strip,
-  # two partition rows, the spine and the channels beside it, rounded up to whole rows.
-  set core_width [expr {ceil($spine_width / $site_width - 1e-6) * $site_width}]
-  set core_height [expr {$channel + 2 * $partition_height + 2 * $channel + $bank_height}]
-  set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+  # Both sizes are rounded down to whole sites and rows, so that no gap grows past a channel.
+  set core_width [expr {floor([expr $core_width_sum] / $site_width + 1e-6) * $site_width}]
+  set core_height [expr {floor([expr $core_height_sum] / $row_height + 1e-6) * $row_height}]
+  set pair_gap [expr $pair_gap_sum]
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
 }

@@ -1,6 +1,6 @@
 # SPINE
-# Bank pair k, k-th from the west, holds banks (k + 1) mod 4 and (k + 1) mod 4 + 4 back to back,
-# the western one facing west and its partner mirrored to face east.
+# Bank pair k, k-th from the west, holds banks (k + 1) mod 4 and (k + 1) mod 4 + 4, the western
+# one facing west and its partner mirrored to face east across the gap inside the pair.
 
 set banks [dict create]
 foreach inst [instances_of fakeram_256x128] {
@@ -10,24 +10,30 @@ foreach inst [instances_of fakeram_256x128] {
   dict set banks $index $inst
 }
 set spine_y [expr {$core_lly + $channel + $partition_height + $channel}]
+# place_at rounds each bank down to a site. The gap inside a pair takes two sites more, so that
+# the rounding never widens a channel, the strip at the east end included.
+set x [expr {$core_llx + $channel}]
 for {set k 0} {$k < 4} {incr k} {
   set west_bank [expr {($k + 1) % 4}]
-  set pair_x [expr {$core_llx + $channel + $k * (2 * $bank_width + $channel)}]
   set west_inst [dict get $banks $west_bank]
-  place_at $west_inst $pair_x $spine_y R0
-  set east_x [expr {ceil([microns [[$west_inst getBBox] xMax]] / $site_width - 1e-6) * $site_width}]
-  place_at [dict get $banks [expr {$west_bank + 4}]] $east_x $spine_y MY
+  set east_inst [dict get $banks [expr {$west_bank + 4}]]
+  place_at $west_inst $x $spine_y R0
+  set x [expr {[microns [[$west_inst getBBox] xMax]] + $pair_gap + 2 * $site_width}]
+  place_at $east_inst $x $spine_y MY
+  set x [expr {[microns [[$east_inst getBBox] xMax]] + $channel}]
 }
 
 # PARTITIONS
-# Two rows of two, pin edges toward the spine, a channel between the two of each row.
+# Two rows of two, pin edges toward the spine. The eastern pair is rounded east to a track, so
+# that the strip east of it stays within a channel.
 set lower_y [expr {$core_lly + $channel}]
 set upper_y [expr {$spine_y + $bank_height + $channel}]
-set east_x [expr {floor(($core_urx - $partition_width) / 0.048) * 0.048}]
+set west_x [expr {$core_llx + $channel}]
+set east_x [expr {ceil(($core_urx - $channel - $partition_width) / 0.048 - 1e-6) * 0.048}]
 foreach {name x y orientation} [list \
-    u_scorer0 $core_llx $lower_y R0 \
+    u_scorer0 $west_x $lower_y R0 \
     u_scorer1 $east_x $lower_y R0 \
-    u_scorer2 $core_llx $upper_y MX \
+    u_scorer2 $west_x $upper_y MX \
     u_scorer3 $east_x $upper_y MX] {
   place_macro -macro_name $name -location [list $x [snap $y 0.048]] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM

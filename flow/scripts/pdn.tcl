@@ -34,7 +34,8 @@ pdngen
 if {$level eq "efex_top"} {
   join_straps $ground_net {M7 M8 M9} [dbu 4.0]
   join_straps $switched_net M8 [dbu [expr {$channel + 4.0}]]
-  join_straps $switched_net M9 [dbu [expr {$bank_height + 2 * $channel + 8.0}]]
+  # The M9 straps of a partition end at its last M8 strap, up to a pitch inside its edge.
+  join_straps $switched_net M9 [dbu [expr {$bank_height + 2 * $channel + 2 * 12.5}]]
   add_supply_pins $switched_net $power_pin_layer
 }
 

@@ -15,7 +15,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
   -nets [list $power_net $ground_net]
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins \
   -nets [list $power_net $ground_net]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300 \
+# M5 runs at half the M6 pitch, so that the 4 um of rows inside each bank pair always meet a
+# VDD_AO and VSS pair. At 5.4 um some of them were left without one (PSM-0069).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300 \
   -nets [list $power_net $ground_net]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -nets [list $power_net $ground_net]

@@ -3,7 +3,7 @@ source $flow_dir/scripts/scan.tcl
 
 read_db $out_dir/3_pdn.odb
 if {$level eq "efex_top"} {
-  read_libraries $build_root/efex_scorer/efex_scorer_place_SS.lib
+  read_libraries $partition_lib
 } else {
   read_libraries
 }
