@@ -599,15 +599,23 @@ Its pins sit on the north edge, centred. The two window buffers are placed by th
 weight store on the east side with its pins (all on its west edge) facing the MAC array.
 
 The top has a horizontal spine across the middle of the die, 84 um tall, holding the eight banks
-as four back-to-back pairs with their pins facing outward and 12 um logic channels between the
-pairs and at both ends. Bank pair ``k`` holds banks ``(k + 1) mod 4`` and ``(k + 1) mod 4 + 4`` and is
-placed ``k``-th from the west, next to link lane ``k``. ``u_scorer0`` and ``u_scorer1`` sit below the
-spine (R0) and ``u_scorer2`` and ``u_scorer3`` above it (MX), so every partition's pin edge faces the
-spine across a 12 um channel. A 12 um strip along the south edge holds the formatter, the TOB
-register, the AHB slave and the CSRs, and a 12 um channel separates the two partitions of each
-row. No gap in the top is wider than 12 um. The link pins are on the west edge, the halo pins on
-the east edge, and the TOB, AHB, test, clock and reset pins on the south edge. Top signals use
-M1 to M7, with M7 only north to south over the partitions. M8 and M9 carry power.
+as four pairs with their pins facing outward. Bank pair ``k`` holds banks ``(k + 1) mod 4`` and
+``(k + 1) mod 4 + 4`` and is placed ``k``-th from the west, next to link lane ``k``. 12 um logic
+channels separate the pairs and the spine's ends, and a gap of about 6 um, which the partition
+width leaves, separates the two banks of a pair. ``u_scorer0`` and ``u_scorer1`` sit below the spine
+(R0) and ``u_scorer2`` and ``u_scorer3`` above it (MX), so every partition's pin edge faces the
+spine across a 12 um channel, and a 12 um channel separates the two partitions of each row.
+
+The top's own logic turned out about four times the plan's 15,000 cells, so 12 um strips run
+along all four die edges as well. No gap is wider than 12 um. The outline is the sum of its parts:
+the width is 12 + 90.88 + 12 + 90.88 + 12 um (strips, two partitions and the channel between them)
+and the height 12 + 96.12 + 12 + 84 + 12 + 96.12 + 12 um, rounded down to whole sites and rows,
+which gives a die of 222.0 x 328.3 um. The channels hold 20,961 um2 of rows, of which placement
+uses 58% after repair.
+
+The link pins are on the west edge, the halo pins on the east edge, and the TOB, AHB, test,
+clock and reset pins on the south edge. Top signals use M1 to M7, with M7 only north to
+south over the partitions. M8 and M9 carry power.
 
 East-west track budget
 ~~~~~~~~~~~~~~~~~~~~~~
