@@ -61,3 +61,9 @@ name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func", "iso", "shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
+
+# TEST INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no logic that test mode changes (its clamps are in the top); the port keeps the partition's test interface equal to the top's, and the scan netlist may use it"

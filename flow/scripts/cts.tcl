@@ -147,6 +147,8 @@ if {[llength $partitions] > 0} {
       }
     }
     $iterm connect $best
+    # The new load changes the branch net, so its estimate is renewed before the buffer goes in.
+    estimate_parasitics -placement
     insert_buffer -net [$best getName] -load_pins [get_pins $name/clk] -buffer_cell BUFx12_ASAP7_75t_L \
       -location [list [microns $x] [expr {[microns $y] - 2.0}]] -buffer_name ${name}_clkbuf -net_name ${name}_clk
     puts [format "%s clock from %s, %.1f ps off its target" $name [$best getName] $best_cost]
