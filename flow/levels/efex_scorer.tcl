@@ -25,6 +25,14 @@ set power_pin_layer M6
 # POWER
 set power_net VDD
 set ground_net VSS
+# M5 runs at half the M6 pitch, so that the top rows beside the window buffers' halos meet a
+# strap within 1.4 um. At 5.4 um these rows dropped 2.0 mV.
+set core_strap_pitch 2.7
+# Each window buffer draws about 5 mA over its M4 rails. A single M5 strap above one dropped
+# 11 mV, so the buffers get a grid of their own with wide M5 straps at a fine pitch.
+set window_ram fakeram_32x46
+set window_strap_width 0.216
+set window_strap_pitch 1.08
 
 # SCAN
 set scan_chains 4

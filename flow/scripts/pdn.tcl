@@ -15,11 +15,21 @@ if {$level eq "efex_scorer"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch \
+    -offset 0.300
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
+
+  # WINDOW BUFFER GRID
+  define_pdn_grid -name window -voltage_domains CORE -macro -cells $window_ram \
+    -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid window -layer M5 -width $window_strap_width \
+    -spacing [expr {$window_strap_pitch / 2.0 - $window_strap_width}] -pitch $window_strap_pitch \
+    -offset 0.300
+  add_pdn_connect -grid window -layers {M4 M5}
+  add_pdn_connect -grid window -layers {M5 M6}
 
   # SRAM GRID
   # The SRAM supply pins are M4 stripes, met by the M5 straps above them.
