@@ -16,6 +16,7 @@ r04    efex_scorer  final (trial)     +0.8        0            +2.1 FF   0      
 r05    efex_top     global placement  -865        -5,578,640   n/a       n/a       n/a  56,859 synth       ``r05_top_channels``
 r06    efex_top     placement         -104.3      -2,180       n/a       n/a       n/a  85,273 / 58.3%     ``r05_top_channels``
 r07    efex_scorer  final             -79.1       -321         +9.8 FF   0         0    22,705 / 57.8%     ``r07_scorer_final``
+r08    efex_scorer  ECO on final      +5.5        0            +12.8 FF  0         0    22,773 / 57.9%     ``r08_scorer_eco``
 b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
 b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
 =====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================

@@ -1,0 +1,36 @@
+# TIMING ECO ON THE ROUTED PARTITION
+# Included by the Makefile after the back end. The stage is timed in the func mode, which is set
+# only in its own recipes, so that the flow's stamps and their SIGNOFF_MODE stay as they are.
+
+.PHONY: scorer-eco scorer-eco-views
+
+ECO_DIR := $(BUILD)/efex_scorer
+ECO_OUTPUTS := $(foreach suffix,.odb .def .v .gds .rpt _ss.spef _tt.spef _ff.spef,$(ECO_DIR)/7_eco$(suffix))
+ECO_VIEWS := $(ECO_DIR)/7_eco_efex_scorer.lef \
+  $(foreach corner,ss tt ff,$(ECO_DIR)/7_eco_efex_scorer_$(corner).lib)
+ECO_INPUTS := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_ss.spef $(ECO_DIR)/6_final_ff.spef \
+  $(SDC_efex_scorer) flow/scripts/eco.tcl flow/scripts/common.tcl flow/scripts/backend.tcl \
+  flow/platform.tcl flow/levels/efex_scorer.tcl
+ECO_RUN = LEVEL=efex_scorer SDC_FILE=$(SDC_efex_scorer) SIGNOFF_MODE=func
+
+# The log stays beside the outputs, since logs/runtime.txt belongs to the flow's own stages.
+define run_eco
+@echo "efex_scorer $(1)"
+@start=$$(date +%s); \
+  $(ECO_RUN) $(2) $(OPENROAD) flow/scripts/eco.tcl > $(ECO_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(ECO_DIR)/$(1).log; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s"
+endef
+
+scorer-eco: $(ECO_OUTPUTS)
+
+scorer-eco-views: $(ECO_VIEWS)
+
+$(ECO_OUTPUTS) &: $(ECO_INPUTS)
+	$(call run_eco,7_eco,)
+
+# One session a corner, each with only its own Liberty loaded.
+$(ECO_VIEWS) &: $(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco_ss.spef $(ECO_DIR)/7_eco_tt.spef $(ECO_DIR)/7_eco_ff.spef
+	$(call run_eco,7_eco_views_ss,CORNER=ss)
+	$(call run_eco,7_eco_views_tt,CORNER=tt)
+	$(call run_eco,7_eco_views_ff,CORNER=ff)
