@@ -137,4 +137,5 @@ clean-flow:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/eco.mk
 include flow/ci.mk

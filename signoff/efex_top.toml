@@ -39,8 +39,8 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "efex_scorer"
 lef = "build/efex_scorer/efex_scorer.lef"
-gds = "build/efex_scorer/6_final.gds"
-lib = { slow = "build/efex_scorer/efex_scorer_ss.lib", typical = "build/efex_scorer/efex_scorer_tt.lib", fast = "build/efex_scorer/efex_scorer_ff.lib" }
+gds = "build/efex_scorer/7_eco.gds"
+lib = { slow = "build/efex_scorer/7_eco_efex_scorer_ss.lib", typical = "build/efex_scorer/7_eco_efex_scorer_tt.lib", fast = "build/efex_scorer/7_eco_efex_scorer_ff.lib" }
 
 # SCAN
 [[inserted]]
