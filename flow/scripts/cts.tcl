@@ -116,6 +116,7 @@ if {[llength $partitions] > 0} {
   puts [format "top mean arrival %.1f ps, partition latency %.1f ps, branch target %.1f ps" \
     $top_mean $partition_latency $target]
 
+  set branches [dict create]
   foreach name $partitions {
     lassign [dict get $macro_clocks $name] iterm root
     set box [$iterm getBBox]
@@ -146,8 +147,14 @@ if {[llength $partitions] > 0} {
         set best_cost $cost
       }
     }
+    dict set branches $name [list $iterm $best $x $y $best_cost]
+  }
+
+  # Every branch is chosen from the same timing before any pin moves, since an edit of the
+  # netlist invalidates the arrivals that the search reads.
+  dict for {name branch} $branches {
+    lassign $branch iterm best x y best_cost
     $iterm connect $best
-    # The new load changes the branch net, so its estimate is renewed before the buffer goes in.
     estimate_parasitics -placement
     insert_buffer -net [$best getName] -load_pins [get_pins $name/clk] -buffer_cell BUFx12_ASAP7_75t_L \
       -location [list [microns $x] [expr {[microns $y] - 2.0}]] -buffer_name ${name}_clkbuf -net_name ${name}_clk
