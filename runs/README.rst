@@ -17,6 +17,7 @@ r05    efex_top     global placement  -865        -5,578,640   n/a       n/a    
 r06    efex_top     placement         -104.3      -2,180       n/a       n/a       n/a  85,273 / 58.3%     ``r05_top_channels``
 r07    efex_scorer  final             -79.1       -321         +9.8 FF   0         0    22,705 / 57.8%     ``r07_scorer_final``
 r08    efex_scorer  ECO on final      +5.5        0            +12.8 FF  0         0    22,773 / 57.9%     ``r08_scorer_eco``
+r09    efex_top     clock tree        -329.0      -49,812      -196 FF   n/a       n/a  87,395 / failed    ``r09_top_cts``
 b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
 b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
 =====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
