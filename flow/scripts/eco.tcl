@@ -253,6 +253,14 @@ close $report
 set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
   --output $out_dir/7_eco.lyt --lef-files $tech_lef {*}$cell_lefs {*}$sram_lefs --reference-dir $out_dir
+# The DEF's folder also holds the partition's views, which KLayout would read as a second copy
+# of the same macro, so only the listed LEFs are read.
+set lyt_file [open $out_dir/7_eco.lyt]
+set lyt [read $lyt_file]
+close $lyt_file
+set lyt_file [open $out_dir/7_eco.lyt w]
+puts -nonewline $lyt_file [string map {<lefdef> <lefdef><read-lef-with-def>false</read-lef-with-def>} $lyt]
+close $lyt_file
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/7_eco.def \
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$out_dir/7_eco.gds \

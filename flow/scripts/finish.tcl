@@ -60,6 +60,14 @@ if {$level eq "efex_top"} {
 }
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
   --output $out_dir/6_final.lyt --lef-files {*}$lefs --reference-dir $out_dir
+# The DEF's folder also holds the partition's views, which KLayout would read as a second copy
+# of the same macro, so only the listed LEFs are read.
+set lyt_file [open $out_dir/6_final.lyt]
+set lyt [read $lyt_file]
+close $lyt_file
+set lyt_file [open $out_dir/6_final.lyt w]
+puts -nonewline $lyt_file [string map {<lefdef> <lefdef><read-lef-with-def>false</read-lef-with-def>} $lyt]
+close $lyt_file
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/6_final.def \
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$out_dir/6_final.gds \
