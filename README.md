@@ -14,45 +14,56 @@ switched VDD_SC.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Figures come from commit
-`HEAD` of this README unless a row names another.
+Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
+memories have a typical-only timing view, so every timing figure that crosses them is an
+estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | seed interval, sustained workload | at most 9.0 cycles | 7.60 cycles | bench `workload` (b02) |
 | last window tower to TOB, no contention | at most 100 cycles | 81 cycles | bench `latency` |
-| partition size (32 MAC lanes) | about 21,000 cells | 17,313 synthesized, 19,025 placed | r01, r03 |
-| partition utilization | 54% | 53.8% | r03 |
-| partition placed WNS at SS, `func` | within about 47 ps | -6.7 ps | r03 |
-| partition routed (trial, 24 lanes) | setup and hold met, no DRC | +0.8 ps, +2.1 ps hold, 0 markers | r04 |
-| top size (own logic) | 45,000 synthesized (1.5 x 30,000) | about 66,000 | r05 |
-| top placed WNS at SS, `func` | within about 47 ps | -938 ps | r05 |
-| top channels | at most 12 um | 12.06 um widest gap | r05 |
-| scan chains | about 600 flops each | partition 504, top 2,307 | r03, r05 |
-| SLVT share | at most 32% | partition 0.5%, top 0.2% | r03, r05 |
-| sign-off function group | pass | lock, design, bench, mutants pass at both levels | CI |
+| partition size (32 MAC lanes) | about 21,000 cells | 17,310 synthesized, 22,773 routed | r01, r08 |
+| partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r08 |
+| partition setup at SS, hold at FF, routed | 0 ps or better | +5.5 ps, +12.8 ps after the ECO | r08 |
+| partition DRC markers | 0 | 0 | r07, r08 |
+| partition IR drop (own grid) | 0.4% | 1.59% in sign-off; 0.17% (VDD), 0.20% (VSS) measured on the new grid | sign-off, r10 |
+| top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,223 | sign-off `size` |
+| top placed WNS at SS | within about 47 ps | -104 ps | r06 |
+| top channels | at most 12 um | 12.00 um widest gap | r06 |
+| scan chains | about 600 flops each | partition 504, top 2,307 | r03, r06 |
+| SLVT share | at most 32% | partition 0.5%, top 0.2% | r03, r06 |
+| RTL coverage (top bench) | 90% lines and branches | 98.9% lines, 98.6% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 | sign-off `mutants` |
 
 ## Closed and open
 
 Closed:
 
-* Specification, interface, review table, reference model, full RTL of both levels and the
-  self-checking testbench. `signoff run --only lock,design,bench,mutants` passes at both levels
-  (29 of 30 mutants caught over all modules, 16 of 20 in control logic).
-* The partition floorplan, grid and placement, held to its targets by the floorplan and scan
-  check, and the early constraint check at both levels in every mode.
-* Throughput and latency targets.
+* Specification, interface, review table, reference model, full RTL of both levels, and the
+  self-checking testbench written from the specification. `signoff run --only
+  lock,design,bench,mutants` passes at both levels, and at the top coverage and gate-level
+  simulation of the synthesized netlist pass too.
+* The partition is placed, routed, streamed to GDS and closed in timing by a scripted ECO. Its
+  first whole sign-off run passed 23 checks, among them equivalence, crossings, gate-level
+  simulation, coverage, mutants, DRC and LVS. It failed setup (fixed by the ECO), slew at three
+  scan pins, IR drop (fixed by the new grid, measured but not yet signed off), an unread input
+  (now listed) and the record.
+* The top's floorplan, grid and placement at full size with all 20 SRAMs, and the early
+  constraint check at both levels in every mode.
 
 Open:
 
-* The top's own logic is about four times the plan's 15,000 cells (write queues, sum arrays,
-  tower stores and port registers alone hold about 12,000 flops), so it exceeds the size
-  ceiling and fills its channels at about 84%. Its placed timing misses by about 940 ps, and its
-  scan chains are four times the planned length.
-* Routing, GDS and the full sign-off run of the top, and the full sign-off run of the partition,
-  are in progress. Every miss is listed in `signoff/pending`.
-* Coverage, gate-level simulation and equivalence have not been run yet.
-
+* **The design is not signed off.** No level has given SIGNOFF PASS. `signoff/pending` lists
+  every miss.
+* The top's own logic is about four times the plan's 15,000 cells, so it exceeds the size
+  ceiling, needs 12 um strips on every die edge, and holds chains of about 2,300 flops.
+* The top's placed timing misses by 104 ps. Its clock tree ran once with three partitions on the
+  clock root (r09); the fix is in the flow, and routing, GDS and sign-off of the top are not
+  done.
+* The own scripts that need the final top (scan shift, isolation and reset simulations, IR
+  budget, flat timing, clock report) have run only on the partition and on synthesized or
+  scratch netlists.
+* RTL freeze is not declared.
 ## Using the repository
 
 Tools that the project needs, installed on the machine: `signoff` (the project's sign-off
