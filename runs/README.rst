@@ -18,7 +18,7 @@ r06    efex_top     placement         -104.3      -2,180       n/a       n/a    
 r07    efex_scorer  final             -79.1       -321         +9.8 FF   0         0    22,705 / 57.8%     ``r07_scorer_final``
 r08    efex_scorer  ECO on final      +5.5        0            +12.8 FF  0         0    22,773 / 57.9%     ``r08_scorer_eco``
 r09    efex_top     clock tree        -329.0      -49,812      -196 FF   n/a       n/a  87,395 / failed    ``r09_top_cts``
-r10    efex_scorer  grid (measured)   n/a         n/a          n/a       n/a       n/a  VDD 0.17%, VSS 0.20%  ``r10_scorer_grid``
+r10    efex_scorer  grid (measured)   n/a         n/a          n/a       n/a       n/a  IR 0.17% / 0.20%   ``r10_scorer_grid``
 b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
 b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
 =====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
