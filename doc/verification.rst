@@ -59,12 +59,25 @@ the bars pass. The five survivors cannot be seen at the ports under this specifi
 * the clear of one sum entry (e 8, p 7) on opening, which 14 counted link beats always rewrite
   before a scan can read it.
 
+Known weaknesses
+----------------
+
+* The mixed-window drop (a window read while crossing ``X + 16`` overwrites its slot) cannot be
+  reached by traffic inside the specification, because the seed queue drops seeds of age 13 or
+  more first. It was exercised only by a unit test of the gather path outside this testbench.
+* The write-queue bound rests on the arrival argument in the specification and on the
+  overflow flag staying clear in the ``skew`` and ``workload`` runs, not on a formal proof.
+* The abandonment of a crossing's rows when crossing ``X + 2`` starts early is outside the
+  allowed skew; only the late-halo case of the ``skew`` run reaches it.
+* The bench checks TOB contents and counts, not their order, since the order is free.
+
 Not yet run
 -----------
 
-* Coverage (it joins CI at RTL freeze).
-* Gate-level simulation of the bench on the synthesized and final netlists.
-* Equivalence of the final netlists.
+* Gate-level simulation and equivalence of the top's final netlist, which does not exist yet.
+  The top's synthesized netlist passes every run from all four starts, and the partition's
+  synthesized and final netlists pass too.
+* Coverage joins CI at RTL freeze. The top bench reaches 98.9% of lines and 98.6% of branches.
 
 Own scripts
 -----------
