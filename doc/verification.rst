@@ -48,8 +48,9 @@ crossings with that bcid, and at the end requires ``SEEDS`` to equal the seeds s
 Mutants
 -------
 
-The sign-off mutant check drew 50 mutants at the top. 45 are caught or proved equivalent, and
-the bars pass. The five survivors cannot be seen at the ports under this specification:
+The sign-off mutant check draws 50 mutants at the top. In its last run 29 of 30 over all modules
+and 15 of 20 in control logic were caught (the bars are 26 and 14), the rest proved equivalent or
+set aside, and the survivors below cannot be seen at the ports under this specification:
 
 * the clamp on partition 3's ``scan_out[1]``, whose input the RTL ties low;
 * ``buf_release`` of partition 3 pulsing on words other than the last, which with a 2-bit credit
