@@ -19,6 +19,8 @@ r07    efex_scorer  final             -79.1       -321         +9.8 FF   0      
 r08    efex_scorer  ECO on final      +5.5        0            +12.8 FF  0         0    22,773 / 57.9%     ``r08_scorer_eco``
 r09    efex_top     clock tree        -329.0      -49,812      -196 FF   n/a       n/a  87,395 / failed    ``r09_top_cts``
 r10    efex_scorer  grid (measured)   n/a         n/a          n/a       n/a       n/a  IR 0.17% / 0.20%   ``r10_scorer_grid``
+r11    efex_scorer  final, new grid   -50.8       -82          +11.0 FF  0         0    22,718 / 57.9%     ``r08_scorer_eco``
+r12    efex_scorer  ECO on final      +3.6        0            +11.5 FF  0         0    22,782 / 57.9%     ``r08_scorer_eco``
 b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
 b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
 =====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================

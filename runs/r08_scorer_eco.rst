@@ -37,3 +37,21 @@ mean clock latency     229.3     225.4
 
 This run was made on the partition before its grid was strengthened for IR drop. The ECO is run
 again on the rebuilt partition.
+
+Rebuilt partition
+-----------------
+
+With the grid of r10 the partition was routed again (r11: -50.8 ps setup, TNS -82 ps, +11.0 ps
+hold at FF, 0 markers) and the same ECO stage run on it (r12). Here cutting the two delay cells
+first made setup worse (-95.2 ps) and hold went to -7.2 ps, and sizing then brought setup to
++10.7 ps before hold repair added 36 buffers.
+
+=====================  ========  ========
+figure (extracted)     r11       r12
+=====================  ========  ========
+setup WNS at SS        -50.8     +3.6
+hold at FF             +11.0     +11.5
+hold at SS             +35.3     +35.8
+cells                  22,718    22,782
+DRC markers            0         0
+=====================  ========  ========

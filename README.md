@@ -22,10 +22,10 @@ estimate.
 | --- | --- | --- | --- |
 | seed interval, sustained workload | at most 9.0 cycles | 7.60 cycles | bench `workload` (b02) |
 | last window tower to TOB, no contention | at most 100 cycles | 81 cycles | bench `latency` |
-| partition size (32 MAC lanes) | about 21,000 cells | 17,310 synthesized, 22,773 routed | r01, r08 |
-| partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r08 |
-| partition setup at SS, hold at FF, routed | 0 ps or better | +5.5 ps, +12.8 ps after the ECO | r08 |
-| partition DRC markers | 0 | 0 | r07, r08 |
+| partition size (32 MAC lanes) | about 21,000 cells | 17,310 synthesized, 22,782 routed | r01, r12 |
+| partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r12 |
+| partition setup at SS, hold at FF, routed | 0 ps or better | +3.6 ps, +11.5 ps after the ECO | r12 |
+| partition DRC markers | 0 | 0 | r12 |
 | partition IR drop (own grid) | 0.4% | 1.59% in sign-off; 0.17% (VDD), 0.20% (VSS) measured on the new grid | sign-off, r10 |
 | top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,223 | sign-off `size` |
 | top placed WNS at SS | within about 47 ps | -104 ps | r06 |
