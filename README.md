@@ -26,7 +26,8 @@ estimate.
 | partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r12 |
 | partition setup at SS, hold at FF, routed | 0 ps or better | +3.6 ps, +11.5 ps after the ECO | r12 |
 | partition DRC markers | 0 | 0 | r12 |
-| partition IR drop (own grid) | 0.4% | 1.59% in sign-off; 0.17% (VDD), 0.20% (VSS) measured on the new grid | sign-off, r10 |
+| partition IR drop (own grid) | 0.4% | passes in sign-off on the new grid (1.59% before it) | sign-off, r10 |
+| partition whole sign-off run | SIGNOFF PASS | 26 checks pass; electrical fails on one slew pin (0.375 ns against 0.32) | sign-off on r12 |
 | top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,223 | sign-off `size` |
 | top placed WNS at SS | within about 47 ps | -104 ps | r06 |
 | top channels | at most 12 um | 12.00 um widest gap | r06 |
@@ -44,10 +45,10 @@ Closed:
   lock,design,bench,mutants` passes at both levels, and at the top coverage and gate-level
   simulation of the synthesized netlist pass too.
 * The partition is placed, routed, streamed to GDS and closed in timing by a scripted ECO. Its
-  first whole sign-off run passed 23 checks, among them equivalence, crossings, gate-level
-  simulation, coverage, mutants, DRC and LVS. It failed setup (fixed by the ECO), slew at three
-  scan pins, IR drop (fixed by the new grid, measured but not yet signed off), an unread input
-  (now listed) and the record.
+  whole sign-off run on the ECO database passes 26 checks, among them slack in every mode and
+  corner, IR drop, equivalence, crossings, gate-level simulation, coverage, mutants, DRC and
+  LVS. Only one pin over the slew limit is left (listed in `signoff/pending`), so the
+  partition is not signed off yet.
 * The top's floorplan, grid and placement at full size with all 20 SRAMs, and the early
   constraint check at both levels in every mode.
 
