@@ -15,6 +15,8 @@ switched VDD_SC.
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
+partition's figures come from the RTL and flow of commit `0f8c6c6`, the top's placement figures
+from commit `c98730e`, and the bench figures from the RTL of commit `0d35a67` onwards. The
 memories have a typical-only timing view, so every timing figure that crosses them is an
 estimate.
 
