@@ -29,7 +29,7 @@ estimate.
 | partition setup at SS, hold at FF, routed | 0 ps or better | +3.6 ps, +11.5 ps after the ECO | r12 |
 | partition DRC markers | 0 | 0 | r12 |
 | partition IR drop (own grid) | 0.4% | passes in sign-off on the new grid (1.59% before it) | sign-off, r10 |
-| partition whole sign-off run | SIGNOFF PASS | 26 checks pass; electrical fails on one slew pin (0.375 ns against 0.32) | sign-off on r12 |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open on one slew pin (0.375 ns against 0.32) | sign-off on r12 |
 | top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,223 | sign-off `size` |
 | top placed WNS at SS | within about 47 ps | -104 ps | r06 |
 | top channels | at most 12 um | 12.00 um widest gap | r06 |
@@ -47,7 +47,7 @@ Closed:
   lock,design,bench,mutants` passes at both levels, and at the top coverage and gate-level
   simulation of the synthesized netlist pass too.
 * The partition is placed, routed, streamed to GDS and closed in timing by a scripted ECO. Its
-  whole sign-off run on the ECO database passes 26 checks, among them slack in every mode and
+  whole sign-off run on the ECO database gives SIGNOFF OPEN: 27 checks pass, among them slack in every mode and
   corner, IR drop, equivalence, crossings, gate-level simulation, coverage, mutants, DRC and
   LVS. Only one pin over the slew limit is left (listed in `signoff/pending`), so the
   partition is not signed off yet.
