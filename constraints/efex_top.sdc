@@ -54,6 +54,15 @@ if {$sdc_mode eq "flow"} {
   # runs at 10 ns and the mission modes hold scan_en at 0, so its setup at 941 ps never occurs,
   # and repairing it would buffer every SE pin for nothing.
   set_false_path -setup -from [get_ports scan_en]
+  # test_mode is held constant in every sign-off mode (0 in func and iso, 1 in shift), so no
+  # edge of it is ever timed there. Left free at the core period, its path through the clamps to
+  # scan_out has no budget at all (half the period in, half out) and read -304 ps at the clock
+  # tree (r09), which repair then spends buffers on. Hold from it stays timed. Placement keeps
+  # the path: with it false, timing-driven placement pulled the halo transmitter's FIFO to the
+  # halo pins on the east edge and its writes missed by 315 ps (TNS -283 ns against -9 ns, r13).
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_false_path -setup -from [get_ports test_mode]
+  }
 }
 
 # ISOLATION

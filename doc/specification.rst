@@ -675,3 +675,20 @@ VSS     2.0%, with both domains'    0.4%                        2.4%
 The sign-off limit of each level holds every rail to its level's own figure (2.4% at the top,
 0.4% in the partition). The IR budget script reads the top's drop maps and holds VDD_SC and VSS
 at the partition pins to 2.0%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0d35a67``: the files under ``rtl/`` as that commit left them. The
+runs of the first full pass call for no functional change, and the review table's cases all
+stand on that RTL. From the freeze on, an RTL change needs a reason from a timing or sign-off
+report, a review finding or a failing test, and its commit message gives it; the top bench's
+coverage runs in CI at both levels. The die areas at the freeze are sign-off goals: 8,736 um2
+for the partition (the 54% outline, 90.880 x 96.120 um) and 72,903 um2 for the top (222.048 x
+328.320 um, built from the parts and 12 um channels).
+
+The top's timing is not closed at the freeze. The paths that still miss after its placement
+(formatter queue to ``tob_data``, ``newest_xing`` through the seed queue's age check to the
+banks' read addresses, ``SEED_THR`` into the finder's compare, the halo transmitter's output
+stream to the east edge) are listed in the sign-off configuration's open items, and a change
+for them would cite the report that shows it.

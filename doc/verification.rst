@@ -78,7 +78,8 @@ Not yet run
 * Gate-level simulation and equivalence of the top's final netlist, which does not exist yet.
   The top's synthesized netlist passes every run from all four starts, and the partition's
   synthesized and final netlists pass too.
-* Coverage joins CI at RTL freeze. The top bench reaches 98.9% of lines and 98.6% of branches.
+* Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
+  reaches 98.9% of lines and 98.6% of branches.
 
 Own scripts
 -----------

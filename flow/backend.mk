@@ -6,8 +6,9 @@
 BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl $(FLOW_COMMON)
 PARTITION_VIEWS := $(BUILD)/efex_scorer/efex_scorer.lef $(BUILD)/efex_scorer/efex_scorer_ss.latency \
   $(foreach corner,ss tt ff,$(BUILD)/efex_scorer/efex_scorer_$(corner).lib)
+# The top reads the views of the partition's timing ECO (eco.mk).
 VIEWS_efex_scorer :=
-VIEWS_efex_top := $(PARTITION_VIEWS)
+VIEWS_efex_top = $(ECO_VIEWS)
 
 scorer-final: $(BUILD)/efex_scorer/6_final.gds scorer-views
 
@@ -17,7 +18,7 @@ top-final: $(BUILD)/efex_top/6_final.gds
 
 # CLOCK TREE
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb $$(VIEWS_$$*) FORCE
-	@$(STAMP) $@ $(BUILD)/$*/4_place.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/cts.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/4_place.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl \
 	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
@@ -34,7 +35,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 # FILL, FINAL CHECKS AND GDS
 # The top streams the partition's own GDS into its layout.
 GDS_efex_scorer :=
-GDS_efex_top := $(BUILD)/efex_scorer/6_final.gds
+GDS_efex_top = $(ECO_DIR)/7_eco.gds
 
 $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_route.odb $$(GDS_$$*) FORCE
 	@$(STAMP) $@ $(BUILD)/$*/5_route.odb $(GDS_$*) $(SDC_$*) flow/scripts/finish.tcl \

@@ -8,13 +8,19 @@ CHECK_LEVEL = $(or $(LEVEL),efex_scorer)
 CHECK_DIR = $(BUILD)/checks/$(CHECK_LEVEL)
 CORE_CHAINS_efex_scorer := 4
 CORE_CHAINS_efex_top := 8
+# Each level's final database: the partition's timing ECO, the top's finish stage
+FINAL_efex_scorer := 7_eco
+FINAL_efex_top := 6_final
+FINAL_SPEF_efex_scorer := 7_eco_ss.spef
+FINAL_SPEF_efex_top := 6_final.spef
+CHECK_FINAL = $(BUILD)/$(CHECK_LEVEL)/$(FINAL_$(CHECK_LEVEL))
 
-PARTITION_NETLIST ?= $(BUILD)/efex_scorer/6_final.v
+PARTITION_NETLIST ?= $(BUILD)/efex_scorer/7_eco.v
 PARTITION_CHAINS ?= $(BUILD)/efex_scorer/4_place_chains.rpt
-PARTITION_SPEF ?= $(BUILD)/efex_scorer/6_final.spef
+PARTITION_SPEF ?= $(BUILD)/efex_scorer/7_eco_ss.spef
 
 # SCAN SHIFT
-SCAN_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/6_final.v
+SCAN_NETLIST ?= $(CHECK_FINAL).v
 SCAN_CHAINS ?= $(BUILD)/$(CHECK_LEVEL)/4_place_chains.rpt
 
 scan-shift:
@@ -24,7 +30,7 @@ scan-shift:
 
 # FOUR-STATE SIMULATIONS
 ISO_NETLIST ?= $(BUILD)/efex_top/6_final.v
-RESET_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/6_final.v
+RESET_NETLIST ?= $(CHECK_FINAL).v
 
 iso-xsim:
 	$(PYTHON) scripts/xsim.py iso --level efex_top --netlist $(ISO_NETLIST) \
@@ -49,7 +55,7 @@ ir-budget-case:
 	echo "ir-budget-case: PASS the over-budget maps were refused"
 
 # THRESHOLD VOLTAGE SHARE
-SLVT_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/6_final.v
+SLVT_NETLIST ?= $(CHECK_FINAL).v
 SLVT_LIMIT_PCT ?= 32
 
 slvt-share:
@@ -66,13 +72,13 @@ flat-timing:
 	  --work $(BUILD)/checks/efex_top/flat_timing
 
 # CLOCK SKEW AND INSERTION DELAY
-CLOCK_ODB ?= $(BUILD)/$(CHECK_LEVEL)/6_final.odb
-CLOCK_SPEF ?= $(BUILD)/$(CHECK_LEVEL)/6_final.spef
+CLOCK_ODB ?= $(CHECK_FINAL).odb
+CLOCK_SPEF ?= $(BUILD)/$(CHECK_LEVEL)/$(FINAL_SPEF_$(CHECK_LEVEL))
 CLOCK_SDC ?= constraints/$(CHECK_LEVEL).sdc
 CLOCK_MODES ?= func
 SKEW_LIMIT_PCT ?= 5
 CLOCK_LIBS_efex_scorer :=
-CLOCK_LIBS_efex_top := $(BUILD)/efex_scorer/efex_scorer_ss.lib
+CLOCK_LIBS_efex_top := $(BUILD)/efex_scorer/7_eco_efex_scorer_ss.lib
 
 clock-report:
 	@status=0; for mode in $(CLOCK_MODES); do \

@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
-# The landing checks: the sign-off command's function group at both levels, the partition
-# through placement with the floorplan and scan check, the early constraint check at both
-# levels, and the reference model's self-check.
+# The landing checks: the sign-off command's function group and, since RTL freeze, coverage at
+# both levels, the partition through placement with the floorplan and scan check, the early
+# constraint check at both levels, and the reference model's self-check.
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/ci
 
@@ -14,8 +14,8 @@ ci-model:
 	python3 -m unittest model/test_model.py
 
 ci-function:
-	signoff run signoff/efex_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
-	signoff run signoff/efex_scorer.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/scorer_function
+	signoff run signoff/efex_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/efex_scorer.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/scorer_function
 
 ci-early: ci-flow $(BUILD)/efex_top/1_synth.v
 	signoff run signoff/efex_scorer.toml --early $(BUILD)/efex_scorer/4_place.odb --out $(CI_OUT)/scorer_early

@@ -7,8 +7,8 @@
 ECO_DIR := $(BUILD)/efex_scorer
 ECO_OUTPUTS := $(foreach suffix,.odb .def .v .gds .rpt _ss.spef _tt.spef _ff.spef,$(ECO_DIR)/7_eco$(suffix))
 ECO_VIEWS := $(ECO_DIR)/7_eco_efex_scorer.lef \
-  $(foreach corner,ss tt ff,$(ECO_DIR)/7_eco_efex_scorer_$(corner).lib)
-ECO_INPUTS := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_ss.spef $(ECO_DIR)/6_final_ff.spef \
+  $(foreach corner,ss tt ff,$(ECO_DIR)/7_eco_efex_scorer_$(corner).lib $(ECO_DIR)/7_eco_efex_scorer_$(corner).latency)
+ECO_INPUTS := $(ECO_DIR)/6_final.odb $(foreach corner,ss tt ff,$(ECO_DIR)/6_final_$(corner).spef) \
   $(SDC_efex_scorer) flow/scripts/eco.tcl flow/scripts/common.tcl flow/scripts/backend.tcl \
   flow/platform.tcl flow/levels/efex_scorer.tcl
 ECO_RUN = LEVEL=efex_scorer SDC_FILE=$(SDC_efex_scorer) SIGNOFF_MODE=func

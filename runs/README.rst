@@ -21,8 +21,14 @@ r09    efex_top     clock tree        -329.0      -49,812      -196 FF   n/a    
 r10    efex_scorer  grid (measured)   n/a         n/a          n/a       n/a       n/a  IR 0.17% / 0.20%   ``r10_scorer_grid``
 r11    efex_scorer  final, new grid   -50.8       -82          +11.0 FF  0         0    22,718 / 57.9%     ``r08_scorer_eco``
 r12    efex_scorer  ECO on final      +3.6        0            +11.5 FF  0         0    22,782 / 57.9%     ``r08_scorer_eco``
+r13    efex_top     placement         -80.0       -5,160       n/a       n/a       n/a  85,412 / 58.4%     ``r13_top_place_again``
+r14    efex_scorer  ECO by flavour    +10.6       0            +11.0 FF  0         0    22,718 / 57.9%     ``r14_scorer_slew_round``
+r15    efex_top     clock tree        -95.0 flow  -5,630       -119 FF   n/a       n/a  87,217 / 83.3%     ``r15_top_cts``
 b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
 b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
 =====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
 
 r04 ran on the 24-lane placement of r01, so it tested the back end, not the final partition.
+r13's figures are in ``func`` on its placement; r15's are in the flow mode, which times the
+test inputs too, and its utilization counts the macros. r15's hold is before any hold repair,
+which this pass leaves out at the top.

@@ -1,4 +1,4 @@
-include = "signoff/efex_top.limits.toml"
+include = ["signoff/efex_top.limits.toml", "flow/generated/efex_top_bumps.toml"]
 design = "designs/efex_top.json"
 patience = 4
 
@@ -38,7 +38,7 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "efex_scorer"
-lef = "build/efex_scorer/efex_scorer.lef"
+lef = "build/efex_scorer/7_eco_efex_scorer.lef"
 gds = "build/efex_scorer/7_eco.gds"
 lib = { slow = "build/efex_scorer/7_eco_efex_scorer_ss.lib", typical = "build/efex_scorer/7_eco_efex_scorer_tt.lib", fast = "build/efex_scorer/7_eco_efex_scorer_ff.lib" }
 
@@ -54,3 +54,10 @@ reason = "scan flops are swapped in and stitched on the placed database"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave answers single transfers and needs no burst, protection or lock information"
+
+# DIE AREA
+# Fixed at RTL freeze: the outline built from the parts, each partition at its 54% outline, and
+# 12 um channels and strips (222.048 x 328.320 um).
+[[goal]]
+figure = "die_area_um2"
+max = 72903.0

@@ -43,4 +43,31 @@ set repair_setup 1
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10
-set hold_buffer_percent 20
+# Hold is left unrepaired in this pass. With the tree of r15 the repair inserted 12,023 buffers,
+# and with the delay cells freed 12,420, and legalization failed both times (DPL-0036 on 80 and
+# 133 cells in the west strip, where the link registers need about 90 ps each).
+set hold_buffer_percent 0
+# The top's flops sit in 12 um strips and channels. Left to itself, the tree builder chose
+# clusters of 10 sinks and 50 um, which in a strip are 50 um of leaf wire, and one leaf buffer
+# took 121 ps at FF against about 40 for the rest (r09). Clusters of 20 um fit a strip.
+set cts_args {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
+# Routing the top is most of its run: it takes eight threads, the partition four.
+set flow_threads 8
+# Input port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
+set port_register_pattern {^(link_|halo_in_)}
+set port_register_lead 30.0
+# The banks' SRAMs are clocked this far ahead of the mean register arrival (cts.tcl).
+set sram_clock_lead 60.0
+# The router stops after this many iterations and reports what is left.
+set droute_end_iter 30
+# Port registers share a clock buffer in runs of this many along an edge, and SRAM and port
+# register branches are taken from tree nets whose driver lies within the reach (um).
+set port_group_size 16
+set branch_reach 25.0
+# Hold repair at the top may use the kit's delay cells: with buffers alone, the clock tree's
+# repair inserted 12,023 of them and legalization failed on 80 (r15).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Global routing of the top had not removed its overflow after nine extra iterations of about
+# 90 s each. This pass ends global routing after ten, with what is left in the congestion report.
+set grt_congestion_iterations 10
+set grt_allow_congestion 1

@@ -17,7 +17,7 @@ if {$level eq "efex_top"} {
 }
 
 proc read_corners {} {
-  global platform_dir sram_libs corners level build_root
+  global platform_dir sram_libs corners level build_root partition_dir partition_stage
   source $platform_dir/liberty_suppressions.tcl
   suppress_message STA 1111
   suppress_message STA 1140
@@ -25,7 +25,7 @@ proc read_corners {} {
   dict for {corner tag} $corners {
     set libs [concat [liberty_files $tag] $sram_libs]
     if {$level eq "efex_top"} {
-      lappend libs $build_root/efex_scorer/efex_scorer_[string tolower $tag].lib
+      lappend libs [partition_corner_lib [string tolower $tag]]
     }
     foreach lib $libs {
       read_liberty -corner $corner $lib
@@ -98,4 +98,13 @@ proc report_stage {stage} {
   puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   close $report
   puts [exec cat $out_dir/$stage.rpt]
+}
+
+# A level may free delay cells for hold repair (hold_cells), which the platform's list bars
+# with every *xp* cell. Each gives several buffers' delay, so fewer cells fill the rows.
+proc free_hold_cells {} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
 }

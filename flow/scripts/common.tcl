@@ -3,12 +3,27 @@ source [file dirname [info script]]/../platform.tcl
 source $flow_dir/levels/$level.tcl
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$build_root/$level"}]
 file mkdir $out_dir
-set_thread_count 4
+# A level may set flow_threads; runs repeat exactly only at a fixed count.
+set_thread_count [expr {[info exists flow_threads] ? $flow_threads : 4}]
 
-# Partition views read by the top before its clock tree, the routed ones unless make says otherwise
+# Partition views read by the top: those of the partition's timing ECO, the database that the
+# partition signs off on, unless make gives the placed partition's for an early run.
 set partition_dir $build_root/efex_scorer
-set partition_lef [expr {[info exists ::env(PARTITION_LEF_FILE)] ? $::env(PARTITION_LEF_FILE) : "$partition_dir/efex_scorer.lef"}]
-set partition_lib [expr {[info exists ::env(PARTITION_LIB_FILE)] ? $::env(PARTITION_LIB_FILE) : "$partition_dir/efex_scorer_ss.lib"}]
+set partition_stage 7_eco
+set partition_lef [expr {[info exists ::env(PARTITION_LEF_FILE)] ? $::env(PARTITION_LEF_FILE) : "$partition_dir/${partition_stage}_efex_scorer.lef"}]
+set partition_lib [expr {[info exists ::env(PARTITION_LIB_FILE)] ? $::env(PARTITION_LIB_FILE) : "$partition_dir/${partition_stage}_efex_scorer_ss.lib"}]
+set partition_gds $partition_dir/$partition_stage.gds
+proc partition_corner_lib {corner} {
+  global partition_dir partition_stage
+  return $partition_dir/${partition_stage}_efex_scorer_$corner.lib
+}
+proc partition_latency {corner} {
+  global partition_dir partition_stage
+  set file [open $partition_dir/${partition_stage}_efex_scorer_$corner.latency]
+  set value [string trim [read $file]]
+  close $file
+  return $value
+}
 
 # The flow's own SDC leaves both test inputs free, so that repair sees the shift paths.
 if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {

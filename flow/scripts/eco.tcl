@@ -36,18 +36,7 @@ if {$view_corner ne ""} {
   exit
 }
 
-# DESIGN AND PARASITICS
-# The kit has one set of extraction rules, so the three corner files hold the same values.
-read_db $out_dir/6_final.odb
-read_corners
-read_built_constraints
-set_platform_rc
-set_dont_use $place_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef -corner slow $out_dir/6_final_ss.spef
-read_spef -corner fast $out_dir/6_final_ff.spef
-set block [ord::get_db_block]
-
+# PROCEDURES
 proc print_slacks {label} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
@@ -56,164 +45,133 @@ proc print_slacks {label} {
     [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::worst_slack_scene $fast max] * 1e12}] \
     [expr {[sta::worst_slack_scene $slow min] * 1e12}]]
 }
+
+
+proc near_slew_limit {report_file} {
+  set_max_transition 288 [current_design]
+  report_check_types -max_slew -violators > $report_file
+  set pins {}
+  foreach line [split [exec cat $report_file] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+# The next faster threshold voltage of the same cell: R to L, L to SL. The flavours share their
+# layout, so a swap leaves every wire as it is and needs only a new GDS.
+proc faster_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $base$next]
+  return [expr {$found eq "NULL" ? "" : $found}]
+}
+
+# Instances of the worst setup paths at SS, as the report names them, leaving out flops, clock
+# gates and the clock tree's buffers.
+proc setup_path_cells {count margin} {
+  global out_dir
+  set cells {}
+  report_checks -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 \
+    -slack_max $margin -digits 1 > $out_dir/7_eco_paths.rpt
+  set text [exec cat $out_dir/7_eco_paths.rpt]
+  foreach {match inst master} [regexp -all -inline -line {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)} $text] {
+    if {[regexp {^(SDF|DFF|ICG|fakeram)} $master] || [regexp {^(clkbuf|clkload|delaybuf)} $inst]} {
+      continue
+    }
+    dict set cells $inst 1
+  }
+  return [dict keys $cells]
+}
+
+# DESIGN AND PARASITICS
+read_db $out_dir/6_final.odb
+read_corners
+read_built_constraints
+set_platform_rc
+set_dont_use $place_dont_use
+set block [ord::get_db_block]
+# The swaps below leave every wire as it is, so the finish stage's parasitics stay exact, and
+# they are the ECO's own. The session extracts nothing: a database written after
+# extract_parasitics in its session failed the sign-off command's routing check with thousands
+# of corner-spacing and minimum-area errors (r14), where the same database written without it
+# passed.
+read_spef -corner slow $out_dir/6_final_ss.spef
+read_spef -corner fast $out_dir/6_final_ff.spef
+foreach corner {ss tt ff} {
+  file copy -force $out_dir/6_final_$corner.spef $out_dir/7_eco_$corner.spef
+}
 print_slacks "6_final"
 report_checks -scenes slow -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
 
-# REFERENCE STATE
-# Masters and locations before the edits tell the resized and moved cells from the rest, and
-# pin counts tell which nets were split or merged.
-remove_fillers
-set old_masters {}
-set old_locations {}
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-  dict set old_locations [$inst getName] [$inst getLocation]
-}
-
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
-global_route -start_incremental
-
-set old_pins {}
-foreach net [$block getNets] {
-  dict set old_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-}
-
-# REGISTER TREE DELAY CHAIN
-# The tree builder put six BUFx12 delay cells (delaybuf_12_clk to delaybuf_17_clk) ahead of
-# clkbuf_regs_0_clk, which holds the ungated registers about 145 ps later than the gated
-# branches at SS. Ten of the eleven failing endpoints at SS launch on that tree and capture
-# behind a clock gate. Taking out the last two cells recovers about 50 ps on them, and costs
-# about 20 ps of hold on scan links into gated registers, which hold repair below restores.
-# Cutting more trades hold for little setup, since the SRAM write data then starts to fail.
-set chain_cut 2
-set chain_head [$block findInst clkbuf_regs_0_clk]
-for {set count 0} {$count < $chain_cut} {incr count} {
-  set output_net [[$chain_head findITerm A] getNet]
-  set delay_cell [[$output_net getFirstOutput] getInst]
-  if {![string match delaybuf_*_clk [$delay_cell getName]]} {
-    utl::error FLW 60 "[$chain_head getName] is driven by [$delay_cell getName], not by a delay cell"
-  }
-  set input_net [[$delay_cell findITerm A] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $delay_cell} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  puts "removed [$delay_cell getName], [$chain_head getName] now on [$input_net getName]"
-  odb::dbInst_destroy $delay_cell
-  odb::dbNet_destroy $output_net
-}
-read_built_constraints
-print_slacks "delay chain cut"
-
-# TIMING REPAIR
-# Sizing goes first, and buffering only where sizing leaves a miss. The margin covers the
-# difference between the repair's estimates on edited nets and the extracted result.
+# SETUP BY THRESHOLD VOLTAGE
+# The routed partition misses setup at SS on a few paths (r11: -50.8 ps on 19 endpoints). Every
+# cell of the paths within the margin goes one flavour faster, and the timing is read again, up
+# to eight times. The routing stays exactly as the finish stage left it: a rerouting ECO, with
+# its hold buffers and a cut in the register tree's delay chain, closed timing in r12, but its
+# routing fails the sign-off command's corner-spacing and via-enclosure rules (r14).
 set setup_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal
-print_slacks "after sizing"
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_margin * 1e-12} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  print_slacks "after setup repair"
-}
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
-print_slacks "after hold repair"
-
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF EDITED NETS
-set edited_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] &&
-      [dict get $old_locations $name] eq [$inst getLocation]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set edited_nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $old_pins $name] || [dict get $old_pins $name] != $pins)} {
-    dict set edited_nets $name $net
-  }
-}
-dict for {name net} $edited_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set removed_cells 0
-foreach name [dict keys $old_masters] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed_cells
-  }
-}
-puts "$changed_cells cells new, resized or moved, $removed_cells removed, [dict size $edited_nets] nets to route again"
-
-global_route -end_incremental -congestion_report_file $out_dir/7_eco_congestion.rpt
-global_connect
-
-# DETAILED ROUTE
-# A pin without an access point (DRT-1231) can stop the router on a net that was not edited.
-# Its wires are destroyed too and the router runs again.
-set drc_file $out_dir/7_eco_drc.rpt
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]} {
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] >= $setup_margin * 1e-12} {
     break
   }
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
-    error $message
+  set changed 0
+  foreach name [setup_path_cells 200 $setup_margin] {
+    set inst [sta::sta_to_db_inst [get_cells [string map {[ {\[} ] {\]}} $name]]]
+    set master [faster_flavour [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr changed
+    }
   }
-  puts "detailed route stopped: $message"
-  foreach word [regexp -all -inline {[^\s,:'"()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "destroying the wires of [$net getName]"
-      odb::dbWire_destroy [$net getWire]
-    }
+  incr swapped $changed
+  print_slacks "setup round $round, $changed cells faster"
+  if {$changed == 0} {
+    break
   }
 }
+set changed_cells $swapped
+set removed_cells 0
 set markers 0
-if {[file exists $drc_file]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_file]]
-}
-puts "detailed route leaves $markers markers"
 
-# FILL
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# SLEW ROUND
+# On the extracted nets, a pin within 10% of its Liberty slew limit at SS (0.32 ns) gets its
+# net's driver one flavour faster, up to two steps.
+set slew_pins [near_slew_limit $out_dir/7_eco_slew_before.rpt]
+puts "[llength $slew_pins] pins within 10% of the slew limit"
+set upsized 0
+for {set step 1} {$step <= 2 && [llength $slew_pins] > 0} {incr step} {
+  set drivers {}
+  foreach name $slew_pins {
+    set net [[get_pins $name] net]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  dict for {name inst} $drivers {
+    set master [faster_flavour [$inst getMaster]]
+    if {$master eq "" || $master eq "NULL"} {
+      puts "no faster flavour for $name ([[$inst getMaster] getName])"
+      continue
+    }
+    puts "$name: [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    incr upsized
+  }
+  set slew_pins [near_slew_limit $out_dir/7_eco_slew_after.rpt]
+  puts "after slew step $step [llength $slew_pins] pins within 10% of the slew limit"
+}
+# Back to the Liberty's own limit
+set_max_transition 320 [current_design]
 
 # DATABASE
 write_db $out_dir/7_eco.odb
@@ -229,24 +187,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out_dir/7_eco.v
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss tt ff} {
-  write_spef $out_dir/7_eco_$corner.spef
-}
-read_spef -corner slow $out_dir/7_eco_ss.spef
-read_spef -corner fast $out_dir/7_eco_ff.spef
-
 # REPORT
 check_antennas -report_file $out_dir/7_eco_antennas.rpt
 report_stage 7_eco
 print_slacks "7_eco"
 set report [open $out_dir/7_eco.rpt a]
-puts $report "drc_markers $markers"
 puts $report "fill_cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^FILLER}]]"
-puts $report "eco_changed_cells $changed_cells"
-puts $report "eco_removed_cells $removed_cells"
+puts $report "eco_setup_faster_cells $changed_cells"
+puts $report "eco_slew_faster_cells $upsized"
 close $report
 
 # GDS

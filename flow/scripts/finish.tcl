@@ -55,8 +55,8 @@ close $report
 set lefs [list $tech_lef {*}$cell_lefs {*}$sram_lefs]
 set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
 if {$level eq "efex_top"} {
-  lappend lefs $build_root/efex_scorer/efex_scorer.lef
-  lappend gds_files $build_root/efex_scorer/6_final.gds
+  lappend lefs $partition_lef
+  lappend gds_files $partition_gds
 }
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
   --output $out_dir/6_final.lyt --lef-files {*}$lefs --reference-dir $out_dir
@@ -75,6 +75,6 @@ exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/6_final.def \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # PICTURE
-set extra_lefs [expr {$level eq "efex_top" ? "$build_root/efex_scorer/efex_scorer.lef" : ""}]
+set extra_lefs [expr {$level eq "efex_top" ? $partition_lef : ""}]
 exec klayout -zz -r $flow_dir/scripts/picture.py -rd layout_file=$out_dir/6_final.def \
   -rd image=$out_dir/6_final.png -rd lefs=$platform_dir/lef -rd extra_lefs=$extra_lefs >@ stdout 2>@ stderr

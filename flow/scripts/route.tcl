@@ -14,8 +14,14 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
+# A level may cap the extra iterations (grt_congestion_iterations) and let global routing end
+# with overflow left (grt_allow_congestion), which the congestion report then shows.
+set grt_args [list -congestion_iterations [expr {[info exists grt_congestion_iterations] ? $grt_congestion_iterations : 30}]]
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  lappend grt_args -allow_congestion
+}
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_route_congestion.rpt -verbose
+global_route {*}$grt_args -congestion_report_file $out_dir/5_route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -26,7 +32,12 @@ global_route -end_incremental -congestion_report_file $out_dir/5_route_congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+# A level with hold_buffer_percent 0 leaves hold to a later stage.
+if {$hold_buffer_percent > 0} {
+  free_hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+  set_dont_use $place_dont_use
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_route_congestion_timing.rpt
@@ -43,8 +54,14 @@ write_guides $out_dir/5_route.guide
 write_db $out_dir/5_1_grt.odb
 
 # DETAILED ROUTE
+# A level may bound the router's iterations (droute_end_iter), so that a run that does not
+# converge ends with its markers reported rather than running on.
+set droute_args {}
+if {[info exists droute_end_iter]} {
+  lappend droute_args -droute_end_iter $droute_end_iter
+}
 detailed_route -output_drc $out_dir/5_route_drc.rpt -output_maze $out_dir/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$droute_args
 check_antennas -report_file $out_dir/5_route_antennas.rpt
 
 set markers 0
