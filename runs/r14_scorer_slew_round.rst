@@ -72,3 +72,50 @@ cells swapped              none            148 setup, 6 slew
 
 The worst slew left is at ``hold541/A``, 319.8 ps against the limit of 320 ps: its driver is
 already SLVT, and a stronger cell is wider, which the ECO does not allow.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on this database, with ``--record`` (figures in ``runs/signoff.csv``),
+gave::
+
+    SIGNOFF PASS efex_scorer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup slack +10.6 ps and hold slack +10.1 ps in sign-off's own timing, 0 DRC and LVS
+errors, and 13.06 mW. Its check lines, as the command printed them (times are seconds into the
+run)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  lvs          7 of 7 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 198 s
+    PASS  placement    4 of 4 items passed, 241 s
+    PASS  routing      6 of 6 items passed, 291 s
+    PASS  crossings    6 of 6 items passed, 359 s
+    PASS  coverage     3 of 3 items passed, 374 s
+    PASS  power        3 of 3 items passed, 428 s
+    PASS  electrical   19 of 19 items passed, 442 s
+    PASS  parasitics   3 of 3 items passed, 442 s
+    PASS  corners      14 of 14 items passed, 442 s
+    PASS  slack        54 of 54 items passed, 442 s
+    PASS  rtl          6 of 6 items passed, 447 s
+    PASS  bench        13 of 13 items passed, 505 s
+    PASS  ir           2 of 2 items passed, 551 s
+    PASS  constrained  26 of 26 items passed, 573 s
+    PASS  clocks       15 of 15 items passed, 573 s
+    PASS  exceptions   3 of 3 items passed, 573 s
+    PASS  macros       11 of 11 items passed, 573 s
+    PASS  sdc          29 of 29 items passed, 574 s
+    PASS  gatesim      20 of 20 items passed, 673 s
+    PASS  drc          3 of 3 items passed, 761 s
+    PASS  mutants      2 of 2 items passed, 825 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared

@@ -1,15 +1,15 @@
 name,figure,value
 efex_scorer,bench_seed_interval_cycles,7.6
 efex_scorer,bench_tob_latency_cycles,81
-efex_scorer,cell_area_um2,2869.81
+efex_scorer,cell_area_um2,2865.45
 efex_scorer,core_area_um2,7941.43
 efex_scorer,die_area_um2,8735.39
 efex_scorer,excepted_endpoints,0
 efex_scorer,exceptions,4
-efex_scorer,hold_slack_ns,0.011509
+efex_scorer,hold_slack_ns,0.010058
 efex_scorer,period_ns,0.941
-efex_scorer,power_mw,13.0422
-efex_scorer,setup_slack_ns,0.003585
+efex_scorer,power_mw,13.0582
+efex_scorer,setup_slack_ns,0.010569
 efex_scorer,synth_cells,17310
 efex_scorer,timed_endpoints,15326
-efex_scorer,wire_length_um,126414
+efex_scorer,wire_length_um,126623

@@ -68,6 +68,8 @@ set branch_reach 25.0
 # repair inserted 12,023 of them and legalization failed on 80 (r15).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Global routing of the top had not removed its overflow after nine extra iterations of about
-# 90 s each. This pass ends global routing after ten, with what is left in the congestion report.
-set grt_congestion_iterations 10
+# 90 s each, and with ten it began them again after taking the non-default rule off a clock net.
+# This pass ends global routing after two, with what is left in the congestion report, and
+# leaves the rest to the detailed router.
+set grt_congestion_iterations 2
 set grt_allow_congestion 1
