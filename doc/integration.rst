@@ -37,3 +37,17 @@ Ports
 * ``halo_out`` carries the region's 28 edge towers in 14 beats. The exchange network between
   blocks turns them into each neighbor's 18-beat halo input.
 * TOB order is free. Each TOB carries its bcid and leaves before its crossing number is reused.
+
+Partition views
+---------------
+
+* The partition signs off on the database of its timing ECO, and its views come from that
+  database: ``7_eco_efex_scorer.lef``, ``7_eco_efex_scorer_{ss,tt,ff}.lib``, ``7_eco.gds``,
+  ``7_eco.v`` and ``7_eco_{ss,tt,ff}.spef`` in the partition's build folder
+  (``make scorer-eco scorer-eco-views``).
+* Each Liberty view is written in a session of its own, with only its own corner's libraries
+  loaded, and from the partition's SDC without ``set_driving_cell``, so that the fast view keeps
+  the fast clock-to-output and no arc carries a driving cell's delay.
+* The mean register latency of the partition's own tree, which the top's tree allows for at
+  each partition pin, is 231.9 ps at SS, 175.3 ps at TT and 142.9 ps at FF (files
+  ``7_eco_efex_scorer_{ss,tt,ff}.latency``).

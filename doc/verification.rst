@@ -58,7 +58,16 @@ set aside, and the survivors below cannot be seen at the ports under this specif
 * the reset value of the TOB arbiter's pointer, since TOB order is free;
 * the round-robin pointer of bank 5, which only changes which engine waits a cycle;
 * the clear of one sum entry (e 8, p 7) on opening, which 14 counted link beats always rewrite
-  before a scan can read it.
+  before a scan can read it;
+* partition 2's isolation copy ignoring the core reset. It then follows ``ISO_EN``, which resets
+  to 1, one cycle later, while the formatter, the gather unit and the partitions stay in reset
+  for at least 20 cycles, so no port sees the difference. The run with the mutant, with the
+  bench's per-partition check below, passes all ten runs.
+
+The ``workload`` run also counts scored TOBs by partition (TOB bits [5:4]) and fails when a
+partition scores fewer than one eighth of the run's TOBs, since round robin gives each about a
+quarter. It gives 41, 38, 38 and 36 of 153. With partition 2 held isolated it fails with
+``partition 2 scored 0 TOBs, fewer than 19 of the 155 in the workload``.
 
 Known weaknesses
 ----------------
@@ -72,14 +81,15 @@ Known weaknesses
   allowed skew; only the late-halo case of the ``skew`` run reaches it.
 * The bench checks TOB contents and counts, not their order, since the order is free.
 
+Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
+reaches 98.9% of lines and 98.6% of branches.
+
 Not yet run
 -----------
 
 * Gate-level simulation and equivalence of the top's final netlist, which does not exist yet.
   The top's synthesized netlist passes every run from all four starts, and the partition's
   synthesized and final netlists pass too.
-* Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
-  reaches 98.9% of lines and 98.6% of branches.
 
 Own scripts
 -----------

@@ -26,7 +26,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 
 # ROUTING
 $(BUILD)/%/5_route.stamp: $(BUILD)/%/5_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/$*/5_cts.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/route.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/5_cts.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/route.tcl flow/scripts/route_detail.tcl \
 	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp

@@ -366,6 +366,7 @@ module efex_tb;
   int latency_worst = 0;
   int tobs_seen = 0;
   int scored_seen = 0;
+  int scored_engine [4] = '{0, 0, 0, 0};
   int either_scored = 0;
   int either_unscored = 0;
   localparam int MAX_TIMES = 4096;
@@ -557,6 +558,7 @@ module efex_tb;
     if (edge_number >= count_from) tobs_seen = tobs_seen + 1;
     if (word[63]) begin
       scored_seen = scored_seen + 1;
+      scored_engine[engine] = scored_engine[engine] + 1;
       if (scored_times < MAX_TIMES) begin
         scored_time[scored_times] = edge_number;
         scored_times = scored_times + 1;
@@ -1475,6 +1477,16 @@ module efex_tb;
       fail("too few scored TOBs to measure the seed interval");
     else
       $display("FIGURE seed_interval_cycles %0.2f", real'(last_tob - first_tob) / real'(count - 1));
+
+    // scoring share of each partition
+    // Round robin passes over an engine only while its last seed is in flight, so each takes
+    // about a quarter of the TOBs. Half of that share is the floor.
+    $display("scored TOBs by partition: %0d %0d %0d %0d of %0d TOBs", scored_engine[0],
+             scored_engine[1], scored_engine[2], scored_engine[3], tobs_seen);
+    for (index = 0; index < 4; index = index + 1)
+      if (scored_engine[index] < tobs_seen / 8)
+        fail($sformatf("partition %0d scored %0d TOBs, fewer than %0d of the %0d in the workload",
+                       index, scored_engine[index], tobs_seen / 8, tobs_seen));
   endtask
 
   task automatic test_latency();

@@ -58,8 +58,13 @@ set port_register_pattern {^(link_|halo_in_)}
 set port_register_lead 30.0
 # The banks' SRAMs are clocked this far ahead of the mean register arrival (cts.tcl).
 set sram_clock_lead 60.0
-# The router stops after this many iterations and reports what is left.
-set droute_end_iter 30
+# The router stops after this many iterations and reports what is left. With 46,561 of global
+# overflow, its first iteration had 22,169 violations at 40% and took about 23 minutes, so the
+# first full pass of the top takes one, so that it reaches GDS and sign-off.
+set droute_end_iter 1
+# The repairs on global routes are left out in this pass: after repair_design the incremental
+# global route of the congested top ran for more than ten minutes without an end in sight.
+set route_repair 0
 # Port registers share a clock buffer in runs of this many along an edge, and SRAM and port
 # register branches are taken from tree nets whose driver lies within the reach (um).
 set port_group_size 16

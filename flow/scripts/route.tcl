@@ -24,25 +24,28 @@ pin_access
 global_route {*}$grt_args -congestion_report_file $out_dir/5_route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/5_route_congestion_design.rpt
+# A level may leave these repairs out (route_repair 0).
+if {![info exists route_repair] || $route_repair} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/5_route_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# A level with hold_buffer_percent 0 leaves hold to a later stage.
-if {$hold_buffer_percent > 0} {
-  free_hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
-  set_dont_use $place_dont_use
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # A level with hold_buffer_percent 0 leaves hold to a later stage.
+  if {$hold_buffer_percent > 0} {
+    free_hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+    set_dont_use $place_dont_use
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/5_route_congestion_timing.rpt
+  check_placement -verbose
+  global_connect
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/5_route_congestion_timing.rpt
-check_placement -verbose
-global_connect
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so this finds nothing unless the LEF changes.
@@ -53,24 +56,7 @@ report_stage 5_1_grt
 write_guides $out_dir/5_route.guide
 write_db $out_dir/5_1_grt.odb
 
-# DETAILED ROUTE
-# A level may bound the router's iterations (droute_end_iter), so that a run that does not
-# converge ends with its markers reported rather than running on.
-set droute_args {}
-if {[info exists droute_end_iter]} {
-  lappend droute_args -droute_end_iter $droute_end_iter
-}
-detailed_route -output_drc $out_dir/5_route_drc.rpt -output_maze $out_dir/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}$droute_args
-check_antennas -report_file $out_dir/5_route_antennas.rpt
-
-set markers 0
-if {[file exists $out_dir/5_route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $out_dir/5_route_drc.rpt]]
-}
-set report [open $out_dir/5_route.rpt w]
-puts $report "drc_markers $markers"
-close $report
-puts "detailed route leaves $markers markers"
-
-write_db $out_dir/5_route.odb
+# The detailed route follows in a script of its own, which can also start again from the saved
+# global route (5_1_grt.odb and its guides).
+set grt_in_session 1
+source $flow_dir/scripts/route_detail.tcl

@@ -10,63 +10,64 @@ switched VDD_SC.
 
 ![Top level after placement: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels](doc/figures/efex_top_place.png)
 
-**Not signed off.** See the open items below.
+**The partition `efex_scorer` is signed off (SIGNOFF PASS). The top `efex_top` is not.** See
+the open items below.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
-partition's figures come from the RTL and flow of commit `0f8c6c6`, the top's placement figures
-from commit `c98730e`, and the bench figures from the RTL of commit `0d35a67` onwards. The
-memories have a typical-only timing view, so every timing figure that crosses them is an
-estimate.
+partition's figures come from commit `8659228` (its sign-off run, recorded in
+`runs/signoff.csv`), the top's placement and clock-tree figures from commit `a155fba`, and the
+bench figures from the RTL of commit `0d35a67`, at which the RTL is frozen. The memories have a
+typical-only timing view, so every timing figure that crosses them is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | seed interval, sustained workload | at most 9.0 cycles | 7.60 cycles | bench `workload` (b02) |
 | last window tower to TOB, no contention | at most 100 cycles | 81 cycles | bench `latency` |
-| partition size (32 MAC lanes) | about 21,000 cells | 17,310 synthesized, 22,782 routed | r01, r12 |
-| partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r12 |
-| partition setup at SS, hold at FF, routed | 0 ps or better | +3.6 ps, +11.5 ps after the ECO | r12 |
-| partition DRC markers | 0 | 0 | r12 |
-| partition IR drop (own grid) | 0.4% | passes in sign-off on the new grid (1.59% before it) | sign-off, r10 |
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open on one slew pin (0.375 ns against 0.32) | sign-off on r12 |
+| partition size (32 MAC lanes) | about 21,000 cells | 17,310 synthesized, 22,718 routed | r01, r14 |
+| partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r14 |
+| partition setup at SS, hold at FF | 0 ps or better | +10.6 ps, +10.1 ps (sign-off's own timing) | r14 |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off on r14 |
+| partition die area | 8,736 um2 (goal at RTL freeze) | 8,735.4 um2 | sign-off `goals` |
+| partition clock skew (own script) | 5% of the period, 47.1 ps | 173.0 ps (report_clock_skew, gated against ungated branches) | `make clock-report` |
 | top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,223 | sign-off `size` |
-| top placed WNS at SS | within about 47 ps | -104 ps | r06 |
+| top placed WNS at SS in `func` | within about 47 ps | -80.0 ps, TNS -5.16 ns | r13 |
+| top after the clock tree, flow mode | 0 ps | setup -95.0 ps; hold -119.0 ps at FF, not repaired | r15 |
 | top channels | at most 12 um | 12.00 um widest gap | r06 |
 | scan chains | about 600 flops each | partition 504, top 2,307 | r03, r06 |
-| SLVT share | at most 32% | partition 0.5%, top 0.2% | r03, r06 |
+| SLVT share | at most 32% | partition 1.86% (routed), top 1.3% (placed) | own script, r13 |
 | RTL coverage (top bench) | 90% lines and branches | 98.9% lines, 98.6% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 | sign-off `mutants` |
 
 ## Closed and open
 
 Closed:
 
 * Specification, interface, review table, reference model, full RTL of both levels, and the
-  self-checking testbench written from the specification. `signoff run --only
-  lock,design,bench,mutants` passes at both levels, and at the top coverage and gate-level
-  simulation of the synthesized netlist pass too.
-* The partition is placed, routed, streamed to GDS and closed in timing by a scripted ECO. Its
-  whole sign-off run on the ECO database gives SIGNOFF OPEN: 27 checks pass, among them slack in every mode and
-  corner, IR drop, equivalence, crossings, gate-level simulation, coverage, mutants, DRC and
-  LVS. Only one pin over the slew limit is left (listed in `signoff/pending`), so the
-  partition is not signed off yet.
-* The top's floorplan, grid and placement at full size with all 20 SRAMs, and the early
-  constraint check at both levels in every mode.
+  self-checking testbench written from the specification. RTL freeze is declared at commit
+  `0d35a67` (specification, section RTL freeze); coverage has run in CI since.
+* The partition: placed, routed, streamed to GDS, closed in timing by a scripted ECO that swaps
+  cells to a faster threshold voltage without touching a wire, and signed off: `signoff run`
+  gives SIGNOFF PASS with 28 checks passing in `func`, `iso` and `shift` (r14). Its own scripts
+  pass for scan shift (four chains), reset four-state simulation and SLVT share.
+* The top's floorplan, grid, placement and clock tree at full size with all 20 SRAMs (r13,
+  r15). CI (`make ci`) passed on a clean clone of commit `a155fba` with an empty HOME, in 14
+  minutes.
 
 Open:
 
-* **The design is not signed off.** No level has given SIGNOFF PASS. `signoff/pending` lists
-  every miss.
+* **The top is not signed off.** `signoff/pending` lists every miss.
 * The top's own logic is about four times the plan's 15,000 cells, so it exceeds the size
   ceiling, needs 12 um strips on every die edge, and holds chains of about 2,300 flops.
-* The top's placed timing misses by 104 ps. Its clock tree ran once with three partitions on the
-  clock root (r09); the fix is in the flow, and routing, GDS and sign-off of the top are not
-  done.
-* The own scripts that need the final top (scan shift, isolation and reset simulations, IR
-  budget, flat timing, clock report) have run only on the partition and on synthesized or
-  scratch netlists.
-* RTL freeze is not declared.
+* Top timing: placed WNS -80 ps in `func` against the bar of about -47 ps (r13). After the
+  clock tree the link and halo input registers, which sit at the die edges, miss hold by up to
+  119 ps at FF, and hold repair's 12,000 buffers did not legalize (r15), so this pass leaves hold
+  unrepaired at the top.
+* Top routing: global routing ends with overflow (46,561 in total, most on M3 to M5), and the
+  detailed router is bounded to 30 iterations.
+* The partition's clock skew as the project's own script measures it (173 ps against 47 ps)
+  misses its target, though sign-off's clock checks pass.
+
 ## Using the repository
 
 Tools that the project needs, installed on the machine: `signoff` (the project's sign-off
@@ -76,9 +77,11 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the reference model's self-check, `signoff run --only lock,design,bench,mutants` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: the reference model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
+| `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
+| `make signoff` | every level to GDS, `signoff run` at each level, and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations, IR budget, SLVT share, flat timing, clock report) |
 | `python3 model/make_vectors.py` | regenerates the test vectors in `tests/cases` |
 
