@@ -6,29 +6,30 @@ and 28 ps setup uncertainty, hold at FF, unless a row says otherwise. Placed fig
 placement parasitic estimate; routed figures use extracted parasitics. The memories have a
 typical-only Liberty view, so every figure that crosses them is an estimate.
 
-=====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
-run    level        stage reached     WNS (ps)    TNS (ps)     hold      overflow  DRC  cells / util.      record
-=====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
-r01    efex_scorer  placement         -8.6        -106         n/a       n/a       n/a  17,784 / 55.9%     ``r01_mac_lanes`` (24 lanes)
-r02    efex_scorer  placement         -18.4       -2,121       n/a       n/a       n/a  19,088 / 54.1%     ``r01_mac_lanes`` (32 lanes)
-r03    efex_scorer  placement         -6.7        -27          n/a       n/a       n/a  19,025 / 53.8%     ``r03_scorer_repair``
-r04    efex_scorer  final (trial)     +0.8        0            +2.1 FF   0         0    21,009 / 58.4%     ``r04_scorer_trial_route``
-r05    efex_top     global placement  -865        -5,578,640   n/a       n/a       n/a  56,859 synth       ``r05_top_channels``
-r06    efex_top     placement         -104.3      -2,180       n/a       n/a       n/a  85,273 / 58.3%     ``r05_top_channels``
-r07    efex_scorer  final             -79.1       -321         +9.8 FF   0         0    22,705 / 57.8%     ``r07_scorer_final``
-r08    efex_scorer  ECO on final      +5.5        0            +12.8 FF  0         0    22,773 / 57.9%     ``r08_scorer_eco``
-r09    efex_top     clock tree        -329.0      -49,812      -196 FF   n/a       n/a  87,395 / failed    ``r09_top_cts``
-r10    efex_scorer  grid (measured)   n/a         n/a          n/a       n/a       n/a  IR 0.17% / 0.20%   ``r10_scorer_grid``
-r11    efex_scorer  final, new grid   -50.8       -82          +11.0 FF  0         0    22,718 / 57.9%     ``r08_scorer_eco``
-r12    efex_scorer  ECO on final      +3.6        0            +11.5 FF  0         0    22,782 / 57.9%     ``r08_scorer_eco``
-r13    efex_top     placement         -80.0       -5,160       n/a       n/a       n/a  85,412 / 58.4%     ``r13_top_place_again``
-r14    efex_scorer  ECO by flavour    +10.6       0            +11.0 FF  0         0    22,718 / 57.9%     ``r14_scorer_slew_round``
-r15    efex_top     clock tree        -95.0 flow  -5,630       -119 FF   n/a       n/a  87,217 / 83.3%     ``r15_top_cts``
-b01    bench        workload          n/a         n/a          n/a       n/a       n/a  10.10 cycles/seed  ``b01_throughput``
-b02    bench        workload          n/a         n/a          n/a       n/a       n/a  7.60 cycles/seed   ``b01_throughput``
-=====  ===========  ================  ==========  ===========  ========  ========  ===  =================  ==================================
+===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
+run  level        stage reached     WNS (ps)     TNS (ps)    hold      overflow  DRC     cells / util.      record
+===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
+r01  efex_scorer  placement         -8.6         -106        n/a       n/a       n/a     17,784 / 55.9%     ``r01_mac_lanes`` (24 lanes)
+r02  efex_scorer  placement         -18.4        -2,121      n/a       n/a       n/a     19,088 / 54.1%     ``r01_mac_lanes`` (32 lanes)
+r03  efex_scorer  placement         -6.7         -27         n/a       n/a       n/a     19,025 / 53.8%     ``r03_scorer_repair``
+r04  efex_scorer  final (trial)     +0.8         0           +2.1 FF   0         0       21,009 / 58.4%     ``r04_scorer_trial_route``
+r05  efex_top     global placement  -865         -5,578,640  n/a       n/a       n/a     56,859 synth       ``r05_top_channels``
+r06  efex_top     placement         -104.3       -2,180      n/a       n/a       n/a     85,273 / 58.3%     ``r05_top_channels``
+r07  efex_scorer  final             -79.1        -321        +9.8 FF   0         0       22,705 / 57.8%     ``r07_scorer_final``
+r08  efex_scorer  ECO on final      +5.5         0           +12.8 FF  0         0       22,773 / 57.9%     ``r08_scorer_eco``
+r09  efex_top     clock tree        -329.0       -49,812     -196 FF   n/a       n/a     87,395 / failed    ``r09_top_cts``
+r10  efex_scorer  grid (measured)   n/a          n/a         n/a       n/a       n/a     IR 0.17% / 0.20%   ``r10_scorer_grid``
+r11  efex_scorer  final, new grid   -50.8        -82         +11.0 FF  0         0       22,718 / 57.9%     ``r08_scorer_eco``
+r12  efex_scorer  ECO on final      +3.6         0           +11.5 FF  0         0       22,782 / 57.9%     ``r08_scorer_eco``
+r13  efex_top     placement         -80.0        -5,160      n/a       n/a       n/a     85,412 / 58.4%     ``r13_top_place_again``
+r14  efex_scorer  ECO by flavour    +10.6        0           +11.0 FF  0         0       22,718 / 57.9%     ``r14_scorer_slew_round``
+r15  efex_top     clock tree        -95.0 flow   -5,630      -119 FF   n/a       n/a     87,217 / 83.3%     ``r15_top_cts``
+r16  efex_top     final (1st pass)  -197.9 flow  -64,206     -166 FF   46,561    26,174  87,217 / 83.3%     ``r16_top_route``
+b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
+b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
+===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
 
 r04 ran on the 24-lane placement of r01, so it tested the back end, not the final partition.
 r13's figures are in ``func`` on its placement; r15's are in the flow mode, which times the
-test inputs too, and its utilization counts the macros. r15's hold is before any hold repair,
-which this pass leaves out at the top.
+test inputs too, and its utilization counts the macros. r15's and r16's hold is unrepaired,
+since this pass leaves hold repair out at the top; r16's overflow is global routing's.

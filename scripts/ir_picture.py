@@ -2,14 +2,14 @@
 """Small picture of one rail's static drop, from the sign-off command's voltage map.
 
 Reads NET.voltage.csv (Instance, Terminal, Layer, X location, Y location, Voltage), keeps the
-nodes on the lowest metal layer in the map, and paints each pixel with the worst drop of the
-nodes inside it: blue for none, through green and yellow, to red at the scale's top. Drop is
-counted from the highest node voltage for a supply and from 0 V for a ground. Writes a PNG
-without any imaging library and prints the worst drop, so that a figure can quote it.
+nodes on the layer that holds most of them (M1 for a rail that feeds cells), and paints each
+pixel with the worst drop of the nodes inside it: blue for none, through green and yellow, to
+red at the scale's top. Drop is counted from the nominal supply for a supply and from 0 V for a
+ground. Writes a PNG without any imaging library and prints the worst drop, so that a figure
+can quote it.
 """
 import argparse
 import csv
-import re
 import struct
 import sys
 import zlib
@@ -44,11 +44,6 @@ def read_map(path):
     if not nodes:
         fail(f"{path}: no nodes")
     return nodes
-
-
-def layer_number(name):
-    found = re.search(r"(\d+)$", name)
-    return int(found.group(1)) if found else 99
 
 
 def colour(fraction):
@@ -86,9 +81,13 @@ def main():
     arguments = parser.parse_args()
 
     nodes = read_map(Path(arguments.map))
-    lowest = min(layer_number(layer) for layer, *_ in nodes)
-    nodes = [node for node in nodes if layer_number(node[0]) == lowest]
-    source = 0.0 if arguments.ground else max(v for *_, v in nodes)
+    counts = {}
+    for layer, *_ in nodes:
+        counts[layer] = counts.get(layer, 0) + 1
+    densest = max(sorted(counts), key=lambda layer: counts[layer])
+    peak_all = max((v if arguments.ground else arguments.supply - v) for *_, v in nodes)
+    nodes = [node for node in nodes if node[0] == densest]
+    source = 0.0 if arguments.ground else arguments.supply
     drops = [(x, y, (v - source) if arguments.ground else (source - v)) for _, x, y, v in nodes]
 
     x_low = min(x for x, _, _ in drops)
@@ -108,8 +107,9 @@ def main():
     write_png(Path(arguments.out), width, height, pixels)
     peak = max(drop for _, _, drop in drops)
     print(f"ir-picture: {Path(arguments.map).name}: worst drop {peak * 1000:.2f} mV "
-          f"({100 * peak / arguments.supply:.2f}% of {arguments.supply} V) on M{lowest}, "
-          f"{len(drops)} nodes, scale 0 to {arguments.scale_pct}% -> {arguments.out}")
+          f"({100 * peak / arguments.supply:.2f}% of {arguments.supply} V) on {densest}, "
+          f"{len(drops)} nodes; worst on any layer {peak_all * 1000:.2f} mV; "
+          f"scale 0 to {arguments.scale_pct}% -> {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ in one of four hardened scorer partitions, and sends one 64-bit trigger object (
 It is built in ASAP7 at 1.0625 GHz (941 ps). The top is on VDD_AO and the four partitions on a
 switched VDD_SC.
 
-![Top level after placement: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels](doc/figures/efex_top_place.png)
+![Top level after its first route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels; the route leaves 26,174 markers (r16)](doc/figures/efex_top_route.png)
 
 **The partition `efex_scorer` is signed off (SIGNOFF PASS). The top `efex_top` is not.** See
 the open items below.
@@ -17,7 +17,8 @@ the open items below.
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
 partition's figures come from commit `8659228` (its sign-off run, recorded in
-`runs/signoff.csv`), the top's placement and clock-tree figures from commit `a155fba`, and the
+`runs/signoff.csv`), the top's placement and clock-tree figures from commit `a155fba`, its
+routed and sign-off figures from commit `b15e29a`, and the
 bench figures from the RTL of commit `0d35a67`, at which the RTL is frozen. The memories have a
 typical-only timing view, so every timing figure that crosses them is an estimate.
 
@@ -34,6 +35,10 @@ typical-only timing view, so every timing figure that crosses them is an estimat
 | top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,223 | sign-off `size` |
 | top placed WNS at SS in `func` | within about 47 ps | -80.0 ps, TNS -5.16 ns | r13 |
 | top after the clock tree, flow mode | 0 ps | setup -95.0 ps; hold -119.0 ps at FF, not repaired | r15 |
+| top routed, sign-off timing | 0 ps | setup -198 ps at SS, hold -166 ps at FF (not repaired) | r16, sign-off `slack` |
+| top routing | 0 markers | 26,174 markers after two router iterations; 312 LVS shorts | r16 |
+| top static IR drop | 2.4% | VDD_AO 4.41%, VSS 7.80%, VDD_SC 2.48% at the partition pins | sign-off `ir`, r16 |
+| top whole sign-off run | SIGNOFF PASS | FAIL (first full pass; `drc` unfinished) | r16 |
 | top channels | at most 12 um | 12.00 um widest gap | r06 |
 | scan chains | about 600 flops each | partition 504, top 2,307 | r03, r06 |
 | SLVT share | at most 32% | partition 1.86% (routed), top 1.3% (placed) | own script, r13 |
@@ -56,17 +61,28 @@ Closed:
 
 Open:
 
-* **The top is not signed off.** `signoff/pending` lists every miss.
+* **The top is not signed off.** Its first full pass (r16) ran every check of `signoff run` in
+  two parts; it fails, and `drc` did not finish. `signoff/pending` lists every miss with its
+  figure.
 * The top's own logic is about four times the plan's 15,000 cells, so it exceeds the size
   ceiling, needs 12 um strips on every die edge, and holds chains of about 2,300 flops.
 * Top timing: placed WNS -80 ps in `func` against the bar of about -47 ps (r13). After the
   clock tree the link and halo input registers, which sit at the die edges, miss hold by up to
-  119 ps at FF, and hold repair's 12,000 buffers did not legalize (r15), so this pass leaves hold
-  unrepaired at the top.
-* Top routing: global routing ends with overflow (46,561 in total, most on M3 to M5), and the
-  detailed router is bounded to 30 iterations.
-* The partition's clock skew as the project's own script measures it (173 ps against 47 ps)
-  misses its target, though sign-off's clock checks pass.
+  119 ps at FF, and hold repair's 12,000 buffers did not legalize (r15), so hold is unrepaired at
+  the top. Routed, sign-off reads setup -198 ps and hold -166 ps.
+* Top routing: global routing ends with 46,561 of overflow, and the router's two iterations
+  leave 26,174 markers and 312 LVS shorts, among them the supplies (r16).
+* Top IR drop over the bank spine (pictures below): the spine's VDD_AO and VSS bumps and straps
+  must be strengthened.
+* Own scripts on the final top: isolation four-state simulation (`scan_out` unknown), clock
+  report (351.8 ps of skew), flat timing and IR budget fail; scan shift, reset simulation and
+  SLVT share pass. The partition's own clock report (173 ps against 47 ps) fails too.
+
+Static drop at the top in the first full pass, VDD_AO (scale to 4.5%) and VSS (scale to 8%),
+from sign-off's maps on M1 (`scripts/ir_picture.py`). VDD_SC is mapped only at the four
+partition pins: 2.45%, 2.03%, 2.48% and 2.05%.
+
+![VDD_AO drop](doc/figures/ir_efex_top_vdd_ao.png) ![VSS drop](doc/figures/ir_efex_top_vss.png)
 
 ## Using the repository
 
