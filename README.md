@@ -41,7 +41,7 @@ typical-only timing view, so every timing figure that crosses them is an estimat
 | top whole sign-off run | SIGNOFF PASS | FAIL (first full pass; `drc` unfinished) | r16 |
 | top channels | at most 12 um | 12.00 um widest gap | r06 |
 | scan chains | about 600 flops each | partition 504, top 2,307 | r03, r06 |
-| SLVT share | at most 32% | partition 1.86% (routed), top 1.3% (placed) | own script, r13 |
+| SLVT share | at most 32% | partition 1.86%, top 2.54% (final netlists) | `make slvt-share` |
 | RTL coverage (top bench) | 90% lines and branches | 98.9% lines, 98.6% branches | sign-off `coverage` |
 
 ## Closed and open
@@ -56,7 +56,7 @@ Closed:
   gives SIGNOFF PASS with 28 checks passing in `func`, `iso` and `shift` (r14). Its own scripts
   pass for scan shift (four chains), reset four-state simulation and SLVT share.
 * The top's floorplan, grid, placement and clock tree at full size with all 20 SRAMs (r13,
-  r15). CI (`make ci`) passed on a clean clone of commit `a155fba` with an empty HOME, in 14
+  r15). CI (`make ci`) passed on a clean clone of commit `59367be` with an empty HOME, in 13
   minutes.
 
 Open:
