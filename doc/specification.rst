@@ -520,6 +520,9 @@ Signals between the top's units (all from registers unless noted):
    * - ``newest_xing[7:0]``
      - ingest to all
      - ``W``, the newest crossing number
+   * - ``newest_xing_next[7:0]``
+     - ingest to seed queue
+     - the value that ``newest_xing`` takes at the next edge
    * - ``wq_overflow``
      - ingest to control
      - pulse, a write queue overflowed
@@ -529,7 +532,8 @@ Signals between the top's units (all from registers unless noted):
    * - ``head_valid``, ``head_xing``, ``head_eta``, ``head_phi``
      - seed queue to gather
      - queue head, from the queue's head register; ``head_valid`` also applies the age check
-       against ``newest_xing``
+       against ``newest_xing``, from a register that is loaded with the check of the next head
+       against ``newest_xing_next``
    * - ``head_pop``
      - gather to seed queue
      - head taken (dispatched); combinational
@@ -686,6 +690,14 @@ report, a review finding or a failing test, and its commit message gives it; the
 coverage runs in CI at both levels. The die areas at the freeze are sign-off goals: 8,736 um2
 for the partition (the 54% outline, 90.880 x 96.120 um) and 72,903 um2 for the top (222.048 x
 328.320 um, built from the parts and 12 um channels).
+
+Since the freeze, the RTL has changed only where a report called for it, without changing what
+any port sees in any cycle:
+
+* The seed queue's age check is a register, loaded from the next head and ``newest_xing_next``,
+  and the emitter's last-seed test reads each row of the mask alone. The top's placement
+  (``r17``) had ``newest_xing`` through the age check to the banks' read addresses at -68 ps, and
+  the emitter's priority chain to ``emit_xing_q`` at -54 ps.
 
 The top's timing is not closed at the freeze. The paths that still miss after its placement
 (formatter queue to ``tob_data``, ``newest_xing`` through the seed queue's age check to the

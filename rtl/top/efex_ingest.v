@@ -24,6 +24,7 @@ module efex_ingest (
   output wire [2:0]    seed_eta,
   output wire [2:0]    seed_phi,
   output wire [7:0]    newest_xing,
+  output wire [7:0]    newest_xing_next,
   output wire          wq_overflow
 );
 
@@ -67,15 +68,16 @@ module efex_ingest (
   wire [7:0] halo_port_xing;
 
   efex_ingest_xing u_xing (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .link_start(link_taken & link_first_q),
-    .link_bcid (link_bcid_q),
-    .halo_start(halo_taken & halo_first_q),
-    .halo_bcid (halo_bcid_q),
-    .link_xing (link_port_xing),
-    .halo_xing (halo_port_xing),
-    .newest    (newest_xing)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .link_start (link_taken & link_first_q),
+    .link_bcid  (link_bcid_q),
+    .halo_start (halo_taken & halo_first_q),
+    .halo_bcid  (halo_bcid_q),
+    .link_xing  (link_port_xing),
+    .halo_xing  (halo_port_xing),
+    .newest     (newest_xing),
+    .newest_next(newest_xing_next)
   );
 
   // RECEIVERS

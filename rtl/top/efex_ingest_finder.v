@@ -237,6 +237,16 @@ module efex_ingest_finder (
 
   wire [7:0] row_first = row_any & (~row_any + 8'd1);
 
+  // The mask's last seed is being emitted when it holds at most one. That is
+  // decided from each row alone, off the priority chain that picks the seed.
+  wire [7:0] row_many;
+
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_row_many
+      assign row_many[e] = (emit_mask[8*e+7:8*e] & (emit_mask[8*e+7:8*e] - 8'd1)) != 8'd0;
+    end
+  endgenerate
+
   reg [7:0] row_bits;
 
   always @(*) begin
@@ -281,7 +291,7 @@ module efex_ingest_finder (
   wire [1:0] pending    = ~done | {|mask_q[127:64], |mask_q[63:0]};
   wire [7:0] emit_owner = emit_array_q ? owners[15:8] : owners[7:0];
   wire       reopened   = emit_owner != emit_xing_q;
-  wire       emit_last  = (emit_mask & ~emit_bit) == 64'd0;
+  wire       emit_last  = ~|row_many & ((row_any & (row_any - 8'd1)) == 8'd0);
   wire       overwrite  = mask_write & first_row & (stage_array_q == emit_array_q) & reopened;
   wire       scanned    = done[emit_array_q] & ~(stage_valid_q & (stage_array_q == emit_array_q));
   wire       finished   = (emit_last & (scanned | reopened)) | overwrite;

@@ -8,7 +8,8 @@ module efex_ingest_xing (
   input  wire [3:0] halo_bcid,
   output wire [7:0] link_xing,
   output wire [7:0] halo_xing,
-  output wire [7:0] newest
+  output wire [7:0] newest,
+  output reg  [7:0] newest_next          // the value newest takes at the next edge
 );
 
   reg [7:0] newest_q;
@@ -27,28 +28,37 @@ module efex_ingest_xing (
   wire halo_newer = halo_start & ~halo_delta[3] & (halo_delta != 4'd0);
 
   // NEWEST CROSSING
-  always @(posedge clk) begin
+  // The next value is an output too, so that the seed queue can register its age check.
+  always @(*) begin
+    newest_next = newest_q;
     if (!rst_n) begin
-      newest_q  <= 8'd0;
-      started_q <= 1'b0;
+      newest_next = 8'd0;
     end else if (!started_q) begin
-      if (link_start) begin
-        newest_q  <= link_xing;
-        started_q <= 1'b1;
-      end else if (halo_start) begin
-        newest_q  <= halo_xing;
-        started_q <= 1'b1;
-      end
+      if (link_start)
+        newest_next = link_xing;
+      else if (halo_start)
+        newest_next = halo_xing;
     end else if (link_newer && halo_newer) begin
       if (halo_delta > link_delta)
-        newest_q <= halo_xing;
+        newest_next = halo_xing;
       else
-        newest_q <= link_xing;
+        newest_next = link_xing;
     end else if (link_newer) begin
-      newest_q <= link_xing;
+      newest_next = link_xing;
     end else if (halo_newer) begin
-      newest_q <= halo_xing;
+      newest_next = halo_xing;
     end
+  end
+
+  always @(posedge clk) begin
+    newest_q <= newest_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      started_q <= 1'b0;
+    else if (link_start | halo_start)
+      started_q <= 1'b1;
   end
 
   assign newest = newest_q;

@@ -6,7 +6,7 @@ module efex_seed_queue (
   input  wire [7:0] seed_xing,
   input  wire [2:0] seed_eta,
   input  wire [2:0] seed_phi,
-  input  wire [7:0] newest_xing,
+  input  wire [7:0] newest_next,       // newest crossing at the next edge
   output wire       head_valid,
   output wire [7:0] head_xing,
   output wire [2:0] head_eta,
@@ -23,8 +23,8 @@ module efex_seed_queue (
   reg  [4:0]  count_q;          // head and entries
   reg         drop_full_q;
   reg         drop_age_q;
+  reg         too_old_q;
 
-  wire [7:0]  head_age;
   wire        not_empty;
   wire        stored;
   wire        full;
@@ -35,11 +35,12 @@ module efex_seed_queue (
   wire        push_head;
 
   // HEAD
-  // The head seed has a register of its own, so the age check and the
-  // dispatch start at flops rather than behind the 16-way read mux.
-  assign head_age  = newest_xing - head_q[13:6];
+  // The head seed has a register of its own, so the dispatch starts at flops
+  // rather than behind the 16-way read mux. The age check is registered too,
+  // from the values that the newest crossing and the head take at the next
+  // edge, so too_old_q always equals (newest - head crossing >= 13).
   assign not_empty = (count_q != 5'd0);
-  assign too_old   = (head_age >= 8'd13);
+  assign too_old   = too_old_q;
 
   assign head_valid = not_empty & ~too_old;
   assign head_xing  = head_q[13:6];
@@ -53,6 +54,20 @@ module efex_seed_queue (
   assign push      = seed_valid & (~full | pop);
   assign stored    = count_q > 5'd1;
   assign push_head = push & (~not_empty | (pop & ~stored));
+
+  // AGE CHECK
+  wire [7:0] seed_age  = newest_next - seed_xing;
+  wire [7:0] entry_age = newest_next - entry_q[read_ptr_q][13:6];
+  wire [7:0] head_age  = newest_next - head_q[13:6];
+
+  always @(posedge clk) begin
+    if (push_head)
+      too_old_q <= seed_age >= 8'd13;
+    else if (pop)
+      too_old_q <= entry_age >= 8'd13;
+    else
+      too_old_q <= head_age >= 8'd13;
+  end
 
   // ENTRIES
   // At most 15 seeds wait behind the head, so the slot at the write pointer

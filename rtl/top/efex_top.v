@@ -56,6 +56,7 @@ module efex_top (
   wire [2:0]   seed_eta;
   wire [2:0]   seed_phi;
   wire [7:0]   newest_xing;
+  wire [7:0]   newest_xing_next;
   wire         wq_overflow;
 
   // CONTROL
@@ -164,31 +165,32 @@ module efex_top (
 
   // INGEST
   efex_ingest u_ingest (
-    .clk           (clk),
-    .rst_n         (ingest_rst_n_q),
-    .port_rst_n    (core_rst_n),
-    .link_valid    (link_valid),
-    .link_first    (link_first),
-    .link_bcid     (link_bcid),
-    .link_data     (link_data),
-    .halo_in_valid (halo_in_valid),
-    .halo_in_first (halo_in_first),
-    .halo_in_bcid  (halo_in_bcid),
-    .halo_in_data  (halo_in_data),
-    .halo_out_valid(halo_out_valid),
-    .halo_out_first(halo_out_first),
-    .halo_out_bcid (halo_out_bcid),
-    .halo_out_data (halo_out_data),
-    .seed_thr      (seed_thr),
-    .bank_wr_valid (bank_wr_valid),
-    .bank_wr_addr  (bank_wr_addr),
-    .bank_wr_data  (bank_wr_data),
-    .seed_valid    (seed_valid),
-    .seed_xing     (seed_xing),
-    .seed_eta      (seed_eta),
-    .seed_phi      (seed_phi),
-    .newest_xing   (newest_xing),
-    .wq_overflow   (wq_overflow)
+    .clk             (clk),
+    .rst_n           (ingest_rst_n_q),
+    .port_rst_n      (core_rst_n),
+    .link_valid      (link_valid),
+    .link_first      (link_first),
+    .link_bcid       (link_bcid),
+    .link_data       (link_data),
+    .halo_in_valid   (halo_in_valid),
+    .halo_in_first   (halo_in_first),
+    .halo_in_bcid    (halo_in_bcid),
+    .halo_in_data    (halo_in_data),
+    .halo_out_valid  (halo_out_valid),
+    .halo_out_first  (halo_out_first),
+    .halo_out_bcid   (halo_out_bcid),
+    .halo_out_data   (halo_out_data),
+    .seed_thr        (seed_thr),
+    .bank_wr_valid   (bank_wr_valid),
+    .bank_wr_addr    (bank_wr_addr),
+    .bank_wr_data    (bank_wr_data),
+    .seed_valid      (seed_valid),
+    .seed_xing       (seed_xing),
+    .seed_eta        (seed_eta),
+    .seed_phi        (seed_phi),
+    .newest_xing     (newest_xing),
+    .newest_xing_next(newest_xing_next),
+    .wq_overflow     (wq_overflow)
   );
 
   // CONTROL
@@ -234,7 +236,7 @@ module efex_top (
     .seed_xing  (seed_xing),
     .seed_eta   (seed_eta),
     .seed_phi   (seed_phi),
-    .newest_xing(newest_xing),
+    .newest_next(newest_xing_next),
     .head_valid (head_valid),
     .head_xing  (head_xing),
     .head_eta   (head_eta),
