@@ -63,6 +63,10 @@ if {$sdc_mode eq "flow"} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_false_path -setup -from [get_ports test_mode]
   }
+  # The fabric chain's scan_out gate on test_mode makes a path from a core input to a fabric
+  # output, which the crossing bound times against the fabric's output budget, 1.7 ns short.
+  # It has the same static input, so it is false for setup before the tree too.
+  set_false_path -setup -from [get_ports test_mode] -to [get_ports {scan_out[7]}]
 }
 
 # ISOLATION
@@ -153,11 +157,16 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max [expr {$fabric_period / 2.0}] -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
-# scan_en is timed to each clock's registers by that clock's own input delay. The delay given
-# against the other clock describes no real launch, so those two pairings are false.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-# Same reason as above, in the other direction.
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is timed to each clock's registers by that clock's own input delay. Against the other
+# clock, the pairing is a crossing: it keeps a bound of one period of the receiving clock, from
+# the outside launch and without clock latency, and no hold check.
+set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+# The clk pairing of scan_en is not held at the fabric registers.
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+# Same bound as above, in the other direction.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# The fab_clk pairing of scan_en is not held at the core registers.
+set_false_path -hold -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # RESETS
 # rst_n and fab_rst_n assert asynchronously and reach only the two flops of their reset

@@ -150,3 +150,21 @@ top: scan shift through 24 chains (24,273 flops) and the reset four-state simula
 is 2.54%; the isolation four-state simulation leaves ``scan_out`` unknown, the clock report reads
 351.8 ps of skew, flat timing -197.9 ps setup and -165.7 ps hold, and the IR budget 7.80% of VSS
 at the partition pins.
+
+The deck, run again
+-------------------
+
+``drc`` ran on its own at the start of the next session, on copies of the same database and
+GDS (``signoff run --only drc``), and finished in 1,050 s on 152 of the die's 759 windows of
+10 um::
+
+    OPEN  drc          3 of 27 items passed, 1050 s
+          note: the deck ran on 152 of the die's 759 windows; --seed draws others
+          note: 117937 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The GDS matches the database (``gds/wires`` and ``gds/cells`` pass). 1,395 markers remain in 24
+rules that stock blocks do not break, all on routing layers and vias: V6 spacing 210, M4 bends
+319, M4 spacing 470, M6 bends and spacing 165, V4 and V5 spacing 116, and 115 more on M2, M3,
+M5, M7, V2 and V3. They lie where the router left its markers, since the route did not finish.
+In the same session ``structure`` and ``crossings`` ran again with the ``[[allow]]`` and
+``[[crossing]]`` entries written after this pass, and both pass on their own items.

@@ -29,32 +29,43 @@ set power_net VDD_AO
 set switched_net VDD_SC
 set ground_net VSS
 set bump_pitch 50.0
+# A bump's pad is taken as a 16 um square, which lands on the top-layer straps under it.
+set bump_pad 16.0
 
 # SCAN
 # Chains 0 to 6 are on clk and chain 7 on fab_clk.
 set scan_chains 8
 set scan_chain_clocks {clk clk clk clk clk clk clk fab_clk}
 set scan_max_length 600
+# The top's chains end on flops without reset, so scan_out would be unknown in func and iso after
+# reset. Each chain reaches its port through an AND gate on test_mode.
+set scan_out_gate test_mode
 
 # PLACEMENT
 set place_density 0.70
 set timing_driven 1
 set repair_setup 1
+# One tie cell drove 133 constant loads across the die, 2.36 ns of slew at SS (r16).
+set tie_separation 1.0
+# These ports' registers go onto their pins after global placement. The placer had left 20 of
+# the halo output registers 10 to 110 um inside the east edge, 80 ps over the budget (r17).
+set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10
-# Hold is left unrepaired in this pass. With the tree of r15 the repair inserted 12,023 buffers,
-# and with the delay cells freed 12,420, and legalization failed both times (DPL-0036 on 80 and
-# 133 cells in the west strip, where the link registers need about 90 ps each).
-set hold_buffer_percent 0
+# With the tree of r15 the hold repair inserted 12,023 buffers, and with the delay cells freed
+# 12,420, and legalization failed both times (DPL-0036 on 80 and 133 cells in the west strip,
+# where the link registers needed about 90 ps each). With every port register on a branch at
+# the mean less its lead (r17), the repair is bounded to 5% of the cells.
+set hold_buffer_percent 5
 # The top's flops sit in 12 um strips and channels. Left to itself, the tree builder chose
 # clusters of 10 sinks and 50 um, which in a strip are 50 um of leaf wire, and one leaf buffer
 # took 121 ps at FF against about 40 for the rest (r09). Clusters of 20 um fit a strip.
 set cts_args {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
 # Routing the top is most of its run: it takes eight threads, the partition four.
 set flow_threads 8
-# Input port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
-set port_register_pattern {^(link_|halo_in_)}
+# Port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
+set port_register_pattern {^(link_|halo_in_|halo_out_|tob_)}
 set port_register_lead 30.0
 # The banks' SRAMs are clocked this far ahead of the mean register arrival (cts.tcl).
 set sram_clock_lead 60.0

@@ -7,7 +7,7 @@ set layer [[ord::get_db_tech] findLayer $power_pin_layer]
 
 # BUMP ARRAY
 # A 50 um array centred on the die. Over a partition the bumps alternate VDD_SC and VSS, and
-# elsewhere VDD_AO and VSS. Each bump feeds the nearest strap of its net on the top layer.
+# elsewhere VDD_AO and VSS.
 set edge_margin 8.0
 set columns [expr {int(([microns [$die dx]] - 2 * $edge_margin) / $bump_pitch) + 1}]
 set rows [expr {int(([microns [$die dy]] - 2 * $edge_margin) / $bump_pitch) + 1}]
@@ -24,30 +24,38 @@ proc over_partition {x y} {
   return 0
 }
 
-# The feed point is the point of the net's nearest strap closest to the bump.
-proc nearest_strap {net_name layer x y} {
-  set best ""
-  set best_distance 1e9
+# A bump's pad lands on every strap of its net on the top layer under its footprint, so each
+# strap under the pad is fed along its centre line, one point every 2 um.
+proc pad_points {net_name layer x y} {
+  global bump_pad
+  set half [expr {$bump_pad / 2.0}]
+  set points {}
   foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $layer} {
         continue
       }
-      set px [expr {min(max($x, [microns [$box xMin]]), [microns [$box xMax]])}]
-      set py [expr {min(max($y, [microns [$box yMin]] + 0.8), [microns [$box yMax]] - 0.8)}]
+      set x_low [expr {max($x - $half, [microns [$box xMin]])}]
+      set x_high [expr {min($x + $half, [microns [$box xMax]])}]
+      set y_low [expr {max($y - $half, [microns [$box yMin]])}]
+      set y_high [expr {min($y + $half, [microns [$box yMax]])}]
+      if {$x_low >= $x_high || $y_low >= $y_high} {
+        continue
+      }
       if {[$box getDX] < [$box getDY]} {
         set px [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+        for {set py $y_low} {$py <= $y_high + 1e-6} {set py [expr {$py + 2.0}]} {
+          lappend points [list $px $py]
+        }
       } else {
         set py [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
-      }
-      set distance [expr {hypot($px - $x, $py - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $px $py]
+        for {set px $x_low} {$px <= $x_high + 1e-6} {set px [expr {$px + 2.0}]} {
+          lappend points [list $px $py]
+        }
       }
     }
   }
-  return $best
+  return $points
 }
 
 set sources [dict create $power_net {} $switched_net {} $ground_net {}]
@@ -57,11 +65,13 @@ for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$y0 + $row * $bump_pitch}]
     set supply [expr {[over_partition $x $y] ? $switched_net : $power_net}]
     set net [expr {($row + $column) % 2 ? $ground_net : $supply}]
-    set strap [nearest_strap $net $layer $x $y]
-    if {$strap eq ""} {
-      utl::error FLW 60 [format "no %s strap on %s near the bump at %.1f %.1f" $net $power_pin_layer $x $y]
+    set points [pad_points $net $layer $x $y]
+    if {[llength $points] == 0} {
+      utl::error FLW 60 [format "no %s strap on %s under the bump at %.1f %.1f" $net $power_pin_layer $x $y]
     }
-    dict lappend sources $net [format {["%s", %.3f, %.3f]} $power_pin_layer {*}$strap]
+    foreach point $points {
+      dict lappend sources $net [format {["%s", %.3f, %.3f]} $power_pin_layer {*}$point]
+    }
   }
 }
 

@@ -163,39 +163,64 @@ proc best_branch {arrivals x y target {reach inf}} {
 # The link and halo inputs are budgeted from the register nearest the mean arrival, with a
 # minimum delay of 0. A port register clocked later than the mean misses hold by the
 # difference: the link registers at the west edge came 81 ps after the mean at FF and missed by
-# 95 ps, which asked for about 400 hold buffers in the west strip. Each leaf's group of port
+# 95 ps, which asked for about 400 hold buffers in the west strip. The output registers were
+# left on the tree and came up to 138 ps after the mean at SS (r16). Each group of port
 # registers gets a buffer on the tree net whose arrival comes nearest the mean less a lead.
 set port_groups [dict create]
 if {[info exists port_register_lead]} {
   set port_clocks {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp $port_register_pattern [$bterm getName]]} {
+    if {![regexp $port_register_pattern [$bterm getName]]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] ne "D"} {
-        continue
+    set registers {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers [$iterm getInst]
+        }
       }
-      set clock_iterm [[$iterm getInst] findITerm CLK]
+    } else {
+      # An output is driven from its register's QN through an inverter and a port buffer.
+      set driver [[$bterm getNet] getFirstOutput]
+      for {set step 0} {$step < 3 && $driver ne "NULL"} {incr step} {
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          lappend registers $inst
+          break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set driver [[$input getNet] getFirstOutput]
+      }
+    }
+    foreach inst $registers {
+      set clock_iterm [$inst findITerm CLK]
       if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [$inst getLocation] x y
         lappend port_clocks [list $clock_iterm $x $y]
       }
     }
   }
-  # Runs of up to port_group_size registers along each die edge share a buffer.
-  set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  # Runs of up to port_group_size registers along each die edge share a buffer. A register
+  # belongs to the edge that it lies nearest.
+  set die [$block getDieArea]
+  set on_side [dict create west {} east {} south {} north {}]
+  foreach entry $port_clocks {
+    lassign $entry clock_iterm x y
+    set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+      south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend on_side $side $entry
+  }
   set group 0
-  foreach side {west east} {
-    set on_side {}
-    foreach entry $port_clocks {
-      if {([lindex $entry 1] < $die_middle) == ($side eq "west")} {
-        lappend on_side $entry
-      }
-    }
-    set on_side [lsort -integer -index 2 $on_side]
-    for {set first 0} {$first < [llength $on_side]} {incr first $port_group_size} {
-      set run [lrange $on_side $first [expr {$first + $port_group_size - 1}]]
+  dict for {side entries} $on_side {
+    set along [expr {$side in {west east} ? 2 : 1}]
+    set entries [lsort -integer -index $along $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first $port_group_size} {
+      set run [lrange $entries $first [expr {$first + $port_group_size - 1}]]
       dict set port_groups port_registers_$group [lmap entry $run {lindex $entry 0}]
       incr group
     }

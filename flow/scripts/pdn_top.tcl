@@ -23,9 +23,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
   -nets [list $power_net $ground_net]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 \
   -nets [list $power_net $ground_net]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0 \
+# M8 and M9 straps are at the deck's widest, 2 um, since each bump feeds about 50 um of grid
+# around it. At 1.6 um VDD_SC dropped 2.13% and VSS 2.00% at the partitions (r16).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 12.5 -offset 3.0 \
   -nets [list $power_net $ground_net]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0 \
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 12.5 -offset 3.0 \
   -nets [list $power_net $ground_net]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -47,8 +49,8 @@ add_pdn_connect -grid banks -layers {M4 M5}
 set core [$block getCoreArea]
 set strap_plan {
   M7 x 10.8 2.0 0.544 1.088
-  M8 y 12.5 3.0 1.6 3.2
-  M9 x 12.5 3.0 1.6 3.2
+  M8 y 12.5 3.0 2.0 3.2
+  M9 x 12.5 3.0 2.0 3.2
 }
 foreach inst [instances_of efex_scorer] {
   set name [$inst getName]

@@ -15,6 +15,127 @@ set block [ord::get_db_block]
 # SCAN REPLACEMENT
 replace_scan_flops
 
+# PORT REGISTERS AT THEIR PINS
+# The registers of these ports, with the inverter behind an output's QN, are placed on legal
+# sites beside their pins and kept there (FIRM), in the row nearest the pin and as close to the
+# edge as the row allows. Left to the placer, they followed the logic behind them: halo output
+# registers stood up to 110 um inside the east edge, and once the halo transmitter's FIFO went
+# east with them.
+if {[info exists pin_register_ports]} {
+  set core [$block getCoreArea]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  # Taken stretches of each row line, by its y: fixed cells first, then each placed register.
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # The cells of each port, from the pin inward.
+  set placements {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $pin_register_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set cells {}
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+        set inverter [$driver getInst]
+        set register [[[$inverter findITerm A] getNet] getFirstOutput]
+        if {$register ne "NULL" && [string match SDFH* [[[$register getInst] getMaster] getName]]} {
+          set cells [list $inverter [$register getInst]]
+        }
+      }
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distances [dict create west [expr {$pin_x - [$core xMin]}] east [expr {[$core xMax] - $pin_x}] \
+      south [expr {$pin_y - [$core yMin]}] north [expr {[$core yMax] - $pin_y}]]
+    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    foreach inst $cells {
+      lappend placements [list $inst $side $pin_x $pin_y]
+    }
+  }
+  # Rows are tried by their distance from the pin, and within a row the free stretch nearest
+  # the edge (west, east) or nearest the pin (south, north).
+  set placed 0
+  foreach item $placements {
+    lassign $item inst side pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    foreach entry $rows {
+      lassign $entry row x_low y_low x_high site
+      if {abs($y_low - $pin_y) > 20000} {
+        continue
+      }
+      switch $side {
+        west { set x $x_low }
+        east { set x [expr {$x_high - $width}] }
+        default { set x [expr {max($pin_x, $x_low)}] }
+      }
+      lappend candidates [list $entry [expr {abs($y_low - $pin_y) + abs($x - $pin_x)}]]
+    }
+    set done 0
+    foreach candidate [lsort -integer -index 1 $candidates] {
+      lassign [lindex $candidate 0] row x_low y_low x_high site
+      set stretches [expr {[dict exists $taken $y_low] ? [dict get $taken $y_low] : {}}]
+      switch $side {
+        west { set x $x_low; set step $site }
+        east { set x [expr {$x_high - ($width + $site - 1) / $site * $site}]; set step [expr {-$site}] }
+        default { set x [expr {$x_low + (max($pin_x - $width / 2, $x_low) - $x_low) / $site * $site}]; set step $site }
+      }
+      # Each row is searched over its first 12 um from the start point.
+      for {set tries 0} {$tries * $site < 12000 && $x >= $x_low && $x + $width <= $x_high} {incr tries} {
+        set free 1
+        foreach stretch $stretches {
+          if {[lindex $stretch 0] < $x + $width && [lindex $stretch 1] > $x} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y_low
+          $inst setPlacementStatus FIRM
+          dict lappend taken $y_low [list $x [expr {$x + $width}]]
+          set done 1
+          break
+        }
+        incr x $step
+      }
+      if {$done} {
+        break
+      }
+    }
+    if {!$done} {
+      utl::error FLW 33 "no free site near the pin for [$inst getName]"
+    }
+    incr placed
+  }
+  utl::info FLW 32 "$placed port register cells placed at their pins"
+}
+
 # GLOBAL PLACEMENT
 if {$timing_driven} {
   global_placement -density $place_density -timing_driven
@@ -43,8 +164,15 @@ foreach clock $scan_chain_clocks {
   set count [llength [lsearch -all -exact $scan_chain_clocks $clock]]
   lappend chains {*}[order_chains [dict get $by_clock $clock] $count [dbu 5.4]]
 }
-stitch_chains $chains 0
+stitch_chains $chains 0 [expr {[info exists scan_out_gate] ? $scan_out_gate : ""}]
 write_chain_report $chains $out_dir/4_place_chains.rpt
+
+# TIE CELLS
+# Each load of a constant gets a tie cell of its own beside it.
+if {[info exists tie_separation]} {
+  repair_tie_fanout -separation $tie_separation [join $tie_lo /]
+  repair_tie_fanout -separation $tie_separation [join $tie_hi /]
+}
 global_connect
 
 # REPAIR

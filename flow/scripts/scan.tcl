@@ -110,8 +110,22 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The scan output's net keeps its port and gets a buffer from the chain's last flop.
-proc drive_scan_out {net source} {
+# The scan output's net keeps its port and gets a buffer from the chain's last flop. With a gate
+# input, an AND gate on that input comes between them, so that the port stays known while the
+# gate input is low.
+proc drive_scan_out {net source gate} {
+  set block [ord::get_db_block]
+  if {$gate ne ""} {
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set and [odb::dbInst_create $block $master scan_out_gate_[$net getId]]
+    set gated [odb::dbNet_create $block scan_out_gated_[$net getId]]
+    [$and findITerm A] connect $source
+    [$and findITerm B] connect [port_net $gate]
+    [$and findITerm Y] connect $gated
+    $and setLocation {*}[[[$source getFirstOutput] getInst] getLocation]
+    $and setPlacementStatus PLACED
+    set source $gated
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -127,7 +141,7 @@ proc drive_scan_out {net source} {
     }
   }
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set buffer [odb::dbInst_create [ord::get_db_block] $master scan_out_buffer_[$net getId]]
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_[$net getId]]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
 }
@@ -155,7 +169,7 @@ proc scan_enable_buffer {enable flops} {
   $buffer setPlacementStatus PLACED
 }
 
-proc stitch_chains {chains first_port {enable_group 24}} {
+proc stitch_chains {chains first_port {gate ""} {enable_group 24}} {
   set enable [port_net scan_en]
   set index $first_port
   foreach chain $chains {
@@ -167,7 +181,7 @@ proc stitch_chains {chains first_port {enable_group 24}} {
     for {set first 0} {$first < [llength $chain]} {incr first $enable_group} {
       scan_enable_buffer $enable [lrange $chain $first [expr {$first + $enable_group - 1}]]
     }
-    drive_scan_out [port_net "scan_out\[$index\]"] $previous
+    drive_scan_out [port_net "scan_out\[$index\]"] $previous $gate
     incr index
   }
 }
