@@ -25,6 +25,7 @@ r13  efex_top     placement         -80.0        -5,160      n/a       n/a      
 r14  efex_scorer  ECO by flavour    +10.6        0           +11.0 FF  0         0       22,718 / 57.9%     ``r14_scorer_slew_round``
 r15  efex_top     clock tree        -95.0 flow   -5,630      -119 FF   n/a       n/a     87,217 / 83.3%     ``r15_top_cts``
 r16  efex_top     final (1st pass)  -197.9 flow  -64,206     -166 FF   46,561    26,174  87,217 / 83.3%     ``r16_top_route``
+r17  efex_top     placement         -41.6        -302        n/a       n/a       n/a     85,293 / 56.7%     ``r17_top_second_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 ===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================

@@ -56,8 +56,10 @@ set hold_margin 10
 # With the tree of r15 the hold repair inserted 12,023 buffers, and with the delay cells freed
 # 12,420, and legalization failed both times (DPL-0036 on 80 and 133 cells in the west strip,
 # where the link registers needed about 90 ps each). With every port register on a branch at
-# the mean less its lead (r17), the repair is bounded to 5% of the cells.
-set hold_buffer_percent 5
+# the mean less its lead (r17), 5% of the cells (4,356 buffers) did not cover the 4,843
+# endpoints: the port registers still came 30 to 80 ps after the mean, and 5% OCV on 470 ps of
+# insertion costs about 47 ps more at every input. The repair may take 15%.
+set hold_buffer_percent 15
 # The top's flops sit in 12 um strips and channels. Left to itself, the tree builder chose
 # clusters of 10 sinks and 50 um, which in a strip are 50 um of leaf wire, and one leaf buffer
 # took 121 ps at FF against about 40 for the rest (r09). Clusters of 20 um fit a strip.
@@ -69,10 +71,10 @@ set port_register_pattern {^(link_|halo_in_|halo_out_|tob_)}
 set port_register_lead 30.0
 # The banks' SRAMs are clocked this far ahead of the mean register arrival (cts.tcl).
 set sram_clock_lead 60.0
-# The router stops after this many iterations and reports what is left. With 46,561 of global
-# overflow, its first iteration had 22,169 violations at 40% and took about 23 minutes, so the
-# first full pass of the top takes one, so that it reaches GDS and sign-off.
-set droute_end_iter 1
+# The router stops after its iteration of this number (counted from 0) and reports what is
+# left. With 46,561 of global overflow, r16's iterations 0 and 1 took 61 minutes and left 26,174
+# markers. The second pass runs iterations 0 to 3.
+set droute_end_iter 3
 # The repairs on global routes are left out in this pass: after repair_design the incremental
 # global route of the congested top ran for more than ten minutes without an end in sight.
 set route_repair 0
