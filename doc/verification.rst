@@ -48,9 +48,14 @@ crossings with that bcid, and at the end requires ``SEEDS`` to equal the seeds s
 Mutants
 -------
 
-The sign-off mutant check draws 50 mutants at the top. In its last run 29 of 30 over all modules
-and 15 of 20 in control logic were caught (the bars are 26 and 14), the rest proved equivalent or
-set aside, and the survivors below cannot be seen at the ports under this specification:
+The sign-off mutant check draws 50 mutants at the top. On the RTL with the registered age check
+the draw left one survivor that could be seen at the ports: bit 1 of the newest crossing forced
+high in the age check of a head that stays, which drops a seed of age 11 or 12 as if it were 13.
+The ``overflow`` run now holds one dense crossing's seeds in the queue while the newest crossing
+steps to ages 7, 11 and 12, and requires that none is dropped and that all 16 give their TOBs.
+It fails with that mutant (8 of the 16 seeds dropped). In the last run 29 of 30 over all modules
+and 15 of 20 in control logic were caught (the bars are 26 and 14), the rest proved equivalent
+or set aside, and the survivors below cannot be seen at the ports under this specification:
 
 * the clamp on partition 3's ``scan_out[1]``, whose input the RTL ties low;
 * ``buf_release`` of partition 3 pulsing on words other than the last, which with a 2-bit credit
@@ -84,12 +89,13 @@ Known weaknesses
 Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
 reaches 98.9% of lines and 98.6% of branches.
 
-Not yet run
------------
+Gate-level runs
+---------------
 
-* Gate-level simulation and equivalence of the top's final netlist, which does not exist yet.
-  The top's synthesized netlist passes every run from all four starts, and the partition's
-  synthesized and final netlists pass too.
+The bench passes on the synthesized and final netlists of both levels, from three random starts
+and from all ones, and the top's final netlist is proved equal to its synthesized netlist and
+matched to the RTL (sign-off's ``gatesim``, ``equiv`` and ``rtl`` on ``r19``; ``gatesim`` ran again
+with the ``overflow`` run's age part).
 
 Own scripts
 -----------

@@ -1744,6 +1744,10 @@ module efex_tb;
 
   task automatic test_overflow();
     int index;
+    int dense_slot;
+    int missing;
+    logic [31:0] drop_full_before;
+    logic [31:0] drop_ring_before;
     load_set("dense");
     op(OP_POWER_ON, 30, 8);
     op(OP_BRING_UP, 1, 1);
@@ -1767,6 +1771,40 @@ module efex_tb;
     // one dense crossing at a time is delivered whole
     for (index = 0; index < 2; index = index + 1)
       send_crossing(index, 300, 0, 0, 1'b0, 1'b1, 1);
+    op(OP_STREAMS);
+    op(OP_WAIT, 300);
+
+    // queued seeds at ages 11 and 12
+    // The dense crossing's seeds wait in the queue while the next three crossings take its age to
+    // 7, 11 and 12, below the limit of 13. A blank crossing first sets its number to 1 modulo 4,
+    // so that W[1] is clear at ages 11 and 12.
+    op(OP_READ, A_DROP_FULL);
+    drop_full_before = op_data;
+    op(OP_READ, A_DROP_RING);
+    drop_ring_before = op_data;
+    send_crossing(BLANK, 26, 0, 0, 1'b0, 1'b1, 1 + ((-next_xnum) & 3));
+    send_crossing(0, 100, 0, 0, 1'b0, 1'b1, 7);
+    dense_slot = num_slots - 1;
+    send_crossing(BLANK, 26, 0, 0, 1'b0, 1'b1, 4);
+    send_crossing(BLANK, 26, 0, 0, 1'b0, 1'b1, 1);
+    send_crossing(BLANK, 26, 0, 0, 1'b0, 1'b1, 1);
+    op(OP_STREAMS);
+    op(OP_WAIT, 400);
+
+    op(OP_READ, A_DROP_FULL);
+    if (op_data != drop_full_before)
+      fail($sformatf("DROP_FULL rose by %0d from one dense crossing into an empty queue",
+                     op_data - drop_full_before));
+    op(OP_READ, A_DROP_RING);
+    if (op_data != drop_ring_before)
+      fail($sformatf("DROP_RING rose by %0d while crossing %0d was at most 12 old",
+                     op_data - drop_ring_before, slot_xnum[dense_slot]));
+    missing = 0;
+    for (index = 0; index < exp_count[slot_vec[dense_slot]]; index = index + 1)
+      if (!slot_used[dense_slot][index]) missing = missing + 1;
+    if (missing != 0)
+      fail($sformatf("%0d of %0d seeds of crossing %0d gave no TOB at ages up to 12", missing,
+                     exp_count[slot_vec[dense_slot]], slot_xnum[dense_slot]));
     op(OP_FINISH, 1);
   endtask
 
