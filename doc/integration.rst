@@ -15,7 +15,9 @@ Supplies
   ``ISO_EN``. The UPF names the clamps as the isolation strategy.
 * Software must follow the power-up and power-down order of the specification. Weights are lost
   when VDD_SC is off and are reloaded over AHB.
-* Bumps sit on a 50 um array on M9. Each is VDD_AO, VDD_SC or VSS (``flow/generated``).
+* Bumps sit on a 50 um array on M9. Each is VDD_AO, VDD_SC or VSS (``flow/generated``), and
+  its pad, taken as a 16 um square, must reach every M9 strap of its net under it: the top's
+  drop figures rest on that.
 
 Clocks and resets
 -----------------

@@ -658,7 +658,8 @@ VDD_SC, each partition  weight store 2.0, buffers 2 x 0.5    3 mW
 The memory figures are the requirements' estimates. Bumps form a 50 um array on M9. Each bump
 is VDD_AO, VDD_SC or VSS: VDD_SC and VSS alternate over the partitions, and VDD_AO and VSS over
 the spine and the strips. Each grid feeds only its own domain, and VSS is shared and joined in
-metal.
+metal. A bump's pad is taken as a 16 um square, which lands on every M9 strap of its net under
+it, and the M8 and M9 straps are 2 um wide, the widest that the rules allow.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -695,12 +696,12 @@ Since the freeze, the RTL has changed only where a report called for it, without
 any port sees in any cycle:
 
 * The seed queue's age check is a register, loaded from the next head and ``newest_xing_next``,
-  and the emitter's last-seed test reads each row of the mask alone. The top's placement
-  (``r17``) had ``newest_xing`` through the age check to the banks' read addresses at -68 ps, and
-  the emitter's priority chain to ``emit_xing_q`` at -54 ps.
+  and the emitter's last-seed test reads each row of the mask alone. The top's placement of
+  ``r13``, timed again in ``func`` (``r17``), had ``newest_xing`` through the age check to the
+  banks' read addresses at -68 ps, and the emitter's priority chain to ``emit_xing_q`` at -54 ps.
 
-The top's timing is not closed at the freeze. The paths that still miss after its placement
-(formatter queue to ``tob_data``, ``newest_xing`` through the seed queue's age check to the
-banks' read addresses, ``SEED_THR`` into the finder's compare, the halo transmitter's output
-stream to the east edge) are listed in the sign-off configuration's open items, and a change
-for them would cite the report that shows it.
+The top's timing is not closed at the freeze. After the changes above, its placement (``r17``)
+misses by at most 41.6 ps in ``func`` at SS, on the partitions' scan outputs through their clamps,
+the halo transmitter's FIFO writes and the banks' read addresses. The routed top's misses are
+listed in the sign-off configuration's open items, and a change for them would cite the report
+that shows it.

@@ -26,6 +26,8 @@ r14  efex_scorer  ECO by flavour    +10.6        0           +11.0 FF  0        
 r15  efex_top     clock tree        -95.0 flow   -5,630      -119 FF   n/a       n/a     87,217 / 83.3%     ``r15_top_cts``
 r16  efex_top     final (1st pass)  -197.9 flow  -64,206     -166 FF   46,561    26,174  87,217 / 83.3%     ``r16_top_route``
 r17  efex_top     placement         -41.6        -302        n/a       n/a       n/a     85,293 / 56.7%     ``r17_top_second_pass``
+r18  efex_top     clock tree        -78.5 flow   -3,695      +5.1 FF   n/a       n/a     95,679 / 84.1%     ``r17_top_second_pass``
+r19  efex_top     final (2nd pass)  -157.5       -40,460     -71.2 FF  29,990    7,361   95,679 / 84.1%     ``r17_top_second_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 ===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
@@ -33,4 +35,5 @@ b02  bench        workload          n/a          n/a         n/a       n/a      
 r04 ran on the 24-lane placement of r01, so it tested the back end, not the final partition.
 r13's figures are in ``func`` on its placement; r15's are in the flow mode, which times the
 test inputs too, and its utilization counts the macros. r15's and r16's hold is unrepaired,
-since this pass leaves hold repair out at the top; r16's overflow is global routing's.
+since this pass leaves hold repair out at the top; r16's and r19's overflow is global routing's.
+r19's setup and hold are sign-off's, in ``func``.
