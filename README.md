@@ -64,7 +64,7 @@ Closed:
   WNS in `func` at SS is -41.6 ps (r17), within the bar of about 47 ps, with the port registers
   on legal sites beside their pins. The top's static drop is within its limits on all three
   rails, with each bump feeding the straps under its pad and M8 and M9 straps of 2 um.
-* CI (`make ci`) passed on a clean clone of commit `03a6c04` with an empty HOME, in 700 s.
+* CI (`make ci`) passed on a clean clone of commit `f0ede09` with an empty HOME, in 607 s.
 * Mutants at the top: 29 of 30 and 15 of 20 caught; the one survivor that the ports could show
   after the RTL change now fails the bench's `overflow` run.
 
