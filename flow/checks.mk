@@ -1,5 +1,6 @@
 # OWN SIGN-OFF CHECKS
-.PHONY: own-checks scan-shift iso-xsim reset-xsim ir-budget ir-budget-case slvt-share flat-timing clock-report
+.PHONY: own-checks scan-shift iso-xsim iso-xsim-case reset-xsim ir-budget ir-budget-case slvt-share flat-timing \
+  clock-report
 
 BUILD ?= build
 PYTHON ?= python3
@@ -35,6 +36,22 @@ RESET_NETLIST ?= $(CHECK_FINAL).v
 iso-xsim:
 	$(PYTHON) scripts/xsim.py iso --level efex_top --netlist $(ISO_NETLIST) \
 	  --partition-netlist $(PARTITION_NETLIST) --work $(BUILD)/checks/efex_top/iso_xsim
+
+# One clamp is bypassed in a copy of the netlist, and its unknown must reach a port and fail the
+# simulation. Any other failure is no proof, so the case passes only on an unknown output. Clamp 18
+# drives a scan output directly. The formatter and the credit logic ignore an isolated partition,
+# so a missing result, score or credit clamp is not seen at the ports.
+ISO_CASE_CLAMP ?= boundary[0].clamp[18].u_iso_and.u_clamp
+
+iso-xsim-case:
+	@output=$$($(PYTHON) scripts/xsim.py iso --level efex_top --netlist $(ISO_NETLIST) \
+	  --partition-netlist $(PARTITION_NETLIST) --remove-clamp '$(ISO_CASE_CLAMP)' \
+	  --work $(BUILD)/checks/efex_top/iso_xsim_case 2>&1); \
+	status=$$?; printf '%s\n' "$$output" | sed 's/^/  /'; \
+	unknown=$$(printf '%s\n' "$$output" | sed -n 's/^iso-xsim efex_top: FAIL [0-9]* outputs unknown after reset: //p'); \
+	if [ $$status -eq 0 ]; then echo "iso-xsim-case: FAIL the netlist without $(ISO_CASE_CLAMP) passed"; exit 1; fi; \
+	if [ -z "$$unknown" ]; then echo "iso-xsim-case: FAIL the simulation failed, but on no unknown output"; exit 1; fi; \
+	echo "iso-xsim-case: PASS without $(ISO_CASE_CLAMP) the simulation failed, unknown: $$unknown"
 
 reset-xsim:
 	$(PYTHON) scripts/xsim.py reset --level $(CHECK_LEVEL) --netlist $(RESET_NETLIST) \
@@ -91,7 +108,7 @@ clock-report:
 # Every check runs even after one fails, and the target fails if any did.
 OWN_CHECKS := \
   "scan-shift LEVEL=efex_scorer" "scan-shift LEVEL=efex_top" \
-  "reset-xsim LEVEL=efex_scorer" "reset-xsim LEVEL=efex_top" "iso-xsim" \
+  "reset-xsim LEVEL=efex_scorer" "reset-xsim LEVEL=efex_top" "iso-xsim" "iso-xsim-case" \
   "slvt-share LEVEL=efex_scorer" "slvt-share LEVEL=efex_top" \
   "clock-report LEVEL=efex_scorer" "clock-report LEVEL=efex_top" \
   "flat-timing" "ir-budget" "ir-budget-case"

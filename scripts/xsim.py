@@ -46,6 +46,34 @@ def x_model(partition_netlist, path):
     Path(path).write_text("".join(lines))
 
 
+def remove_clamp(netlist, instance, copy):
+    """Copy of the netlist in which one clamp's output follows its data input."""
+    text = sim_support.require_file(netlist).read_text()
+    escaped = "\\" + instance if not instance.startswith("\\") else instance
+    pattern = rf"^\s*(AND2x\w+_ASAP7_75t_\w+)\s+{re.escape(escaped)}\s+\((.*?)\);\s*$"
+    found = list(re.finditer(pattern, text, flags=re.M | re.S))
+    if len(found) != 1:
+        raise CheckFailure(f"{len(found)} AND2 cells named {instance} in {netlist}, expected one")
+    pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[\w$\[\]]+)\s*\)", found[0].group(2)))
+    if sorted(pins) != ["A", "B", "Y"]:
+        raise CheckFailure(f"{instance} has pins {sorted(pins)}, expected A, B and Y")
+
+    # The wrapper puts the partition's output on A and the enable on B. An escaped name
+    # ends at white space, so each one is followed by a space.
+    bypass = f" assign {pins['Y']} = {pins['A']} ;\n"
+    Path(copy).write_text(text[:found[0].start()] + "\n" + bypass + text[found[0].end():])
+    print(f"clamp {instance} ({found[0].group(1)}) removed: {pins['Y']} = {pins['A']}, enable {pins['B']} unused")
+    return copy
+
+
+def unknown_bits(value):
+    """Bit numbers that are unknown in a vector printed by %b, as a suffix for the port name."""
+    if len(value) < 2:
+        return ""
+    found = [str(len(value) - 1 - k) for k, bit in enumerate(value) if bit in "xXzZ"]
+    return "[" + ",".join(found[:4]) + (",..." if len(found) > 4 else "") + "]"
+
+
 def bench_text(level, ports, checked, start_conditions, traffic):
     text = ["`timescale 1ns/1ps\n", "module xsim_bench;\n"]
     connections = []
@@ -191,6 +219,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--partition-netlist")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--remove-clamp", metavar="INSTANCE", help="simulate a copy without this clamp")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     name = f"{arguments.check}-xsim {arguments.level}"
@@ -198,9 +227,14 @@ def main():
     def check():
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
-        ports = sim_support.module_ports(arguments.netlist, arguments.level)
+        design = arguments.netlist
+        if arguments.remove_clamp:
+            if arguments.check != "iso":
+                raise CheckFailure("a clamp can be removed for the isolation simulation only")
+            design = remove_clamp(design, arguments.remove_clamp, work / "efex_top_without_clamp.v")
+        ports = sim_support.module_ports(design, arguments.level)
         widths = {port: width for _, port, width in ports}
-        sources = [sim_support.require_file(arguments.netlist)]
+        sources = [sim_support.require_file(design)]
         if arguments.check == "iso":
             if arguments.level != TOP:
                 raise CheckFailure("the isolation simulation runs on the top only")
@@ -216,7 +250,7 @@ def main():
             checked = [(port, widths[port]) for port in CONTROL_OUTPUTS[arguments.level] if port in widths]
             missing = set(CONTROL_OUTPUTS[arguments.level]) - set(widths)
             if missing:
-                raise CheckFailure(f"no port {', '.join(sorted(missing))} in {arguments.netlist}")
+                raise CheckFailure(f"no port {', '.join(sorted(missing))} in {design}")
             edges = RESET_EDGES[arguments.level]
             start_conditions = {"clk": f"edges_clk > {edges}", "fab_clk": f"edges_fab_clk > {edges}"}
         for netlist in sources:
@@ -249,7 +283,11 @@ def main():
                     or int(status[0], 16) & 0xF != 0xF:
                 raise CheckFailure(f"isolation not confirmed by the STATUS read: {reads}")
         if unknown:
-            listed = ", ".join(f"{port} ({count} edges, first at edge {first})" for port, count, first in unknown[:6])
+            first_values = {}
+            for port, value in re.findall(r"^UNKNOWN (\S+) \S+ edge \d+ value (\S+)$", output, flags=re.M):
+                first_values.setdefault(port, value)
+            listed = ", ".join(f"{port}{unknown_bits(first_values.get(port, ''))} ({count} edges, "
+                               f"first at edge {first})" for port, count, first in unknown[:6])
             raise CheckFailure(f"{len(unknown)} outputs unknown after reset: {listed}")
         return f"{len(checked)} outputs known on every edge after reset"
 
