@@ -57,19 +57,32 @@ reset-xsim:
 	$(PYTHON) scripts/xsim.py reset --level $(CHECK_LEVEL) --netlist $(RESET_NETLIST) \
 	  --partition-netlist $(PARTITION_NETLIST) --work $(CHECK_DIR)/reset_xsim
 
-# IR DROP AT THE PARTITION PINS
+# IR DROP ACROSS BOTH LEVELS
 IR_DIR ?= $(BUILD)/signoff/efex_top/ir
+PARTITION_IR_DIR ?= $(BUILD)/signoff/efex_scorer/ir
 IR_LIMIT_PCT ?= 2.0
+IR_TOTAL_LIMIT_PCT ?= 2.4
+IR_BUDGET = $(PYTHON) scripts/ir_budget.py --limit-pct $(IR_LIMIT_PCT) --total-limit-pct $(IR_TOTAL_LIMIT_PCT)
 
 ir-budget:
-	$(PYTHON) scripts/ir_budget.py --ir-dir $(IR_DIR) --limit-pct $(IR_LIMIT_PCT)
+	$(IR_BUDGET) --ir-dir $(IR_DIR) --partition-ir-dir $(PARTITION_IR_DIR)
 
-# The hand-made maps put u_scorer2 at 2.26% of VDD_SC drop, so the check must refuse them.
+# Each case must be refused for its own reason and no other. The first puts u_scorer2 at 2.26% of
+# VDD_SC drop at the pins, with 0.10% in the partition. The second keeps the top under 2.0% but
+# puts u_scorer1 at 1.80% with 0.70% in the partition, 2.50% in sum.
 ir-budget-case:
-	@output=$$($(PYTHON) scripts/ir_budget.py --ir-dir tests/cases/ir_over_budget --limit-pct $(IR_LIMIT_PCT) 2>&1); \
-	status=$$?; echo "$$output" | sed 's/^/  /'; \
+	@output=$$($(IR_BUDGET) --ir-dir tests/cases/ir_over_budget --partition-ir-dir tests/cases/ir_partition_low 2>&1); \
+	status=$$?; printf '%s\n' "$$output" | sed 's/^/  /'; \
 	if [ $$status -eq 0 ]; then echo "ir-budget-case: FAIL the over-budget maps passed"; exit 1; fi; \
-	echo "ir-budget-case: PASS the over-budget maps were refused"
+	if ! printf '%s\n' "$$output" | grep -q "over: VDD_SC at u_scorer2: top 2.26% over 2.0%$$"; then \
+	  echo "ir-budget-case: FAIL the over-budget maps were refused for another reason"; exit 1; fi; \
+	output=$$($(IR_BUDGET) --ir-dir tests/cases/ir_sum_over_budget/top \
+	  --partition-ir-dir tests/cases/ir_sum_over_budget/partition 2>&1); \
+	status=$$?; printf '%s\n' "$$output" | sed 's/^/  /'; \
+	if [ $$status -eq 0 ]; then echo "ir-budget-case: FAIL the over-budget sum passed"; exit 1; fi; \
+	if ! printf '%s\n' "$$output" | grep -q "over: VDD_SC at u_scorer1: sum 2.50% over 2.4%$$"; then \
+	  echo "ir-budget-case: FAIL the over-budget sum was refused for another reason"; exit 1; fi; \
+	echo "ir-budget-case: PASS the top's share over 2.0% and the sum over 2.4% were both refused"
 
 # THRESHOLD VOLTAGE SHARE
 SLVT_NETLIST ?= $(CHECK_FINAL).v
