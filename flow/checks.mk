@@ -1,6 +1,6 @@
 # OWN SIGN-OFF CHECKS
 .PHONY: own-checks scan-shift iso-xsim iso-xsim-case reset-xsim ir-budget ir-budget-case slvt-share flat-timing \
-  clock-report
+  clock-report ir-pictures
 
 BUILD ?= build
 PYTHON ?= python3
@@ -83,6 +83,27 @@ ir-budget-case:
 	if ! printf '%s\n' "$$output" | grep -q "over: VDD_SC at u_scorer1: sum 2.50% over 2.4%$$"; then \
 	  echo "ir-budget-case: FAIL the over-budget sum was refused for another reason"; exit 1; fi; \
 	echo "ir-budget-case: PASS the top's share over 2.0% and the sum over 2.4% were both refused"
+
+# IR PICTURES
+# Each caption names the run and commit of its maps, so both must be given for each level, e.g.
+# IR_RUN=r19 IR_COMMIT=03a6c04 PARTITION_IR_RUN=r14 PARTITION_IR_COMMIT=0491626.
+FIGURES ?= doc/figures
+TOP_PICTURE = $(PYTHON) scripts/ir_picture.py --level efex_top --run $(IR_RUN) --commit $(IR_COMMIT) \
+  --scale-pct 2.4 --width 320
+PARTITION_PICTURE = $(PYTHON) scripts/ir_picture.py --level efex_scorer --run $(PARTITION_IR_RUN) \
+  --commit $(PARTITION_IR_COMMIT) --scale-pct 0.4 --width 360
+
+ir-pictures:
+	@if [ -z "$(IR_RUN)" ] || [ -z "$(IR_COMMIT)" ] || [ -z "$(PARTITION_IR_RUN)" ] || [ -z "$(PARTITION_IR_COMMIT)" ]; then \
+	  echo "ir-pictures: FAIL IR_RUN, IR_COMMIT, PARTITION_IR_RUN and PARTITION_IR_COMMIT are needed"; exit 1; fi
+	$(TOP_PICTURE) --net VDD_AO --map $(IR_DIR)/VDD_AO.voltage.csv --out $(FIGURES)/ir_efex_top_vdd_ao.png
+	$(TOP_PICTURE) --net VSS --ground --map $(IR_DIR)/VSS.voltage.csv --out $(FIGURES)/ir_efex_top_vss.png
+	$(TOP_PICTURE) --net VDD_SC --map $(IR_DIR)/VDD_SC.voltage.csv --grid $(IR_DIR)/VDD_SC.current.csv \
+	  --out $(FIGURES)/ir_efex_top_vdd_sc.png
+	$(PARTITION_PICTURE) --net VDD_SC --map $(PARTITION_IR_DIR)/VDD.voltage.csv \
+	  --out $(FIGURES)/ir_efex_scorer_vdd_sc.png
+	$(PARTITION_PICTURE) --net VSS --ground --map $(PARTITION_IR_DIR)/VSS.voltage.csv \
+	  --out $(FIGURES)/ir_efex_scorer_vss.png
 
 # THRESHOLD VOLTAGE SHARE
 SLVT_NETLIST ?= $(CHECK_FINAL).v
