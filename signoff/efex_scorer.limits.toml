@@ -30,3 +30,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# GOALS
+# outline at RTL freeze, 54% utilization (90.880 x 96.120 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8736.0

@@ -68,8 +68,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no logic that test mode changes (its clamps are in the top); the port keeps the partition's test interface equal to the top's, and the scan netlist may use it"
 
-# DIE AREA
-# Fixed at RTL freeze: the outline that 54% utilization gave (90.880 x 96.120 um).
-[[goal]]
-figure = "die_area_um2"
-max = 8736.0

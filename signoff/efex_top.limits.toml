@@ -3,14 +3,16 @@
 kind = "block"
 kit = "asap7"
 
-# about 15,000 cells of the top's own logic, twice that as the ceiling
-cells = 30000
+# about 66,000 cells of the top's own logic at the first synthesis of the full RTL,
+# twice that as the ceiling; the first estimate of 15,000 left out the write queues,
+# the middle-sum arrays, the gather's tower stores and the port registers
+cells = 132000
 
 [limits]
 # 3% at 1.25 times the peak workload is 2.4% at the workload's power.
-# VDD_AO feeds the top alone and may use all of it. VDD_SC adds the partition's
-# own 0.4%, so its drop at the partition pins must stay within 2.0%, which the
-# project's IR budget script checks.
+# VDD_AO feeds the top alone and may use all of it. VDD_SC and VSS add the
+# partition's own 0.4%, so their drop at the partition pins must stay within 2.0%,
+# VSS with the current of both domains, which the project's IR budget script checks.
 ir_drop_pct = 2.4
 
 [routing]
@@ -86,3 +88,9 @@ max = 9.0
 [[goal]]
 figure = "bench_tob_latency_cycles"
 max = 100
+
+# outline at RTL freeze: four partitions at their 54% outline, eight banks, and
+# channels and edge strips of 12 um (222.048 x 328.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 72903.0

@@ -101,9 +101,3 @@ scheme = "qualified"
 from = ["u_control.ack_error", "u_control.ack_rdata"]
 reason = "held by the core from the acknowledge until the next request, and taken by the fabric side only on the synchronized acknowledge"
 
-# DIE AREA
-# Fixed at RTL freeze: the outline built from the parts, each partition at its 54% outline, and
-# 12 um channels and strips (222.048 x 328.320 um).
-[[goal]]
-figure = "die_area_um2"
-max = 72903.0
