@@ -66,7 +66,7 @@ if {$sdc_mode eq "flow"} {
   # The fabric chain's scan_out gate on test_mode makes a path from a core input to a fabric
   # output, which the crossing bound times against the fabric's output budget, 1.7 ns short.
   # It has the same static input, so it is false for setup before the tree too.
-  set_false_path -setup -from [get_ports test_mode] -to [get_ports {scan_out[7]}]
+  set_false_path -setup -from [get_ports test_mode] -to [get_ports {scan_out[24]}]
 }
 
 # ISOLATION
@@ -129,11 +129,11 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# scan chains, chain 7 on fab_clk
+# scan chains, chain 24 on fab_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 24} {incr chain} {
-  if {$chain != 7} {
+for {set chain 0} {$chain < 41} {incr chain} {
+  if {$chain != 24} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
   }
@@ -142,10 +142,10 @@ set_input_delay {*}$core -max [expr {$core_period / 2.0}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [expr {$core_period / 2.0}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max [expr {$fabric_period / 2.0}] [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max [expr {$fabric_period / 2.0}] [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$fabric -max [expr {$fabric_period / 2.0}] [get_ports {scan_in[24]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[24]}]
+set_output_delay {*}$fabric -max [expr {$fabric_period / 2.0}] [get_ports {scan_out[24]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[24]}]
 
 # test_mode is static and gets the core budget
 set_input_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports test_mode]

@@ -46,8 +46,8 @@ port                     dir    width  clock    meaning
 ``ahb_hresp``            out    1      fab_clk  ERROR (registered)
 ``scan_en``              in     1      clk      scan shift enable, 0 in mission mode
 ``test_mode``            in     1               opens the isolation clamps for scan, 0 in mission mode
-``scan_in``              in     24     clk      scan chain inputs (chain 7 on ``fab_clk``)
-``scan_out``             out    24     clk      scan chain outputs (chain 7 on ``fab_clk``)
+``scan_in``              in     41     clk      scan chain inputs (chain 24 on ``fab_clk``)
+``scan_out``             out    41     clk      scan chain outputs (chain 24 on ``fab_clk``)
 =======================  =====  =====  =======  ===========================================================
 
 The link, halo and TOB ports are registered next to their pins. ``tob_data`` is zero while
@@ -87,7 +87,7 @@ port              dir    width  meaning
 ``scan_out``      out    4      scan chain outputs
 ================  =====  =====  ===========================================================
 
-The top gives partition ``k`` the scan ports ``scan_in[8+4k+3:8+4k]`` and ``scan_out[8+4k+3:8+4k]``.
+The top gives partition ``k`` the scan ports ``scan_in[25+4k+3:25+4k]`` and ``scan_out[25+4k+3:25+4k]``.
 
 AHB-Lite slave
 --------------

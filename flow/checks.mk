@@ -8,7 +8,7 @@ PYTHON ?= python3
 CHECK_LEVEL = $(or $(LEVEL),efex_scorer)
 CHECK_DIR = $(BUILD)/checks/$(CHECK_LEVEL)
 CORE_CHAINS_efex_scorer := 4
-CORE_CHAINS_efex_top := 8
+CORE_CHAINS_efex_top := 25
 # Each level's final database: the partition's timing ECO, the top's finish stage
 FINAL_efex_scorer := 7_eco
 FINAL_efex_top := 6_final

@@ -9,7 +9,7 @@ from sim_support import CheckFailure
 
 PARTITION = "efex_scorer"
 PARTITION_INSTANCES = 4
-PARTITION_FIRST_PORT = 8
+PARTITION_FIRST_PORT = 25
 CLOCK_PORTS = ("clk", "fab_clk")
 RESET_PORTS = ("rst_n", "fab_rst_n")
 SHIFT_PERIOD_NS = 10.0

@@ -68,8 +68,8 @@ module efex_tb;
 
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
-  wire  [23:0]  scan_out;
+  logic [40:0]  scan_in = '0;
+  wire  [40:0]  scan_out;
 
   // Another slave's data phase can hold HREADY low while this slave is addressed.
   logic         bus_other = 1'b0;

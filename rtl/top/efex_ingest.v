@@ -88,7 +88,8 @@ module efex_ingest (
   wire [399:0] link_towers;
   wire [47:0]  link_middles;
   wire [55:0]  link_totals;
-  wire         link_bank_high;
+  wire         link_next_valid;
+  wire         link_next_high;
   wire [15:0]  link_slot;
 
   efex_ingest_link u_link (
@@ -105,7 +106,8 @@ module efex_ingest (
     .towers     (link_towers),
     .middles    (link_middles),
     .totals     (link_totals),
-    .bank_high  (link_bank_high),
+    .next_valid (link_next_valid),
+    .next_bank_high(link_next_high),
     .lane_slot  (link_slot)
   );
 
@@ -116,7 +118,8 @@ module efex_ingest (
   wire [199:0] halo_towers;
   wire [23:0]  halo_middles;
   wire [27:0]  halo_totals;
-  wire [5:0]   halo_bank;
+  wire         halo_next_valid;
+  wire [5:0]   halo_next_bank;
   wire [7:0]   halo_slot;
 
   efex_ingest_halo u_halo (
@@ -133,7 +136,8 @@ module efex_ingest (
     .towers      (halo_towers),
     .middles     (halo_middles),
     .totals      (halo_totals),
-    .slot_bank   (halo_bank),
+    .next_valid  (halo_next_valid),
+    .next_slot_bank(halo_next_bank),
     .slot_address(halo_slot)
   );
 
@@ -148,8 +152,25 @@ module efex_ingest (
       localparam integer LANE = (b + 3) % 4;
       localparam integer SLOT = b % 2;
 
-      wire link_write = link_beat_valid & (link_bank_high == (b >= 4));
-      wire halo_write = halo_beat_valid & (halo_bank[3*SLOT+2:3*SLOT] == b);
+      // Each bank registers its own write enables beside its queue, one cycle ahead of the beat.
+      // One register had driven the entry selects of all eight queues, 3,024 loads across the
+      // spine, and missed setup by 155 ps at the top (second pass, sign-off timing). The copies
+      // are equal and synthesis keeps them apart by their name.
+      reg link_write_dup_q;
+      reg halo_write_dup_q;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          link_write_dup_q <= 1'b0;
+          halo_write_dup_q <= 1'b0;
+        end else begin
+          link_write_dup_q <= link_next_valid & (link_next_high == (b >= 4));
+          halo_write_dup_q <= halo_next_valid & (halo_next_bank[3*SLOT+2:3*SLOT] == b);
+        end
+      end
+
+      wire link_write = link_write_dup_q;
+      wire halo_write = halo_write_dup_q;
 
       efex_ingest_write_queue u_queue (
         .clk          (clk),

@@ -13,7 +13,8 @@ module efex_ingest_link (
   output reg  [399:0] towers,
   output reg  [47:0]  middles,        // lane k at [12k+11:12k]
   output reg  [55:0]  totals,         // lane k at [14k+13:14k]
-  output wire         bank_high,      // phi parity, selects the bank of each lane's pair
+  output wire         next_valid,     // beat_valid of the next cycle
+  output wire         next_bank_high, // phi parity of the next cycle's beat, selects the bank of each lane's pair
   output wire [15:0]  lane_slot       // lane k at [4k+3:4k]
 );
 
@@ -75,7 +76,10 @@ module efex_ingest_link (
   // 5 (eta div 4) + (phi div 2) and only lane 3 reaches the next eta group.
   wire [3:0] phi_half = ({1'b0, beat_number[3:1]} + 4'd1) >> 1;
 
-  assign bank_high = ~beat_number[1];
+  // The bank select is given one cycle ahead, for the write enable that each bank registers
+  // beside its queue.
+  assign next_valid     = accept;
+  assign next_bank_high = port_first | ~count_q[1];
 
   assign lane_slot[3:0]   = (beat_number[0] ? 4'd5 : 4'd0) + phi_half;
   assign lane_slot[7:4]   = (beat_number[0] ? 4'd5 : 4'd0) + phi_half;

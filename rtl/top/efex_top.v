@@ -33,8 +33,8 @@ module efex_top (
   output wire         ahb_hresp,
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [23:0]  scan_in,
-  output wire [23:0]  scan_out
+  input  wire [40:0]  scan_in,
+  output wire [40:0]  scan_out
 );
 
   // RESETS
@@ -400,12 +400,12 @@ module efex_top (
         res_score1_q[8*k+7:8*k] <= part_out_clamped[22*k+16:22*k+9];
       end
 
-      assign scan_out[8+4*k+3:8+4*k] = part_out_clamped[22*k+21:22*k+18];
+      assign scan_out[25+4*k+3:25+4*k] = part_out_clamped[22*k+21:22*k+18];
     end
   endgenerate
 
-  // Core and fabric chains are stitched in the layout.
-  assign scan_out[7:0] = 8'd0;
+  // Core chains 0 to 23 and the fabric chain 24 are stitched in the layout.
+  assign scan_out[24:0] = 25'd0;
 
   // SCORER PARTITIONS
   efex_scorer u_scorer0 (
@@ -423,7 +423,7 @@ module efex_top (
     .buf_release(part_out[17]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[11:8]),
+    .scan_in    (scan_in[28:25]),
     .scan_out   (part_out[21:18])
   );
 
@@ -442,7 +442,7 @@ module efex_top (
     .buf_release(part_out[39]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[15:12]),
+    .scan_in    (scan_in[32:29]),
     .scan_out   (part_out[43:40])
   );
 
@@ -461,7 +461,7 @@ module efex_top (
     .buf_release(part_out[61]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[19:16]),
+    .scan_in    (scan_in[36:33]),
     .scan_out   (part_out[65:62])
   );
 
@@ -480,7 +480,7 @@ module efex_top (
     .buf_release(part_out[83]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[23:20]),
+    .scan_in    (scan_in[40:37]),
     .scan_out   (part_out[87:84])
   );
 
