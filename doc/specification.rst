@@ -459,9 +459,12 @@ Test
 ----
 
 Scan flops replace every flop but the reset synchronizers' (the registered reset copies are
-ordinary flops and are scanned). The top has seven core chains and one
-fabric chain on ``scan_in[7:0]`` and ``scan_out[7:0]``, and partition ``k`` four chains on ``scan_in`` and
-``scan_out`` bits ``8 + 4k`` to ``11 + 4k``. In the RTL the scan outputs of both levels are tied low.
+ordinary flops and are scanned). The top has 24 core chains and one
+fabric chain on ``scan_in[24:0]`` and ``scan_out[24:0]``, and partition ``k`` four chains on ``scan_in`` and
+``scan_out`` bits ``25 + 4k`` to ``28 + 4k``. The top's 16,150 core flops give core chains of about
+675 flops, against the partition's 504, since test time follows the longest chain. After the
+clock tree each chain is ordered so that the flops of one clock leaf follow one another, which
+leaves a shift path between leaves only where a chain moves to its next leaf. In the RTL the scan outputs of both levels are tied low.
 ``scan_en`` and ``test_mode`` are buffered to their loads and never registered.
 
 Units
@@ -621,6 +624,17 @@ The link pins are on the west edge, the halo pins on the east edge, and the TOB,
 clock and reset pins on the south edge. Top signals use M1 to M7, with M7 only north to
 south over the partitions. M8 and M9 carry power.
 
+Cell budget
+~~~~~~~~~~~
+
+The requirements give about 99,000 cells in all. The plan gave the top's own logic about 15,000
+cells, which left out the write queues, the middle-sum arrays, the gather engines' tower stores
+and the port registers. The first synthesis of the full RTL gave the top about 66,000 cells
+(66,275 at the second pass, buffers and ties aside), and the sign-off size limit of the top is
+set to that measure with twice it as the ceiling, 132,000 cells. With the partition's 17,310
+synthesized cells four times over, the design holds about 135,000 synthesized cells, and about
+187,000 after layout (95,679 at the top's second route, 22,718 in each routed partition).
+
 East-west track budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -678,8 +692,9 @@ VSS     2.0%, with both domains'    0.4%                        2.4%
 ======  ==========================  ==========================  ===========
 
 The sign-off limit of each level holds every rail to its level's own figure (2.4% at the top,
-0.4% in the partition). The IR budget script reads the top's drop maps and holds VDD_SC and VSS
-at the partition pins to 2.0%.
+0.4% in the partition). The IR budget script reads the drop maps of both levels. It holds
+VDD_SC and VSS at the partition pins to 2.0%, and their sum with each partition's own worst drop
+to 2.4%.
 
 RTL freeze
 ----------
@@ -699,6 +714,14 @@ any port sees in any cycle:
   and the emitter's last-seed test reads each row of the mask alone. The top's placement of
   ``r13``, timed again in ``func`` (``r17``), had ``newest_xing`` through the age check to the
   banks' read addresses at -68 ps, and the emitter's priority chain to ``emit_xing_q`` at -54 ps.
+* Each bank registers its own link and halo write enables beside its write queue, one cycle
+  ahead of the beat, from the receivers' next beat count. The second pass's sign-off timing had
+  one beat-count register driving the entry selects of all eight queues (3,024 loads across the
+  spine) at -155 ps.
+
+One change alters the ports: the top's scan ports grow from 24 to 41 bits, for 24 core chains
+instead of seven (section Test). It changes no mission-mode behaviour, since scan outputs are
+tied low in the RTL and the chains are stitched in the layout.
 
 The top's timing is not closed at the freeze. After the changes above, its placement (``r17``)
 misses by at most 41.6 ps in ``func`` at SS, on the partitions' scan outputs through their clamps,

@@ -111,9 +111,39 @@ target            check
 ``iso-xsim``      four-state simulation of the final top netlist with every partition output
                   unknown and isolation on: no top output is unknown after reset
 ``reset-xsim``    four-state simulation of each level: no control output is unknown after reset
-``ir-budget``     VDD_SC and VSS at the partition pins within 2.0% in the top's drop maps
+``ir-budget``     VDD_SC and VSS at the partition pins within 2.0% in the top's drop maps, and
+                  with each partition's own worst drop added, within 2.4%
 ``slvt-share``    SLVT cells at most 32% at each level
 ``flat-timing``   setup and hold across the hierarchy, both final netlists and SPEFs, every mode at
                   SS and FF
 ``clock-report``  clock skew and insertion delay per clock on a routed database
 ================  ==================================================================================
+
+Each own check is seen to fail on a bad input: ``ir-budget-case`` gives the budget script maps
+over the top's share and maps whose sum over both levels is over 2.4%, and ``iso-xsim-case``
+removes one clamp from a copy of the final top netlist (u_scorer0's first scan output), so that
+``scan_out[25]`` goes unknown.
+
+Isolation simulation
+~~~~~~~~~~~~~~~~~~~~
+
+The isolation simulation runs Icarus on the top's final netlist, with each partition replaced
+by a model that drives every output unknown from time zero. The cells are the kit's typical
+Verilog models without their specify blocks, with 10 ps on register outputs and no gate delay,
+and the memories are their behavioural models. The core clock runs at 941 ps and the fabric
+clock at 4 ns. Both resets are held low for 24 core cycles, with ``test_mode``, ``scan_en`` and
+``scan_in`` low. Six crossings of 16 link beats and 18 halo beats then follow at 28-cycle
+spacing, and a drain of 160 cycles, 356 core cycles in all. Three AHB reads follow reset, and the
+status register must show all four partitions isolated. Every bit of every top output is sampled
+on each rising edge of its own clock from the 27th core edge and the third fabric edge after
+release, and an unknown or floating bit fails the run.
+
+The simulation does not cover:
+
+* release of isolation, power-up, weight reload or isolation entry during traffic;
+* ``test_mode`` high, where the clamps pass their inputs;
+* timing, and power-aware simulation of the UPF;
+* clamps whose output the top ignores while a partition is isolated. The formatter and the
+  credit logic ignore an isolated partition, so removing a result, score or credit clamp leaves
+  the ports known, and only the four scan-output clamps of each partition are proved by removal.
+

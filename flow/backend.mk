@@ -18,7 +18,7 @@ top-final: $(BUILD)/efex_top/6_final.gds
 
 # CLOCK TREE
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb $$(VIEWS_$$*) FORCE
-	@$(STAMP) $@ $(BUILD)/$*/4_place.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/4_place.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/scan.tcl \
 	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp

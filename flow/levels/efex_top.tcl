@@ -33,16 +33,22 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # SCAN
-# Chains 0 to 6 are on clk and chain 7 on fab_clk.
-set scan_chains 8
-set scan_chain_clocks {clk clk clk clk clk clk clk fab_clk}
-set scan_max_length 600
+# Chains 0 to 23 are on clk and chain 24 on fab_clk. With seven core chains each held about 2,307
+# flops (r19); 24 hold about 675 each.
+set scan_chains 25
+set scan_chain_clocks [concat [lrepeat 24 clk] fab_clk]
+set scan_max_length 700
+# After the tree, each chain is ordered by clock leaf (cts.tcl).
+set scan_order_by_leaf 1
 # The top's chains end on flops without reset, so scan_out would be unknown in func and iso after
 # reset. Each chain reaches its port through an AND gate on test_mode.
 set scan_out_gate test_mode
 
 # PLACEMENT
 set place_density 0.70
+# The AHB inputs met logic straight from their pins (32 ports, second pass, sign-off
+# electrical): each takes a buffer.
+set port_buffer_ports {ahb_*}
 set timing_driven 1
 set repair_setup 1
 # One tie cell drove 133 constant loads across the die, 2.36 ns of slew at SS (r16).
@@ -64,6 +70,9 @@ set hold_buffer_percent 15
 # clusters of 10 sinks and 50 um, which in a strip are 50 um of leaf wire, and one leaf buffer
 # took 121 ps at FF against about 40 for the rest (r09). Clusters of 20 um fit a strip.
 set cts_args {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
+# The tree is built of SLVT buffers. With LVT ones its insertion was about 470 ps at SS, and 5%
+# OCV on both sides of it cost every input port register about 47 ps of hold (r18).
+set clock_buffer_vt SL
 # Routing the top is most of its run: it takes eight threads, the partition four.
 set flow_threads 8
 # Port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
@@ -91,3 +100,6 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # leaves the rest to the detailed router.
 set grt_congestion_iterations 2
 set grt_allow_congestion 1
+# Global routing is three-dimensional (route.tcl): the default router's layer assignment put 252
+# nets across the partitions on M2 to M5, with no track there, and none on M7.
+set grt_cugr 1

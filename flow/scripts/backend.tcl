@@ -1,7 +1,9 @@
 # SLOW AND FAST CORNERS
 # Repair and reports see both corners. The fakeram macros have one typical view, read at both.
 set corners {slow SS fast FF}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# A level may build its tree of another threshold voltage (clock_buffer_vt, L, R or SL).
+set clock_buffer_vt [expr {[info exists clock_buffer_vt] ? $clock_buffer_vt : "L"}]
+set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $clock_buffer_vt}]
 # Each threshold voltage has its own implant layer, so its gaps take its own filler.
 set fill_cells {}
 foreach vt {L R SL} {

@@ -3,7 +3,11 @@ source [file dirname [info script]]/../platform.tcl
 source $flow_dir/levels/$level.tcl
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$build_root/$level"}]
 file mkdir $out_dir
-# A level may set flow_threads; runs repeat exactly only at a fixed count.
+# A level may set flow_threads; runs repeat exactly only at a fixed count. FLOW_THREADS sets it
+# for a trial run beside another.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set flow_threads $::env(FLOW_THREADS)
+}
 set_thread_count [expr {[info exists flow_threads] ? $flow_threads : 4}]
 
 # Partition views read by the top: those of the partition's timing ECO, the database that the

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/scan.tcl
 
 read_db $out_dir/4_place.odb
 read_corners
@@ -33,7 +34,7 @@ puts "[dict size $macro_clocks] macro clock pins held out of the tree"
 # Dummy loads stop the tree builder here (CTS-0118, no master found for INVx2_ASAP7_75t_L),
 # so none are used.
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   {*}[expr {[info exists cts_args] ? $cts_args : {}}]
 detailed_placement
@@ -299,11 +300,17 @@ if {[llength $partitions] > 0 || [llength $srams] > 0 || [dict size $port_groups
     # Each insertion needs the estimate renewed (EST-0104 otherwise).
     estimate_parasitics -placement
     regsub -all {[^A-Za-z0-9_]+} $name _ label
-    insert_buffer -net [$best getName] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
+    insert_buffer -net [$best getName] -load_pins $pins -buffer_cell [lindex $clock_buffers end] \
       -location [list [microns $x] [microns $y]] -buffer_name ${label}_clkbuf -net_name ${label}_clk
     puts [format "%s (%d clock pins) from %s, %.1f ps off its target" $name [llength $iterms] [$best getName] $best_cost]
   }
   detailed_placement
+}
+
+# SCAN ORDER BY CLOCK LEAF
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  set chains [order_by_leaf [read_chain_report $out_dir/4_place_chains.rpt]]
+  write_chain_report $chains $out_dir/5_cts_chains.rpt
 }
 
 global_connect

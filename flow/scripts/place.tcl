@@ -136,12 +136,47 @@ if {[info exists pin_register_ports]} {
   utl::info FLW 32 "$placed port register cells placed at their pins"
 }
 
-# GLOBAL PLACEMENT
-if {$timing_driven} {
-  global_placement -density $place_density -timing_driven
-} else {
-  global_placement -density $place_density
+# PORT BUFFERS
+# Inputs that meet logic rather than a port register take a buffer each, at the pin, which the
+# placer then moves with the logic.
+if {[info exists port_buffer_ports]} {
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $port_buffer_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {[$bterm getIoType] ne "INPUT" || !$matched} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ label
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [microns $x] [microns $y]] -buffer_name ${label}_port_buf -net_name ${label}_buffered
+    incr buffered
+  }
+  utl::info FLW 34 "$buffered input ports buffered"
 }
+
+# GLOBAL PLACEMENT
+# A level may ask for routability-driven placement (place_routability). PLACE_ROUTABILITY and
+# PLACE_TIMING_DRIVEN set both for a trial run.
+if {[info exists ::env(PLACE_ROUTABILITY)]} {
+  set place_routability $::env(PLACE_ROUTABILITY)
+}
+if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
+  set timing_driven $::env(PLACE_TIMING_DRIVEN)
+}
+set gpl_args [list -density $place_density]
+if {$timing_driven} {
+  lappend gpl_args -timing_driven
+}
+if {[info exists place_routability] && $place_routability} {
+  lappend gpl_args -routability_driven
+}
+global_placement {*}$gpl_args
 
 # SCAN STITCHING
 set by_clock [dict create]

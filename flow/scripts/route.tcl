@@ -16,12 +16,22 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
 # A level may cap the extra iterations (grt_congestion_iterations) and let global routing end
 # with overflow left (grt_allow_congestion), which the congestion report then shows.
-set grt_args [list -congestion_iterations [expr {[info exists grt_congestion_iterations] ? $grt_congestion_iterations : 30}]]
+# A level may route globally with the three-dimensional router (grt_cugr). The default
+# router's layer assignment put the top's wires across the partitions on M2 to M5, where the
+# partitions' obstructions leave no track, and none on M7, which is free there: 252 nets on
+# the placed top of the second pass, and the detailed router then shorted them to the
+# partitions on M3 to M6. The three-dimensional router put every such wire on M7.
+if {[info exists grt_cugr] && $grt_cugr} {
+  set grt_args [list -use_cugr]
+} else {
+  set grt_args [list -congestion_iterations [expr {[info exists grt_congestion_iterations] ? $grt_congestion_iterations : 30}] \
+    -congestion_report_file $out_dir/5_route_congestion.rpt]
+}
 if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   lappend grt_args -allow_congestion
 }
 pin_access
-global_route {*}$grt_args -congestion_report_file $out_dir/5_route_congestion.rpt -verbose
+global_route {*}$grt_args -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # A level may leave these repairs out (route_repair 0).

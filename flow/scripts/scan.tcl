@@ -202,3 +202,56 @@ proc write_chain_report {chains file_name} {
   }
   close $report
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+# After the tree, each chain is walked again so that the flops of one leaf net follow one
+# another, in the order in which the placed chain first reached each leaf. A shift path between
+# two leaves carries their skew, and such neighbours gave 659 hold misses at the top's second
+# pass. Every chain keeps its members and its last flop, so scan_out and the chain report's
+# lengths stay as they were.
+proc read_chain_report {file_name} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set report [open $file_name]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^chain } $line]} {
+      continue
+    }
+    if {![regexp {^(\d+) (\S+)$} $line -> index name]} {
+      utl::error FLW 14 "unreadable chain report line: $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 15 "chain $index lists $name, which is not in the design"
+    }
+    dict lappend chains $index $inst
+  }
+  close $report
+  return [lmap index [lsort -integer [dict keys $chains]] {dict get $chains $index}]
+}
+
+proc order_by_leaf {chains} {
+  set ordered {}
+  set moved 0
+  foreach chain $chains {
+    set leaves [dict create]
+    foreach inst [lrange $chain 0 end-1] {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set order [concat {*}[dict values $leaves] [list [lindex $chain end]]]
+    set head [[[lindex $chain 0] findITerm SI] getNet]
+    set previous $head
+    foreach inst $order old $chain {
+      if {$inst ne $old} {
+        incr moved
+      }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $inst QN]
+    }
+    lappend ordered $order
+  }
+  utl::info FLW 16 "$moved chain positions changed to group each clock leaf"
+  return $ordered
+}

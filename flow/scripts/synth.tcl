@@ -40,9 +40,11 @@ foreach module $black_boxes {
 # Kit cells in the RTL (clock gates, isolation clamps) are kept as they are.
 setattr -set keep 1 t:ICG*_ASAP7_75t_* t:AND2x*_ASAP7_75t_*
 
-# The isolation copies hold the same value, and each must stay beside its own partition.
+# The isolation copies hold the same value, and each must stay beside its own partition. So do
+# the banks' copies of their write enables (*_dup_q), each beside its own queue.
 yosys proc
 setattr -set keep 1 w:*iso_copy_q %ci1
+setattr -set keep 1 w:*_dup_q %ci1
 
 # GENERIC SYNTHESIS
 synth -top $top_module -flatten -noabc
@@ -51,7 +53,7 @@ opt -purge
 # Flops take the name of the register they hold, so that equivalence can match them.
 splitnets
 yosys rename -wire t:*DFF*
-setattr -set keep 1 c:*iso_copy_q*
+setattr -set keep 1 c:*iso_copy_q* c:*_dup_q*
 
 # MAPPING
 set dont_use_args {}
@@ -59,7 +61,7 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $seq_lib {*}$dont_use_args
-setattr -set keep 1 c:*iso_copy_q*
+setattr -set keep 1 c:*iso_copy_q* c:*_dup_q*
 opt
 
 set abc_args {}
