@@ -138,4 +138,5 @@ clean-flow:
 include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/ci.mk
