@@ -257,6 +257,15 @@ if {!$wrong_orientation} {
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through the SI pins to its scan_out port, across
 # any buffers that repair put between two flops.
+# A level with scan_out_gate reaches each scan output through the flow's AND gate on that
+# port (scan_out_gate_*), which the chain walk passes like a buffer. Repair may swap the gate's
+# inputs, and the port may reach it through buffers.
+proc is_scan_out_gate {inst iterm} {
+  global scan_out_gate
+  return [expr {[info exists scan_out_gate] && [regexp {^AND2} [[$inst getMaster] getName]] &&
+    [string match scan_out_gate_* [$inst getName]]}]
+}
+
 proc loads_through_buffers {net} {
   set pins {}
   set ports {}
@@ -277,7 +286,7 @@ proc loads_through_buffers {net} {
         continue
       }
       set load [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] || [is_scan_out_gate $load $iterm]} {
         foreach out [$load getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]

@@ -100,6 +100,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # leaves the rest to the detailed router.
 set grt_congestion_iterations 2
 set grt_allow_congestion 1
-# Global routing is three-dimensional (route.tcl): the default router's layer assignment put 252
-# nets across the partitions on M2 to M5, with no track there, and none on M7.
-set grt_cugr 1
+# The three-dimensional global router (grt_cugr, route.tcl) keeps every wire over a partition
+# on M7, but it found no room in the channels and detoured: 1.44 m of wire against 1.11 m,
+# setup -871 ps and hold -221 ps on the global routes (r20). The default router stays, with
+# its wires over the partitions.
+set grt_cugr 0
