@@ -18,10 +18,11 @@ HANDOFF_CHECK_CORNERS ?= ss tt ff
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_DB_efex_scorer := $(BUILD)/efex_scorer/7_eco.odb
 HANDOFF_DB_efex_top := $(HANDOFF_TOP_DIR)/6_final.odb
+# The level settings steer the flow's stages and reach no view, so a change to them leaves the
+# hand-off as it is.
 HANDOFF_SCRIPTS := flow/scripts/handoff.tcl flow/scripts/handoff_liberty.tcl \
   flow/scripts/handoff_sdc.tcl flow/scripts/common.tcl flow/platform.tcl \
-  flow/levels/efex_scorer.tcl flow/levels/efex_top.tcl $(SDC_efex_scorer) $(SDC_efex_top) \
-  upf/efex_scorer.upf upf/efex_top.upf
+  $(SDC_efex_scorer) $(SDC_efex_top) upf/efex_scorer.upf upf/efex_top.upf
 
 # A stem such as efex_top/efex_top_func_ss names its level, mode and corner.
 handoff_level = $(firstword $(subst /, ,$(1)))
