@@ -87,7 +87,18 @@ if {$sdc_mode eq "iso"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# With TIMING_MODEL set to 1 the inputs keep ideal transitions, so that write_timing_model counts
+# no driving cell on clk into the top's Liberty view.
+if {[info exists ::TIMING_MODEL]} {
+  set timing_model $::TIMING_MODEL
+} elseif {[info exists ::env(TIMING_MODEL)]} {
+  set timing_model $::env(TIMING_MODEL)
+} else {
+  set timing_model 0
+}
+if {!$timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

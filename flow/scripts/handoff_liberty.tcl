@@ -20,15 +20,10 @@ foreach lib $libs {
 }
 
 # The model is written without input drivers, as the partition's views are: write_timing_model
-# would count the driver on clk into every arc. The top's SDC sets its drivers in every mode, so
-# set_driving_cell does nothing in this session.
+# would count the driver on clk into every arc.
 set ::TIMING_MODEL 1
 set ::env(TIMING_MODEL) 1
 set ::clock_tree_built 1
-if {$level eq "efex_top"} {
-  rename set_driving_cell project_set_driving_cell
-  proc set_driving_cell {args} {}
-}
 read_constraints
 set_propagated_clock [all_clocks]
 set_platform_rc
