@@ -28,6 +28,9 @@ r16  efex_top     final (1st pass)  -197.9 flow  -64,206     -166 FF   46,561   
 r17  efex_top     placement         -41.6        -302        n/a       n/a       n/a     85,293 / 56.7%     ``r17_top_second_pass``
 r18  efex_top     clock tree        -78.5 flow   -3,695      +5.1 FF   n/a       n/a     95,679 / 84.1%     ``r17_top_second_pass``
 r19  efex_top     final (2nd pass)  -157.5       -40,460     -71.2 FF  29,990    7,361   95,679 / 84.1%     ``r17_top_second_pass``
+r20  efex_top     placement         -28.4        -245        n/a       21,903 G  n/a     86,103 / 83.0%     ``r20_top_third_pass``
+r20  efex_top     clock tree        -34.4 flow   -266        +8.2 FF   n/a       n/a     92,589 / 83.9%     ``r20_top_third_pass``
+r20  efex_top     global route      -97.4 flow   -7,457      -39.2 FF  39,545    n/a     92,589 / 83.9%     ``r20_top_third_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 ===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
@@ -37,3 +40,7 @@ r13's figures are in ``func`` on its placement; r15's are in the flow mode, whic
 test inputs too, and its utilization counts the macros. r15's and r16's hold is unrepaired,
 since this pass leaves hold repair out at the top; r16's and r19's overflow is global routing's.
 r19's setup and hold are sign-off's, in ``func``.
+r20's placement overflow (G) is a trial global route of the placed database by the
+three-dimensional router, its own measure; its global route row is the default router's on the
+clock-tree database, before any repair.
+
