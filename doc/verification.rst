@@ -94,8 +94,8 @@ Gate-level runs
 
 The bench passes on the synthesized and final netlists of both levels, from three random starts
 and from all ones, and the top's final netlist is proved equal to its synthesized netlist and
-matched to the RTL (sign-off's ``gatesim``, ``equiv`` and ``rtl`` on ``r19``; ``gatesim`` ran again
-with the ``overflow`` run's age part).
+matched to the RTL (sign-off's ``gatesim``, ``equiv`` and ``rtl`` on ``r21``, with the banks' own
+write-enable registers and 41 scan ports).
 
 Own scripts
 -----------
@@ -121,8 +121,11 @@ target            check
 
 Each own check is seen to fail on a bad input: ``ir-budget-case`` gives the budget script maps
 over the top's share and maps whose sum over both levels is over 2.4%, and ``iso-xsim-case``
-removes one clamp from a copy of the final top netlist (u_scorer0's first scan output), so that
-``scan_out[25]`` goes unknown.
+removes one clamp from a copy of the final top netlist (u_scorer0's first scan output). On the
+second pass's netlist (r19) that left ``scan_out[8]`` unknown on every edge after reset, and the
+case passed. On the third pass's netlist (r21) the isolation simulation itself fails, with
+``tob_valid`` unknown from core edge 60, so the case fails as well; the cause is open (README,
+open items).
 
 Isolation simulation
 ~~~~~~~~~~~~~~~~~~~~

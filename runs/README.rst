@@ -31,6 +31,8 @@ r19  efex_top     final (2nd pass)  -157.5       -40,460     -71.2 FF  29,990   
 r20  efex_top     placement         -28.4        -245        n/a       21,903 G  n/a     86,103 / 83.0%     ``r20_top_third_pass``
 r20  efex_top     clock tree        -34.4 flow   -266        +8.2 FF   n/a       n/a     92,589 / 83.9%     ``r20_top_third_pass``
 r20  efex_top     global route      -97.4 flow   -7,457      -39.2 FF  39,545    n/a     92,589 / 83.9%     ``r20_top_third_pass``
+r21  efex_top     final (3rd pass)  -98.0        -13,480     -64.6 FF  39,545    7,259   92,589 / 83.9%     ``r20_top_third_pass``
+r22  efex_top     placement trial   failed       n/a         n/a       n/a       n/a     GPL-0301           ``r20_top_third_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 ===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
@@ -43,4 +45,6 @@ r19's setup and hold are sign-off's, in ``func``.
 r20's placement overflow (G) is a trial global route of the placed database by the
 three-dimensional router, its own measure; its global route row is the default router's on the
 clock-tree database, before any repair.
+r21's setup and hold are sign-off's, in ``func``. r22 held the bank-side flops in the spine band
+and did not place.
 

@@ -107,27 +107,107 @@ the placed database gave the same picture. An estimate from the guides, against 
 free tracks in 10 um tiles, put the two channels beside the spine at 130% to 145%
 horizontally, with everything else under 100%.
 
-The detours say that the channels lack about a fifth of the tracks that the top needs, and no
-router setting makes that room. The detailed route of this pass was run from the default
-router's guides, as at r19, so that the routed database matches the RTL, the chains and the
-tree of this pass.
+The detours say that the channels have no room for the crossings' wires as well as their
+own, and no router setting makes that room. The detailed route of this pass was run from the
+default router's guides, as at r19, so that the routed database matches the RTL, the chains and
+the tree of this pass.
 
-What the channels hold
-----------------------
+Detailed route and finish (r21)
+-------------------------------
 
-After the tree the core is 83.9% used, macros counted. The nets that cross the two channels
-beside the spine carry mostly the bank read words on their way to the gather engines and the
-engines' window words on their way to the partition pins. The gather engines' tower stores (about 2,900 flops with their 18-way output selection)
-stood in the side strips beside the lower partitions (1,792 of their flops at r19) and in the
-channel above them (992), so each word they hold runs from the spine out to its store and back
-to the partition pins. Writing each window word straight into the
-partition's addressable window buffer, in arrival order with its address, would remove the
-stores and one of the two crossings. Of the changes open to this floorplan, whose outline is a
-locked goal, it is the only one that takes wires out of the spine's channels rather than moving
-them, so the next pass makes it. It changes the partition, which is then reviewed and signed
-off again.
+The detailed router ran iterations 0 to 3 on the default router's guides, at eight threads, in
+100 minutes and at most 32.8 GB::
 
-Two smaller steps would follow it. About 70 nets cross a partition east to west between a side
-strip and the channel between the partitions, where no layer runs that way: the cells on them
-belong beside the spine. And the default global router's guides could be mended before the
-detailed route, moving each north-south run over a partition from M3 or M5 to M7.
+    iteration   violations   elapsed
+    0           127,633      27 min
+    1            35,689      28 min
+    2            14,148      18 min
+    3             7,259      14 min
+
+Of the 7,259 markers, 6,742 lie over a partition and 517 in the channels. The ones over the
+partitions come from 219 nets. 158 of them have a global route running east to west over a
+partition, where no horizontal layer is free, and 31 only north to south. Most of the east-west
+ones (93) join the channel between the upper partitions to the strip east of ``u_scorer3``:
+bank 4's write-data registers and their drivers, which the placer put in the strip, while the
+write queue that feeds them stands in the channel. So the channels themselves route nearly
+clean, and what is left is the partition crossings that the placement asks for.
+
+=========================  ==============  ==============
+figure                     r19             r21
+=========================  ==============  ==============
+global overflow            29,990          39,545
+router markers             7,361           7,259
+  over the partitions      not counted     6,742
+  in the channels          not counted     517
+M6 shorts                  2,855           4,012
+V6 cut spacing             752             932
+setup WNS / TNS, SS (1)    -81.6 / -19.1   -97.4 / -7.46
+hold WNS / TNS, FF (1)     -53.4 / -3.75   -39.2 / -1.97
+cells                      95,679          92,589
+=========================  ==============  ==============
+
+(1) On the global routes before the detailed route, in the flow mode, in ps and ns. The
+finish stage of r21, on extracted parasitics, gives setup -98.0 ps (TNS -13.7 ns) at SS and
+hold -64.6 ps (TNS -6.70 ns) at FF.
+
+Sign-off (r21)
+--------------
+
+``signoff run`` ran on r21 in two parts at commit ``42223f1``: every check but the decks, then
+``drc`` and ``lvs``. 23 checks pass. The open ones, with the second pass's figures beside them:
+
+=============================  ===========================  ===========================
+check                          r19                          r21
+=============================  ===========================  ===========================
+setup at SS, ``func``          -157.5 ps, 1,214 endpoints   -98.0 ps, 489 endpoints
+hold at FF                     -71.2 ps, 694 endpoints      -64.6 ps, 486 endpoints
+recovery at ``rst_n``          -17.4 ps                     -1.4 ps
+scan output setup              -29.4 ps (``scan_out[19]``)  -33.0 ps (``scan_out[36]``)
+port-register skew at SS       91.8 ps, 61 over             74.9 ps, 74 over
+slew at SS                     572 pins, worst 0.646 ns     192 pins, worst 0.575 ns
+ports without a buffer         32 (AHB)                     10 (resets, partition scan)
+LVS shorts                     75                           43
+deck markers                   257 in 19 rules              168 in 13 rules
+=============================  ===========================  ===========================
+
+The setup misses start at the formatter queues' full flags and end at bank 0's read addresses,
+and the hold misses are scan inputs of the seed queue's entries. Static drop is 1.31% on VDD_AO,
+1.37% on VDD_SC and 1.74% on VSS (limit 2.4%). Of the project's own scripts, scan shift (41
+chains, 24,290 flops), the reset four-state simulation, SLVT share (2.84%) and the IR budget
+(worst sum 1.94% against 2.4%) pass. Flat timing (setup -98.0 ps, hold -64.6 ps) and the clock
+report (368.3 ps, the flops alone over 171 ps) fail.
+
+The four-state isolation simulation fails on this netlist, and on its synthesized netlist:
+``tob_valid`` is unknown from core edge 60 and no TOB comes out. A netlist synthesized from the
+same RTL with the second pass's three ingest files passes, so the banks' own write-enable
+registers are the change that shows it. A trace of the synthesized netlist's run shows the
+banks' address registers going unknown in the first cycle without a write, from the read
+path's registers, which have no reset. Sign-off's gate-level bench passes on the same netlist
+from random and all-ones starts. The cause is not found, and the isolation case cannot show its
+clamp while the simulation fails.
+
+A placement trial (r22) held the bank-side flops in the band of the spine and its two channels.
+With the write queues as well (5,712 cells) the global placer diverged (GPL-0307), and with the
+banks' own flops alone (2,966 cells) the band was over full (GPL-0301, 104.8%). The band has no
+room to spare, so the east-west crossings must be taken away rather than placed away.
+
+Next
+----
+
+The crossings decide the route, and the band around the spine has no room to take the logic
+that causes them. Three steps follow from r21 and r22, in this order:
+
+* Fewer cells and wires beside the spine. The gather engines' tower stores (about 2,900 flops
+  with their 18-way output selection) stood in the side strips beside the lower partitions
+  (1,792 of their flops at r19) and in the channel above them (992), so each word they hold runs
+  from the spine out to its store and back to the partition pins. Writing each window word
+  straight into the partition's addressable window buffer, in arrival order with its address,
+  would remove the stores. The outline is a locked goal, so this is the one change that makes
+  room rather than moving things. It changes the partition, which is then reviewed and signed
+  off again.
+* Placement that asks for no east-west crossing. The write queues, the banks' registers and the
+  gather engines belong in the spine and the two channels beside it, and the strips beside the
+  partitions only to logic that reaches the die edge. A region for the bank-side flops, as r22
+  tried, keeps bank 4's write data out of the east strip once the band has room.
+* Guides mended before the detailed route, so that each north-south run over a partition moves
+  from M3 or M5 to M7, which is free there.

@@ -160,6 +160,34 @@ if {[info exists port_buffer_ports]} {
   utl::info FLW 34 "$buffered input ports buffered"
 }
 
+# PLACEMENT REGIONS
+# A level may hold groups of cells inside a band of the die (place_regions: name, lower and upper
+# edge in um, name patterns), and PLACE_REGIONS sets it for a trial run. Other cells may share
+# the band.
+if {[info exists ::env(PLACE_REGIONS)]} {
+  set place_regions $::env(PLACE_REGIONS)
+}
+if {[info exists place_regions]} {
+  set die [$block getDieArea]
+  foreach {name low high patterns} $place_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$die xMin] [dbu $low] [$die xMax] [dbu $high]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    utl::info FLW 35 "$members cells held in region $name"
+  }
+}
+
 # GLOBAL PLACEMENT
 # A level may ask for routability-driven placement (place_routability). PLACE_ROUTABILITY and
 # PLACE_TIMING_DRIVEN set both for a trial run.

@@ -8,7 +8,7 @@ in one of four hardened scorer partitions, and sends one 64-bit trigger object (
 It is built in ASAP7 at 1.0625 GHz (941 ps). The top is on VDD_AO and the four partitions on a
 switched VDD_SC.
 
-![Top level after its second route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels; the route leaves 7,361 markers (r19)](doc/figures/efex_top_route.png)
+![Top level after its third route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels; the dark east-west lines over the partitions are the wires that cross them, where the route leaves 6,742 of its 7,259 markers (r21, commit 091e06e)](doc/figures/efex_top_route.png)
 
 **The partition `efex_scorer` is signed off (SIGNOFF PASS). The top `efex_top` is not.** See
 the open items below.
@@ -16,35 +16,39 @@ the open items below.
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
-partition's figures come from commit `8659228` (its sign-off run, recorded in
-`runs/signoff.csv`, and run again whole on the RTL and bench of commit `0491626`); the top's
-figures come from its second pass, r17 to r19, built from commit `03a6c04`; the bench figures
-come from the RTL of that commit, which changed the RTL of the freeze (`0d35a67`) only where the
-top's timing reports called for it, with the same figures.
+partition's figures come from its layout of r14 (commit `8659228`), whose whole sign-off run was
+repeated on the RTL and bench of commit `9f7e688`. The top's figures come from its third pass,
+r20 and r21, built from commit `091e06e` and signed off (all checks, in two runs) at commit
+`42223f1`. The bench figures come from the RTL of commit `bd0dd8e`, which changed the RTL of
+the freeze (`0d35a67`) only where the top's timing reports called for it, with the same figures.
 The memories have a typical-only timing view, so every timing figure that crosses them is an
 estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| seed interval, sustained workload | at most 9.0 cycles | 7.60 cycles | bench `workload` (b02) |
-| last window tower to TOB, no contention | at most 100 cycles | 81 cycles | bench `latency` |
+| seed interval, sustained workload | at most 9.0 cycles | 7.60 cycles | bench `workload` (b02), commit `bd0dd8e` |
+| last window tower to TOB, no contention | at most 100 cycles | 81 cycles | bench `latency`, commit `bd0dd8e` |
 | partition size (32 MAC lanes) | about 21,000 cells | 17,310 synthesized, 22,718 routed | r01, r14 |
 | partition utilization | 54% at placement | 53.8% placed, 57.9% routed | r03, r14 |
 | partition setup at SS, hold at FF | 0 ps or better | +10.6 ps, +10.1 ps (sign-off's own timing) | r14 |
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the layout of r14 and the RTL and bench of commit `0491626` | sign-off on r14 |
-| partition die area | 8,736 um2 (goal at RTL freeze) | 8,735.4 um2 | sign-off `goals` |
-| partition clock skew (own script) | 5% of the period, 47.1 ps | 173.0 ps (report_clock_skew, gated against ungated branches) | `make clock-report` |
-| top size (own logic) | 45,000 synthesized (1.5 x 30,000) | 66,275, buffers and ties aside | r17, sign-off `size` |
-| top placed WNS at SS in `func` | within about 47 ps | -41.6 ps, TNS -0.30 ns | r17 |
-| top after the clock tree, flow mode | 0 ps | setup -78.5 ps; hold +22.5 ps at SS, +5.1 ps at FF after 8,584 hold buffers | r18 |
-| top routed, sign-off timing | 0 ps | setup -157.5 ps at SS (1,214 endpoints), hold -71.2 ps at FF (694 endpoints) | r19, sign-off `slack` |
-| top routing | 0 markers | 7,361 router markers after four iterations; 75 LVS shorts; 257 deck markers in 19 rules on 152 of 759 windows | r19 |
-| top static IR drop | 2.4% | VDD_AO 1.28%, VDD_SC 1.37%, VSS 1.74% | r19, sign-off `ir` |
-| VDD_SC and VSS at the partition pins (own script) | 2.0% | VDD_SC 1.37%, VSS 1.74% | r19, `make ir-budget` |
-| top whole sign-off run | SIGNOFF PASS | FAIL (second pass) | r19 |
-| top channels | at most 12 um | 12.00 um widest gap | r06 |
-| scan chains | about 600 flops each | partition 504, top 2,307 | r03, r19 |
-| SLVT share | at most 32% | partition 1.86%, top 0.98% (final netlists) | r14, r19, `make slvt-share` |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the layout of r14 and the RTL and bench of commit `9f7e688` | sign-off on r14 |
+| partition die area | 8,736 um2 (locked goal) | 8,735.4 um2 | sign-off `goals` |
+| partition clock skew (own script) | 5% of the period, 47.1 ps | 173.0 ps (gated against ungated branches) | `make clock-report`, r14 |
+| top size (own logic) | 132,000 synthesized (locked) | 66,457, buffers and ties aside | r20, sign-off `size` |
+| top die area | 72,903 um2 (locked goal) | 72,903 um2 | sign-off `goals`, r21 |
+| top placed WNS at SS in `func` | within about 47 ps | -28.4 ps, TNS -0.25 ns | r20 |
+| top after the clock tree, flow mode | 0 ps | setup -34.4 ps; hold +23.1 ps at SS, +8.2 ps at FF after 4,940 hold buffers | r20 |
+| top mean register arrival at SS | (shorter tree) | 389 ps after the tree, against about 470 at r18 | r20 |
+| top routed, sign-off timing | 0 ps | setup -98.0 ps at SS (489 endpoints, TNS -13.5 ns), hold -64.6 ps at FF (486 endpoints) | r21, sign-off `slack` |
+| top routing | 0 markers | 7,259 router markers after four iterations, 6,742 of them over the partitions; 43 LVS shorts; 168 deck markers in 13 rules | r21 |
+| top port-register skew | 47.1 ps | 74.9 ps at SS (74 of 907 port registers over, the TOB registers) | r21, sign-off `clocks` |
+| top slew at SS | 0.32 ns | 192 pins over, worst 0.575 ns | r21, sign-off `electrical` |
+| top static IR drop | 2.4% | VDD_AO 1.31%, VDD_SC 1.37%, VSS 1.74% | r21, sign-off `ir` |
+| VDD_SC and VSS at the partition pins, and with the partition's own drop (own script) | 2.0% and 2.4% | VDD_SC 1.37% (sum 1.54%), VSS 1.74% (sum 1.94%) | r21, `make ir-budget` |
+| top whole sign-off run | SIGNOFF PASS | not signed off: 23 checks pass, routing, slack, clocks, electrical, drc, lvs and record open | r21 |
+| top channels | at most 12 um | 12.00 um widest gap | r20, floorplan check |
+| scan chains | about 700 flops or fewer | partition 504, top 674 (24 core chains and a fabric chain of 74) | r03, r20 |
+| SLVT share | at most 32% | partition 1.86%, top 2.84% (final netlists) | r14, r21, `make slvt-share` |
 | RTL coverage (top bench) | 90% lines and branches | 98.9% lines, 98.6% branches | sign-off `coverage` |
 
 ## Closed and open
@@ -53,47 +57,68 @@ Closed:
 
 * Specification, interface, review table, reference model, full RTL of both levels, and the
   self-checking testbench written from the specification. RTL freeze is declared at commit
-  `0d35a67` (specification, section RTL freeze); coverage has run in CI since. Two timing
-  changes since then keep every port's behaviour (specification, section RTL freeze).
+  `0d35a67` (specification, section RTL freeze); coverage has run in CI since. The changes since
+  then keep every mission-mode behaviour, and the top's scan ports grew to 41 bits
+  (specification, section RTL freeze).
 * The partition: placed, routed, streamed to GDS, closed in timing by a scripted ECO that swaps
   cells to a faster threshold voltage without touching a wire, and signed off: `signoff run`
   gives SIGNOFF PASS with 29 checks passing in `func`, `iso` and `shift` (r14), again on the
-  RTL and bench of commit `0491626`. Its own scripts pass for scan shift (four chains), reset
+  RTL and bench of commit `9f7e688`. Its own scripts pass for scan shift (four chains), reset
   four-state simulation and SLVT share.
-* The top's floorplan, grid, placement and clock tree at full size with all 20 SRAMs. Placed
-  WNS in `func` at SS is -41.6 ps (r17), within the bar of about 47 ps, with the port registers
-  on legal sites beside their pins. The top's static drop is within its limits on all three
-  rails, with each bump feeding the straps under its pad and M8 and M9 straps of 2 um.
-* CI (`make ci`) passed on a clean clone of commit `f0ede09` with an empty HOME, in 607 s.
-* Mutants at the top: 29 of 30 and 15 of 20 caught; the one survivor that the ports could show
-  after the RTL change now fails the bench's `overflow` run.
+* The top's floorplan, grid, placement and clock tree at full size with all 20 SRAMs, and its
+  floorplan and scan check (25 chains of at most 674 flops). Placed WNS in `func` at SS is
+  -28.4 ps (r20). The tree is of SLVT buffers, and each scan chain is ordered by clock leaf.
+* At the top's third sign-off run (r21) 23 checks pass, among them structure, crossings, equiv,
+  rtl, gatesim, power, grid, ir, macros, exceptions, sdc, constrained, size, goals and levels.
+  The top's own scan shift (41 chains, 24,290 flops), reset four-state simulation, SLVT share and
+  IR budget pass.
+* `make handoff` builds every hand-off view of both levels from their final databases, and
+  OpenSTA on the hand-off netlist, SPEF and standalone SDC gives sign-off's slack in every mode
+  and corner (integration notes, section Hand-off views).
+* CI (`make ci`) passed on a clean clone of commit `4263872` with an empty HOME, in 819 s.
+* Mutants at the top: 29 of 30 and 15 of 20 caught, the same survivors as before the RTL changes
+  of this pass.
 
 Open:
 
-* **The top is not signed off.** Its second full pass (r19) ran every check of `signoff run`, in
-  two parts (all but the decks, and `drc` and `lvs`), and fails. `signoff/pending` lists every
-  miss with its figure.
-* The top's own logic is about four times the plan's 15,000 cells, so it exceeds the size
-  ceiling, needs 12 um strips on every die edge, and holds chains of about 2,300 flops.
-* Top routing: global routing ends with 29,990 of overflow, and the router's four iterations
-  leave 7,361 markers, a third of them in the channel between the lower partitions, and 75 LVS
-  shorts, among them the supplies (r19).
-* Top timing: setup -157.5 ps at SS (link beat count to the write queues) and hold -71.2 ps at
-  FF after routing. The clock tree's insertion of about 470 ps at SS, with 5% OCV, leaves every
-  input port register short of hold, so the tree's repair spends 8,584 buffers and the halo
-  inputs lose setup to them (r18). A shorter tree at the top is the next step.
-* Own scripts on the final top: scan shift through 24 chains, both four-state simulations,
-  SLVT share and the IR budget at the partition pins pass; flat timing (setup -157.5 ps, hold
-  -71.2 ps) and the clock report (345.5 ps of skew) fail. The partition's own clock report
-  (173 ps against 47 ps) fails too.
-* The AHB inputs reach logic with no port buffer (32 ports), and the TOB registers stand 92 ps
-  after the mean clock arrival, against 47 ps (r19).
+* **The top is not signed off.** Three full passes (r16, r19, r21) have missed routing, slack,
+  clocks, electrical, drc and lvs, each with its record in `runs/`. `signoff/pending` lists every
+  miss with its figure and cause.
+* Routing: 6,742 of the 7,259 router markers lie over the partitions, from 219 nets that cross
+  one. 158 of them run east to west, where no layer is free over a partition, mostly between the
+  channel above the spine and the strip east of `u_scorer3` (bank 4's write data). The default
+  global router also assigns north-south crossings to M3 or M5 instead of M7. The channels
+  themselves leave 517 markers. The three-dimensional global router keeps the partitions clear
+  but detours through the full channels (setup -871 ps at the global route), and a trial that
+  held the bank-side flops in the spine band did not place (over 100% utilization).
+* The next pass (record r20, section Next): window words written straight into the
+  partition's window buffer, so that the gather engines' tower stores leave the band around the
+  spine and make room there; then placement that asks for no east-west crossing, and mended
+  guides for the north-south ones. The first is an architecture change of the partition, which
+  is then reviewed and signed off again.
+* Timing after routing: setup -98.0 ps and hold -64.6 ps at FF (r21); own flat timing gives the
+  same. The clock report gives 368.3 ps of skew at the top, between the flops and the SRAM and
+  partition clock pins that the tree clocks early on purpose; the flops alone arrive over
+  171 ps (late 430 to 601 ps at SS). The partition's own report gives 173 ps. The TOB registers stand 74.9 ps after
+  the mean arrival, against 47.1 ps.
+* The four-state isolation simulation fails on the third pass's netlists: `tob_valid` goes unknown
+  and no TOB comes out. The same RTL with the second pass's ingest files passes, so the banks' own
+  write-enable registers are the change that shows it. Sign-off's gate-level bench, from random
+  and all-ones starts, passes on the same netlist. The cause is not found, and the isolation
+  case (one clamp removed) cannot show its clamp while this fails.
+* Ten inputs still meet logic with no port buffer (`rst_n`, `fab_rst_n` and the partitions'
+  scan inputs), and 192 pins are over the slew limit at SS.
+* `make signoff` from a clean checkout has not been run, so release 1.0 is not made. The flow's
+  build stamps were not refreshed after the top's stages ran straight from their scripts, so
+  `make` here would rebuild from synthesis.
 
-Static drop at the top in the second pass, VDD_AO and VSS (scale to 2.4%), from sign-off's maps
-on M1 (`scripts/ir_picture.py`). VDD_SC is mapped only at the four partition pins: 1.36%, 1.08%,
-1.37% and 1.10%.
+Static drop of the third pass (r21), from sign-off's maps (`make ir-pictures`). VDD_SC is mapped
+only at the four partition pins, since sign-off's VDD_SC map holds no other node; the
+partition's own maps come from its sign-off on r14.
 
-![VDD_AO drop](doc/figures/ir_efex_top_vdd_ao.png) ![VSS drop](doc/figures/ir_efex_top_vss.png)
+![VDD_AO drop](doc/figures/ir_efex_top_vdd_ao.png) ![VSS drop](doc/figures/ir_efex_top_vss.png) ![VDD_SC at the partition pins](doc/figures/ir_efex_top_vdd_sc.png)
+
+![Partition VDD_SC drop](doc/figures/ir_efex_scorer_vdd_sc.png) ![Partition VSS drop](doc/figures/ir_efex_scorer_vss.png)
 
 ## Using the repository
 
@@ -109,7 +134,9 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
 | `make signoff` | every level to GDS, `signoff run` at each level, and the own scripts |
-| `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations, IR budget, SLVT share, flat timing, clock report) |
+| `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
+| `make handoff` | the hand-off views of both levels from their final databases, with the timing comparison against sign-off (`make handoff-check-case` shows it failing on a changed SDC) |
+| `make ir-pictures` | the IR pictures, from sign-off's maps, with the run and commit given |
 | `python3 model/make_vectors.py` | regenerates the test vectors in `tests/cases` |
 
 ## Layout of the repository
