@@ -72,10 +72,12 @@ Closed:
   rtl, gatesim, power, grid, ir, macros, exceptions, sdc, constrained, size, goals and levels.
   The top's own scan shift (41 chains, 24,290 flops), reset four-state simulation, SLVT share and
   IR budget pass.
-* `make handoff` builds every hand-off view of both levels from their final databases, and
-  OpenSTA on the hand-off netlist, SPEF and standalone SDC gives sign-off's slack in every mode
-  and corner (integration notes, section Hand-off views).
-* CI (`make ci`) passed on a clean clone of commit `4263872` with an empty HOME, in 819 s.
+* `make handoff` builds every hand-off view of both levels from their final databases (the
+  top's r21, the partition's ECO database of r14), and OpenSTA on the hand-off netlist, SPEF and
+  standalone SDC gives sign-off's worst setup and hold slack in all 36 level, mode and corner
+  pairs, to 0.0 ps; `make handoff-check-case` refuses an SDC with a changed clock period
+  (integration notes, section Hand-off views). The top's views are of an unsigned layout.
+* CI (`make ci`) passed on a clean clone of commit `96d1a27` with an empty HOME, in 772 s.
 * Mutants at the top: 29 of 30 and 15 of 20 caught, the same survivors as before the RTL changes
   of this pass.
 
