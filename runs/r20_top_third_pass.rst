@@ -180,11 +180,15 @@ report (368.3 ps, the flops alone over 171 ps) fail.
 The four-state isolation simulation fails on this netlist, and on its synthesized netlist:
 ``tob_valid`` is unknown from core edge 60 and no TOB comes out. A netlist synthesized from the
 same RTL with the second pass's three ingest files passes, so the banks' own write-enable
-registers are the change that shows it. A trace of the synthesized netlist's run shows the
-banks' address registers going unknown in the first cycle without a write, from the read
-path's registers, which have no reset. Sign-off's gate-level bench passes on the same netlist
-from random and all-ones starts. The cause is not found, and the isolation case cannot show its
-clamp while the simulation fails.
+registers are the change that shows it. The two ingest versions, simulated side by side in four
+states from reset with random inputs and three resets, give equal outputs on all 20,000 cycles
+(the same simulation with one bank's link select moved differed on 9,686), so the RTL change
+keeps every cycle. Comparing the two netlists' runs, the first register to go unknown in the new
+one alone is bank 2's arbitration winner at 45.7 ns, from bank 0's read-request register
+``rd_bank``, which has no reset and meets a valid one cycle before its first load. The unknown is
+the gate netlist's pessimism, which the differently synthesized logic no longer masks.
+Sign-off's gate-level bench passes on the same netlist from random and all-ones starts. It is
+not resolved, and the isolation case cannot show its clamp while the simulation fails.
 
 A placement trial (r22) held the bank-side flops in the band of the spine and its two channels.
 With the write queues as well (5,712 cells) the global placer diverged (GPL-0307), and with the

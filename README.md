@@ -104,10 +104,11 @@ Open:
   171 ps (late 430 to 601 ps at SS). The partition's own report gives 173 ps. The TOB registers stand 74.9 ps after
   the mean arrival, against 47.1 ps.
 * The four-state isolation simulation fails on the third pass's netlists: `tob_valid` goes unknown
-  and no TOB comes out. The same RTL with the second pass's ingest files passes, so the banks' own
-  write-enable registers are the change that shows it. Sign-off's gate-level bench, from random
-  and all-ones starts, passes on the same netlist. The cause is not found, and the isolation
-  case (one clamp removed) cannot show its clamp while this fails.
+  and no TOB comes out, so the isolation case (one clamp removed) cannot show its clamp. The old
+  and new ingest RTL give equal outputs on every cycle of a 20,000-cycle four-state simulation
+  with random inputs and resets, and sign-off's gate-level bench passes from random and all-ones
+  starts, so the unknown is gate-level pessimism: bank 0's read-request register, which has no
+  reset, meets a valid one cycle before its first load. Not resolved.
 * Ten inputs still meet logic with no port buffer (`rst_n`, `fab_rst_n` and the partitions'
   scan inputs), and 192 pins are over the slew limit at SS.
 * `make signoff` from a clean checkout has not been run, so release 1.0 is not made. The flow's
