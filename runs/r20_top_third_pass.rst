@@ -181,7 +181,7 @@ The four-state isolation simulation fails on this netlist, and on its synthesize
 ``tob_valid`` is unknown from core edge 60 and no TOB comes out. A netlist synthesized from the
 same RTL with the second pass's three ingest files passes, so the banks' own write-enable
 registers are the change that shows it. The two ingest versions, simulated side by side in four
-states from reset with random inputs and three resets, give equal outputs on all 20,000 cycles
+states from reset with random inputs and four more resets, give equal outputs on all 20,000 cycles
 (the same simulation with one bank's link select moved differed on 9,686), so the RTL change
 keeps every cycle. Comparing the two netlists' runs, the first register to go unknown in the new
 one alone is bank 2's arbitration winner at 45.7 ns, from bank 0's read-request register
