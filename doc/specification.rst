@@ -427,6 +427,12 @@ Power-up of VDD_SC:
 Power-down: software sets ``ISO_EN``, then the board switches VDD_SC off. Weight writes are accepted
 only while ``ISO_EN`` is 1 and the partition is out of reset. Any other weight write ends with ERROR.
 
+The four-state isolation simulation checks the clamps on the final top netlist. Every partition
+output is driven unknown from time zero, both resets are held for 24 core cycles, and six
+crossings of link and halo traffic and three AHB reads follow, 356 core cycles in all. No bit of
+any top output may be unknown on any edge of its clock after reset. It covers neither the release
+of isolation nor ``test_mode`` high (verification notes, section Isolation simulation).
+
 Latency and throughput
 ----------------------
 
