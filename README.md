@@ -77,7 +77,7 @@ Closed:
   standalone SDC gives sign-off's worst setup and hold slack in all 36 level, mode and corner
   pairs, to 0.0 ps; `make handoff-check-case` refuses an SDC with a changed clock period
   (integration notes, section Hand-off views). The top's views are of an unsigned layout.
-* CI (`make ci`) passed on a clean clone of commit `96d1a27` with an empty HOME, in 772 s.
+* CI (`make ci`) passed on a clean clone of commit `e644757` with an empty HOME, in 542 s.
 * Mutants at the top: 29 of 30 and 15 of 20 caught, the same survivors as before the RTL changes
   of this pass.
 
