@@ -165,6 +165,11 @@ so that every tower of a seed's window is in its bank before the seed can be rea
 * ``M(e, p) > M`` of ``(e-1, p-1)``, ``(e, p-1)``, ``(e+1, p-1)`` and ``(e-1, p)``, and
 * ``M(e, p) >= M`` of ``(e+1, p)``, ``(e-1, p+1)``, ``(e, p+1)`` and ``(e+1, p+1)``.
 
+The threshold test of region row ``p``, and the comparisons along that row, are made in the cycle
+that grid row ``p + 1`` is fetched, one cycle before the comparisons with the rows above and
+below, so that no path runs from ``SEED_THR`` through a comparator to the seed mask. A write to
+``SEED_THR`` applies to the rows whose next grid row is fetched after it.
+
 The split of strict and non-strict comparisons makes two neighboring towers never both seeds,
 so a row has at most four seeds and a crossing at most 16. Rows are scanned one a cycle as they
 become ready, independently of the emitter, into a 64-bit seed mask of the crossing. There are two
@@ -738,6 +743,12 @@ any port sees in any cycle:
   ahead of the beat, from the receivers' next beat count. The second pass's sign-off timing had
   one beat-count register driving the entry selects of all eight queues (3,024 loads across the
   spine) at -155 ps.
+* The seed finder makes each row's threshold test and its comparisons along the row when the
+  row moves into the compare stage (section Seed finder), and the gather engines' queue of
+  second halves is one register vector rather than an array. The fourth pass's sign-off timing
+  (``r25``) had ``seed_thr`` through its buffer tree and a 12-bit comparator to the seed masks at
+  -113.3 ps on 428 endpoints, and sign-off's RTL check could not match the array's 528
+  registers to the netlist. Only the cycle in which a ``SEED_THR`` write takes effect moves.
 
 One change after the freeze alters the architecture of the gather and the partition's window
 buffer. The third pass's detailed route (``r21``) left 6,742 of its 7,259 markers over the

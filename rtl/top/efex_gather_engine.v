@@ -45,7 +45,9 @@ module efex_gather_engine (
   reg  [3:0]  held_q;               // second halves waiting
   reg  [3:0]  outstanding_q;        // reads in flight and halves waiting
   reg         room_q;
-  reg  [43:0] half_q [0:HALVES-1];  // {tower, ETs 5 to 9}, oldest first
+  // Entry h at [44h+43:44h], {tower, ETs 5 to 9}, oldest at entry 0. One vector rather than an
+  // array, so that every reader of the RTL names its registers as synthesis does.
+  reg  [44*HALVES-1:0] half_q;
   reg  [1:0]  credit_q;
   reg  [3:0]  lowest;
   reg  [3:0]  following;
@@ -301,11 +303,18 @@ module efex_gather_engine (
 
   generate
     for (t = 0; t < HALVES; t = t + 1) begin : queue
+      // The entry behind this one, or the last entry itself, which holds as the queue moves.
+      wire [43:0] behind;
+      if (t == HALVES - 1) begin : g_last
+        assign behind = half_q[44*t +: 44];
+      end else begin : g_inner
+        assign behind = half_q[44*(t+1) +: 44];
+      end
       always @(posedge clk) begin
         if (xbar_valid & (held_q == t)) begin
-          half_q[t] <= {return_tower, xbar_data[79:40]};
+          half_q[44*t +: 44] <= {return_tower, xbar_data[79:40]};
         end else if (send_half) begin
-          half_q[t] <= (t == HALVES - 1) ? half_q[t] : half_q[t + 1];
+          half_q[44*t +: 44] <= behind;
         end
       end
     end
@@ -323,6 +332,6 @@ module efex_gather_engine (
 
   assign win_valid = scored_q & ~iso & (xbar_valid | send_half);
   assign win_data  = xbar_valid ? {1'b0, return_tower, 1'b0, xbar_data[39:0]} :
-                                  {1'b0, half_q[0][43:40], 1'b1, half_q[0][39:0]};
+                                  {1'b0, half_q[43:40], 1'b1, half_q[39:0]};
 
 endmodule

@@ -123,10 +123,32 @@ module efex_ingest_finder (
   reg [119:0] upper_q;                // grid row q
   reg [119:0] lower_q;                // grid row q - 1
 
+  // The lower row's threshold test and its comparisons along the row are made as it moves from
+  // upper_q to lower_q, so that SEED_THR and the row's own neighbours reach the compare stage
+  // from registers. The threshold test of a row therefore reads SEED_THR in the cycle of the
+  // fetch that moves it, one cycle before its compare stage.
+  reg [8:1] lower_above_q;            // lower[e] >= SEED_THR
+  reg [8:0] lower_across_q;           // lower[e] >= lower[e+1]
+
+  wire [8:1] upper_above;
+  wire [8:0] upper_across;
+
+  genvar u;
+  generate
+    for (u = 0; u <= 8; u = u + 1) begin : g_ahead
+      if (u >= 1) begin : g_mid
+        assign upper_above[u] = upper_q[12*u+11:12*u] >= seed_thr;
+      end
+      assign upper_across[u] = upper_q[12*u+11:12*u] >= upper_q[12*u+23:12*u+12];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (fetch) begin
-      upper_q <= fetched;
-      lower_q <= upper_q;
+      upper_q        <= fetched;
+      lower_q        <= upper_q;
+      lower_above_q  <= upper_above;
+      lower_across_q <= upper_across;
     end
   end
 
@@ -137,8 +159,8 @@ module efex_ingest_finder (
   wire [9:0] vertical;                // lower[e] >= upper[e]
   wire [9:0] rising;                  // lower[e] >= upper[e+1]
   wire [9:0] falling;                 // lower[e] >= upper[e-1]
-  wire [9:0] across;                  // lower[e] >= lower[e+1]
-  wire [9:0] above_thr;
+  wire [9:0] across    = {1'b0, lower_across_q};        // lower[e] >= lower[e+1]
+  wire [9:0] above_thr = {1'b0, lower_above_q, 1'b0};  // lower[e] >= SEED_THR
 
   genvar e;
   generate
@@ -146,17 +168,13 @@ module efex_ingest_finder (
       wire [11:0] lower = lower_q[12*e+11:12*e];
       if (e >= 1 && e <= 8) begin : g_mid
         assign vertical[e]  = lower >= upper_q[12*e+11:12*e];
-        assign above_thr[e] = lower >= seed_thr;
       end else begin : g_edge
         assign vertical[e]  = 1'b0;
-        assign above_thr[e] = 1'b0;
       end
       if (e <= 8) begin : g_rise
         assign rising[e] = lower >= upper_q[12*e+23:12*e+12];
-        assign across[e] = lower >= lower_q[12*e+23:12*e+12];
       end else begin : g_rise_none
         assign rising[e] = 1'b0;
-        assign across[e] = 1'b0;
       end
       if (e >= 1) begin : g_fall
         assign falling[e] = lower >= upper_q[12*e-1:12*e-12];
