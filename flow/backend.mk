@@ -26,9 +26,13 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 	$(call run_stage,5_cts,$*,$(OPENROAD) flow/scripts/cts.tcl)
 
 # ROUTING
+# The top mends its guides over the partitions with a script of its own.
+ROUTE_SCRIPTS_efex_scorer :=
+ROUTE_SCRIPTS_efex_top := flow/scripts/mend_guides.py
+
 $(BUILD)/%/5_route.stamp: $(BUILD)/%/5_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/$*/5_cts.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/route.tcl flow/scripts/route_detail.tcl \
-	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
+	  $(ROUTE_SCRIPTS_$*) $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 	$(call run_stage,5_route,$*,$(OPENROAD) flow/scripts/route.tcl)

@@ -63,3 +63,21 @@ $(ROUTE_ECO_VIEWS) &: $(ROUTE_ECO_OUTPUTS)
 scorer-eco: $(ECO_OUTPUTS) $(ROUTE_ECO_OUTPUTS)
 
 scorer-eco-views: $(ECO_VIEWS) $(ROUTE_ECO_VIEWS)
+
+# TOP ECO
+# The top's hold, slew and setup repairs on its routed database (flow/scripts/eco_top.tcl), with
+# an incremental route. The top's sign-off, own checks and hand-off read its outputs.
+.PHONY: top-eco
+TOP_ECO_DIR := $(BUILD)/efex_top
+TOP_ECO_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt,$(TOP_ECO_DIR)/7_eco$(suffix))
+TOP_ECO_INPUTS := $(TOP_ECO_DIR)/6_final.odb $(SDC_efex_top) flow/scripts/eco_top.tcl flow/scripts/common.tcl \
+  flow/scripts/backend.tcl flow/platform.tcl flow/levels/efex_top.tcl
+
+$(TOP_ECO_OUTPUTS) &: $(TOP_ECO_INPUTS)
+	@echo "efex_top 7_eco"
+	@start=$$(date +%s); \
+	  LEVEL=efex_top SDC_FILE=$(SDC_efex_top) SIGNOFF_MODE=func $(OPENROAD) flow/scripts/eco_top.tcl \
+	  > $(TOP_ECO_DIR)/logs/7_eco.log 2>&1 || { tail -20 $(TOP_ECO_DIR)/logs/7_eco.log; exit 1; }; \
+	  echo "7_eco $$(( $$(date +%s) - start )) s" >> $(TOP_ECO_DIR)/logs/runtime.txt
+
+top-eco: $(TOP_ECO_OUTPUTS)

@@ -46,6 +46,13 @@ set scan_out_gate test_mode
 
 # PLACEMENT
 set place_density 0.70
+# The channel between the upper partitions serves no pin, and the logic spread there crossed the
+# partitions east to west to reach the spine and the side strips (about 80 of r25's 112 such
+# nets). Placed and globally routed with the changed seed finder, the nets over the partitions
+# were 178 (82 east to west) with no keep-out (r29), 124 (39) with that channel kept free (r30),
+# and 235 (172) and 222 (195) with the north strip and the side strips kept free as well (r27,
+# r28), which moved the logic to the lower strips (floorplan_top.tcl).
+set place_keepouts {upper_middle}
 # The AHB inputs met logic straight from their pins (32 ports, second pass, sign-off
 # electrical), and so did the resets and the partitions' scan inputs at the third (r21): each
 # takes a buffer.
@@ -111,3 +118,16 @@ set grt_allow_congestion 1
 # setup -871 ps and hold -221 ps on the global routes (r20). The default router stays, with
 # its wires over the partitions.
 set grt_cugr 0
+# The default router's layer assignment left 58 of r25's 170 nets over the partitions with only
+# vertical guides there, on M3 and M5, and 49 of them ran from one side of a partition to the
+# other. Such runs go to M7 over the partitions, with a stack at each edge, before the detailed
+# route (route.tcl, mend_guides.py).
+set mend_guides 1
+
+# TOP ECO
+# Hold, slew and setup repairs on the routed database (eco_top.tcl). Hold takes a 5 ps margin at
+# FF and at most 5% new buffers; the router's repair passes stop after iteration 2, since the
+# whole top's markers come back into each pass.
+set eco_hold_margin 5
+set eco_hold_buffer_percent 5
+set eco_droute_end_iter 2

@@ -60,3 +60,30 @@ set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [join $link
 set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [join $halo_ports " "]
 set_io_pin_constraint -region bottom:* -pin_names [join $south_ports " "]
 
+
+# PLACEMENT KEEP-OUTS
+# The upper partitions' pins face the spine, so nothing in the strips around them serves a pin.
+# Logic that the placer spread there reached the spine and the other strips across a partition,
+# where the top has no horizontal layer: of the 170 nets over a partition in r25, about 100 had a
+# pin in the channel between the upper partitions, the strip east of them or the north strip.
+# A level lists the strips it keeps free of cells (place_keepouts), and PLACE_KEEPOUTS sets them
+# for a trial run. Each becomes a hard placement blockage, which the later legalizations keep.
+if {[info exists ::env(PLACE_KEEPOUTS)]} {
+  set place_keepouts $::env(PLACE_KEEPOUTS)
+}
+if {[info exists place_keepouts]} {
+  set upper_top [expr {$upper_y + $partition_height}]
+  set strips [dict create \
+    upper_west   [list $core_llx $upper_y $west_x $upper_top] \
+    upper_middle [list [expr {$west_x + $partition_width}] $upper_y $east_x $upper_top] \
+    upper_east   [list [expr {$east_x + $partition_width}] $upper_y $core_urx $upper_top] \
+    north        [list $core_llx $upper_top $core_urx $core_ury]]
+  foreach name $place_keepouts {
+    if {![dict exists $strips $name]} {
+      utl::error FLW 41 "unknown keep-out strip $name"
+    }
+    lassign [dict get $strips $name] x0 y0 x1 y1
+    odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    utl::info FLW 42 [format "keep-out %s: %.2f %.2f %.2f %.2f um" $name $x0 $y0 $x1 $y1]
+  }
+}

@@ -1,3 +1,37 @@
+# ROWS UNDER THE KEEP-OUTS
+# The floorplan's placement keep-outs (floorplan_top.tcl) hold no cell. Every row that reaches
+# into one goes, with the taps and end caps on it, before the grid follows the rows: the
+# legalizer counted 1,692 such taps under a hard blockage as outside every row and failed its
+# check, and 10 more on a row that only its top edge crossed.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set removed_rows 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < [$box xMax] && [$rbox xMax] > [$box xMin] &&
+        [$rbox yMin] < [$box yMax] && [$rbox yMax] > [$box yMin]} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+    }
+  }
+  set removed_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER} &&
+        ![string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    if {[$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin] &&
+        [$ibox yMin] < [$box yMax] && [$ibox yMax] > [$box yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed_cells
+    }
+  }
+  utl::info FLW 44 [format "keep-out %.2f %.2f %.2f %.2f um: %d rows and %d taps removed" \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $removed_rows $removed_cells]
+}
+
 # SUPPLY NETS
 # The top's cells and banks are on VDD_AO. Each partition's own VDD pin joins VDD_SC, and VSS
 # is shared.

@@ -64,6 +64,27 @@ check_antennas -report_file $out_dir/5_route_grt_antennas.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 write_guides $out_dir/5_route.guide
+
+# GUIDES OVER THE PARTITIONS
+# A level with hardened partitions may have the north-south guides over them moved onto the
+# top routing layer (mend_guides, flow/scripts/mend_guides.py), where the layer assignment left
+# them on layers that the partitions own. The router's own guides stay in 5_route_grt.guide.
+if {[info exists mend_guides] && $mend_guides} {
+  file rename -force $out_dir/5_route.guide $out_dir/5_route_grt.guide
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $black_boxes} {
+      set box [$inst getBBox]
+      lappend boxes [join [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ,]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    utl::error FLW 43 "no partition instance to mend the guides over"
+  }
+  puts [exec python3 $flow_dir/scripts/mend_guides.py $out_dir/5_route_grt.guide $out_dir/5_route.guide \
+    $out_dir/5_route_mend.rpt {*}$boxes]
+  read_guides $out_dir/5_route.guide
+}
 write_db $out_dir/5_1_grt.odb
 
 # The detailed route follows in a script of its own, which can also start again from the saved

@@ -1,0 +1,194 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/scripts/backend.tcl
+
+# TOP ECO ON THE ROUTED DATABASE
+# The top's tree and its hold repair are judged on placement parasitics. On the routed top the
+# clock wires and the detours around the partitions moved the arrivals, and the fourth pass
+# (r25) ended with hold -60.5 ps at FF on 828 endpoints and 181 pins over the slew limit at SS.
+# This stage repairs them on the extracted parasitics of 6_final: slew and capacitance by
+# repair_design, hold by repair_timing with the kit's delay cells, each guarded against setup.
+# Unchanged cells are locked while the new and resized ones are legalized, the wires of every
+# net that gained, lost or moved a pin are removed, and the global and detailed routes run
+# incrementally. The recipe sets SIGNOFF_MODE to func.
+set eco_stage 7_eco
+
+proc print_slacks {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "%s: setup slow %.1f ps (tns %.1f), hold fast %.1f ps (tns %.1f)" $label \
+    [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]
+}
+
+# DESIGN AND PARASITICS
+read_db $out_dir/6_final.odb
+read_corners
+read_built_constraints
+set_platform_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+set block [ord::get_db_block]
+# The kit has one set of extraction rules, so the one SPEF serves both corners.
+read_spef -corner slow $out_dir/6_final.spef
+read_spef -corner fast $out_dir/6_final.spef
+print_slacks "6_final"
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out_dir/${eco_stage}_drv_before.rpt
+
+# Each instance's master and each net's pins before the edits, to find the new and resized
+# cells and every net that gained or lost a pin after them.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
+global_route -start_incremental
+
+# REPAIRS
+repair_design {*}[expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+print_slacks "after repair_design"
+free_hold_cells
+repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}] -setup_margin 0 \
+  -max_buffer_percent [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 5}]
+set_dont_use $place_dont_use
+print_slacks "after hold repair"
+repair_timing -setup -setup_margin 0 -repair_tns 100
+print_slacks "after setup repair"
+
+# LEGALIZATION
+# Every unchanged cell is locked, so that only new and resized cells move.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# Every net of a new or resized cell, and every net whose pins changed (a removed buffer's,
+# a cloned gate's, a swapped pin's), is routed again.
+set changed_nets [dict create]
+dict for {name inst} $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $changed_cells] cells changed, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
+set droute_args {}
+if {[info exists eco_droute_end_iter]} {
+  lappend droute_args -droute_end_iter $eco_droute_end_iter
+}
+detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \
+  -drc_report_iter_step 5 -verbose 1 {*}$droute_args
+set markers 0
+if {[file exists $out_dir/${eco_stage}_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $out_dir/${eco_stage}_drc.rpt]]
+}
+puts "detailed route leaves $markers markers"
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# DATABASE
+# Written before extraction, as in the finish stage.
+write_db $out_dir/$eco_stage.odb
+write_def $out_dir/$eco_stage.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP} ||
+        [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out_dir/$eco_stage.v
+
+# EXTRACTION AND REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$eco_stage.spef
+dict for {corner tag} $corners {
+  read_spef -corner $corner $out_dir/$eco_stage.spef
+}
+print_slacks $eco_stage
+check_antennas -report_file $out_dir/${eco_stage}_antennas.rpt
+report_stage $eco_stage
+set report [open $out_dir/$eco_stage.rpt a]
+puts $report "drc_markers $markers"
+puts $report "changed_cells [dict size $changed_cells]"
+puts $report "rerouted_nets [dict size $changed_nets]"
+puts $report "fill_cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^FILLER}]]"
+close $report
+
+# GDS
+# As in the finish stage: the partition's GDS is streamed in, and only the listed LEFs are read.
+set lefs [list $tech_lef {*}$cell_lefs {*}$sram_lefs $partition_lef]
+set gds_files [concat [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds] [list $partition_gds]]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
+  --output $out_dir/$eco_stage.lyt --lef-files {*}$lefs --reference-dir $out_dir
+set lyt_file [open $out_dir/$eco_stage.lyt]
+set lyt [read $lyt_file]
+close $lyt_file
+set lyt_file [open $out_dir/$eco_stage.lyt w]
+puts -nonewline $lyt_file [string map {<lefdef> <lefdef><read-lef-with-def>false</read-lef-with-def>} $lyt]
+close $lyt_file
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/$eco_stage.def \
+  -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$out_dir/$eco_stage.gds \
+  -rd tech_file=$out_dir/$eco_stage.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# PICTURE
+exec klayout -zz -r $flow_dir/scripts/picture.py -rd layout_file=$out_dir/$eco_stage.def \
+  -rd image=$out_dir/$eco_stage.png -rd lefs=$platform_dir/lef -rd extra_lefs=$partition_lef >@ stdout 2>@ stderr
