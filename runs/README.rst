@@ -41,6 +41,11 @@ r25  efex_top     placement         -94.1        -771        n/a       n/a      
 r25  efex_top     clock tree        -63.9 flow   -1,746      +6.9 FF   n/a       n/a     83,696 / 82.0%     ``r23_fourth_pass``
 r25  efex_top     global route      -150.7 flow  -16,055     -58.0 FF  27,463    n/a     83,696 / 82.0%     ``r23_fourth_pass``
 r25  efex_top     final (4th pass)  -113.3       -11,940     -60.5 FF  27,463    5,213   83,696 / 82.0%     ``r23_fourth_pass``
+r27  efex_top     place (trial)     -19.7        -56         n/a       26,540 G  n/a     75,180 / 81.0%     ``r27_fifth_pass`` (3 strips kept free)
+r28  efex_top     place (trial)     -30.9        -465        n/a       26,960 G  n/a     74,607 / 81.0%     ``r27_fifth_pass`` (4 strips kept free)
+r29  efex_top     place (trial)     -25.9        -115        n/a       29,790 G  n/a     76,866 / 81.0%     ``r27_fifth_pass`` (no keep-out)
+r30  efex_top     place (trial)     -50.7        -375        n/a       24,792 G  n/a     76,307 / 81.0%     ``r27_fifth_pass`` (upper channel free)
+r31  efex_top     placement         -50.7        -375        n/a       n/a       n/a     76,307 / 81.0%     ``r27_fifth_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -63,3 +68,6 @@ r23's first row is the partition's threshold-voltage ECO on its new layout, in i
 the second is sign-off's timing on the rerouting ECO. r24's overflow (G) is a probe global route
 of its tree database with the flow's settings. r25's final setup and hold are sign-off's, in
 ``func``.
+r27 to r30 are trials of the fifth pass on the changed seed finder, placed at four threads; their
+overflow (G) is a global route of the placed database with the flow's settings. r31's placement
+came out the same as r30's.

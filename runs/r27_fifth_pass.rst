@@ -1,0 +1,83 @@
+r27 to r31: the fifth pass, a keep-out, mended guides and the top's ECO
+======================================================================
+
+The fourth pass (``r25``) ended with setup -113.3 ps at SS from ``seed_thr`` through the seed
+finder's comparators, 170 nets over the partitions (112 east to west) and 5,213 router markers,
+4,371 of them over the partitions. This pass changes the seed finder, keeps the channel between
+the upper partitions free of cells, moves the north-south guides over the partitions onto M7,
+and adds a scripted ECO on the routed top. The partition is unchanged (``r23``, 8_eco).
+
+The partition
+-------------
+
+The partition's bench reads the top's RTL around it, so the partition was signed off again on
+the changed seed finder, at commit ``d346062``, on its unchanged layout (``r23``, 8_eco)::
+
+    SIGNOFF PASS efex_scorer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's IR budget script ran on ``r25``'s sign-off maps and the partition's: the worst sum at
+a partition's pins is VSS at ``u_scorer3``, 1.75% at the top and 0.20% in the partition, 1.95%
+against 2.4%; VDD_SC is worst at ``u_scorer2``, 1.36% and 0.17%. The IR pictures in
+``doc/figures`` are of those maps (``r25`` at commit ``5a2e963``, ``r23`` at ``45c9375``).
+
+RTL
+---
+
+Two changes, each citing ``r25``'s sign-off (specification, section RTL freeze):
+
+* The seed finder makes each row's ``SEED_THR`` test and its comparisons along the row as the
+  row moves into the compare stage, and keeps them in registers. ``seed_thr`` had reached the
+  masks through its buffer tree and a 12-bit comparator (-113.3 ps on 428 endpoints). A
+  ``SEED_THR`` write now takes effect one cycle earlier; nothing else moves.
+* The gather engines' queue of second halves is one register vector instead of an array, which
+  sign-off's RTL reader had named otherwise than synthesis (528 registers in ``rtl``).
+
+The top's function group (lock, design, bench, mutants, coverage) passes on the changed RTL, at
+commit ``3695140``; the six mutant survivors are the ones the verification plan lists.
+
+Placement trials (r27 to r30)
+-----------------------------
+
+Each trial ran floorplan, grid and placement on the new synthesis and the partition's 8_eco
+views at four threads, then the default global router on the placed database (the flow's layer
+adjustments, two congestion iterations, congestion allowed). Crossings are counted from the
+guides as in ``r23_fourth_pass``: nets with a guide on M1 to M6 more than 4 um inside a
+partition, east to west if any such guide is on a horizontal layer. The placed WNS is in
+``func`` with placement parasitics.
+
+====  ==================================  ===============  ========  ===================  =============
+run   strips kept free of cells           placed WNS/TNS   overflow  nets over partitions  after mending
+====  ==================================  ===============  ========  ===================  =============
+r29   none                                -25.9 / -115 ps  29,790    178 (82 E-W)          85 (82 E-W)
+r30   channel between upper partitions    -50.7 / -375 ps  24,792    124 (39 E-W)          40 (39 E-W)
+r27   that channel, east strip, north     -19.7 / -56 ps   26,540    235 (172 E-W)         not run
+r28   that channel, both strips, north    -30.9 / -465 ps  26,960    222 (195 E-W)         not run
+====  ==================================  ===============  ========  ===================  =============
+
+With the seed finder changed, placement misses by 20 to 51 ps in ``func`` instead of 94.1 ps.
+Keeping the side and north strips free as well moved their logic (the sum arrays, the halo
+transmitter) into the lower strips, and the nets between the channel below the spine and the
+channel between the lower partitions then crossed the lower partitions (96 of ``r27``'s 172).
+With only the upper channel kept free (``r30``), the write queues' cells that had stood there
+(378 in ``r25``) went into the band, most to its east end, and the rest of that channel's logic
+to the east and north strips (cell area there 446 and 445 um2, against 295 and 258 in ``r25``).
+39 nets still cross east to west: 17 between the channel below the spine and
+the south strip, 10 between that channel and the one between the lower partitions, the rest
+single nets. ``r30``'s worst placed path (``bank[0].u_bank.rd_bank[2]``, -50.7 ps) is one
+endpoint; the next are the formatter's score registers at -19.6 ps.
+
+The first trials stopped in legalization (DPL-0033): the tap and end cap cells under a hard
+blockage count as outside every row (1,692, then 10 on a row whose top edge crossed the
+keep-out). The grid stage now removes every row that reaches into a keep-out, with its taps.
+
+Guides over the partitions
+--------------------------
+
+The default router's layer assignment puts vertical runs over the partitions on M3 and M5,
+which the partitions own, and leaves M7 there at 12% use. ``flow/scripts/mend_guides.py`` moves
+every run that enters a partition on one side and leaves on the other to M7 over it, and stacks
+guides from the run's layer to M7 in the gcell at each edge; a net with a horizontal guide, a
+turn or a stack inside an outline keeps its guides. On ``r25``'s guides it moved 49 nets and left
+121 over the partitions (112 east to west); on ``r30``'s it moved 84 and left 40. The router's
+own guides stay in ``5_route_grt.guide``. Its unit test (``tests/test_mend_guides.py``) runs in
+``make ci`` and includes a failing input.

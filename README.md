@@ -100,11 +100,12 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the reference model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: the unit tests of the reference model and of the guide mender, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
-| `make signoff` | every level to GDS, `signoff run` at each level, and the own scripts |
+| `make top-eco` | the top's hold, slew and setup ECO on its routed database, with an incremental route (`7_eco`) |
+| `make signoff` | every level to GDS and through its ECOs, `signoff run` at each level, and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
 | `make handoff` | the hand-off views of both levels from their final databases, with the timing comparison against sign-off (`make handoff-check-case` shows it failing on a changed SDC) |
 | `make ir-pictures` | the IR pictures, from sign-off's maps, with the run and commit given |
