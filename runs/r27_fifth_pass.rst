@@ -81,3 +81,50 @@ turn or a stack inside an outline keeps its guides. On ``r25``'s guides it moved
 121 over the partitions (112 east to west); on ``r30``'s it moved 84 and left 40. The router's
 own guides stay in ``5_route_grt.guide``. Its unit test (``tests/test_mend_guides.py``) runs in
 ``make ci`` and includes a failing input.
+
+The top (r31)
+-------------
+
+``r31`` is the full run of ``r30``'s settings through ``make top-final top-eco`` at eight
+threads, from commit ``d346062``. Its placement came out the same as ``r30``'s.
+
+=============================  ===================  ===================
+figure                         r25                  r31
+=============================  ===================  ===================
+placed ``func`` WNS / TNS      -94.1 / -0.77 ns     -50.7 / -0.37 ns
+tree, flow setup WNS / TNS     -63.9 / -1.75 ns     -64.0 / -1.75 ns
+tree, ``func`` WNS / TNS (1)   n/a                  -45.8 / -0.80 ns
+tree, hold at FF (flow)        +6.9 ps              +7.9 ps
+cells after the tree           83,696               82,711
+global route overflow          27,463               25,204
+global route setup / hold (2)  -150.7 / -58.0 ps    -98.7 / -41.7 ps
+nets over partitions (3)       170 (112 E-W)        126 (54 E-W), 62 (54 E-W) mended
+=============================  ===================  ===================
+
+(1) The clock-tree database timed in ``func`` with placement parasitics and the stage's clock
+wire setting (M5); its worst endpoints are the halo input registers. (2) Flow mode, on
+global-route parasitics. (3) From the router's own guides and from the mended guides that the
+detailed router reads; the mender moved 64 nets to M7 over the partitions.
+
+The top's ECO
+-------------
+
+``flow/scripts/eco_top.tcl`` (``make top-eco``, stage ``7_eco``) repairs the routed top on the
+extracted parasitics of its finish stage. It was tried on a copy of ``r25``'s database up to
+legalization (no route), which showed its order and its limit:
+
+* Hold repair ahead of setup repair and after it gave the same result: 2,108 and 2,110 hold
+  buffers, hold at FF from -60.5 ps to -31.8 ps (TNS -12.5 ns to -0.60 ns), and RSZ-0064 on the
+  rest; setup repair took setup at SS from -113.3 ps to -39.9 ps (old seed finder). The stage
+  repairs setup first.
+* Every endpoint left is a halo input register (``u_ingest.halo_data_q``). Their group's clock
+  buffer (``port_registers_41``) took its input from a tree net 200 um away, which the tree
+  stage chose when no net within 25 um came within 15 ps of the target. Routed, that unbuffered
+  wire made the buffer and wire 149 ps, and the group came 115 ps after the reference register
+  at FF. A wire's delay does not scale with the corner as the tree's buffers do, so the same
+  group stands nearer the mean at SS, where the halo inputs' setup is short as well (-45.8 ps
+  at ``r31``'s tree on placement parasitics); the hold repair stops there (RSZ-0064). The
+  stage moves each port-register group whose sinks arrive more than 15 ps off target at SS to a
+  near tree net that brings them at least 10 ps nearer; on ``r25`` that moved 6 of 56 groups,
+  and not this one, whose near nets all arrive late. The cause lies in the tree stage, which
+  should buffer a long branch or balance the edge registers on a trunk of their own.

@@ -54,6 +54,94 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK BRANCHES
+# The tree stage gives each port-register group, SRAM and partition clock pin a buffer of its
+# own, fed from the tree net whose placement estimate came nearest its target. Where no net
+# within the reach came within the tolerance, the net was taken from anywhere on the tree, and
+# routed, that unbuffered input wire ran far slower than its estimate: in r25 the buffer of the
+# east halo input registers took its input from a net 200 um away, 149 ps of buffer and wire,
+# and the registers came 115 ps after the reference register at FF, a hold miss (-31.8 ps after
+# repair) that no hold buffer could mend without breaking the input's setup budget. On the
+# extracted parasitics, each port-register branch buffer whose sinks arrive more than the
+# tolerance off their target at SS moves to the tree net within the reach that brings them at
+# least 10 ps nearer it. The SRAM and partition branches stay: a trial on r25 would have moved
+# u_scorer2's clock to a trunk net on an estimate alone. A moved net has no extracted
+# parasitics until the next extraction, so the repairs below see its new wire as ideal.
+proc rising_arrival {pin_name corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+set top_mean [mean_clock_arrival clk slow]
+set branch_delay 20.0
+set sink_targets [dict create]
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  if {[regexp {^(.*)_clkbuf[0-9]+$} $name -> owner]} {
+    # A branch buffer: its owner names the target of its sinks.
+    if {[string match port_registers_* $owner]} {
+      dict set sink_targets $name [expr {$top_mean - $port_register_lead}]
+    }
+    continue
+  }
+  set arrival [rising_arrival $name/Y slow]
+  if {$arrival ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list $net $arrival $x $y]
+  }
+}
+set moved 0
+set moves {}
+dict for {name target} $sink_targets {
+  set inst [$block findInst $name]
+  set now [rising_arrival $name/Y slow]
+  if {$now eq "" || abs($now - $target) <= $branch_tolerance} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set current [[$inst findITerm A] getNet]
+  set best ""
+  set best_cost [expr {abs($now - $target) - 10.0}]
+  foreach entry $candidates {
+    lassign $entry net arrival driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$distance > $branch_reach || $net eq $current} {
+      continue
+    }
+    set cost [expr {abs($arrival + $branch_delay + $distance / 4.0 - $target)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne ""} {
+    lappend moves [list $inst $best $now $target $best_cost]
+  }
+}
+# Every move is chosen from the same timing before any pin moves.
+foreach move $moves {
+  lassign $move inst net now target cost
+  set input [$inst findITerm A]
+  set old [[$input getNet] getName]
+  $input disconnect
+  $input connect $net
+  puts [format "%s: sinks at %.1f ps against %.1f, input from %s to %s (%.1f ps off, estimated)" \
+    [$inst getName] $now $target $old [$net getName] $cost]
+  incr moved
+}
+puts "$moved of [dict size $sink_targets] port-register clock branches moved"
+print_slacks "after clock branches"
+
 remove_fillers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
@@ -61,15 +149,17 @@ set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
 global_route -start_incremental
 
 # REPAIRS
+# Setup goes before hold: on a copy of r25's database, hold repair first left 1,234 endpoints
+# only partly mended (RSZ-0064), since it adds no delay where setup already fails.
 repair_design {*}[expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
 print_slacks "after repair_design"
+repair_timing -setup -setup_margin 0 -repair_tns 100
+print_slacks "after setup repair"
 free_hold_cells
 repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}] -setup_margin 0 \
   -max_buffer_percent [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 5}]
 set_dont_use $place_dont_use
 print_slacks "after hold repair"
-repair_timing -setup -setup_margin 0 -repair_tns 100
-print_slacks "after setup repair"
 
 # LEGALIZATION
 # Every unchanged cell is locked, so that only new and resized cells move.
