@@ -46,6 +46,9 @@ r28  efex_top     place (trial)     -30.9        -465        n/a       26,960 G 
 r29  efex_top     place (trial)     -25.9        -115        n/a       29,790 G  n/a     76,866 / 81.0%     ``r27_fifth_pass`` (no keep-out)
 r30  efex_top     place (trial)     -50.7        -375        n/a       24,792 G  n/a     76,307 / 81.0%     ``r27_fifth_pass`` (upper channel free)
 r31  efex_top     placement         -50.7        -375        n/a       n/a       n/a     76,307 / 81.0%     ``r27_fifth_pass``
+r31  efex_top     clock tree        -45.8        -804        +7.9 FF   n/a       n/a     82,711 / 81.9%     ``r27_fifth_pass``
+r31  efex_top     global route      -98.7 flow   -5,394      -41.7 FF  25,204    n/a     82,711 / 81.9%     ``r27_fifth_pass``
+r31  efex_top     final (5th pass)  -231.8       -20,235     -86.9 FF  25,204    2,456   82,711 / 81.9%     ``r27_fifth_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -70,4 +73,6 @@ of its tree database with the flow's settings. r25's final setup and hold are si
 ``func``.
 r27 to r30 are trials of the fifth pass on the changed seed finder, placed at four threads; their
 overflow (G) is a global route of the placed database with the flow's settings. r31's placement
-came out the same as r30's.
+came out the same as r30's; its clock-tree row is in ``func`` on placement parasitics with the
+stage's clock wire setting (hold from the stage's flow-mode report), and its final row is the
+finish stage's own timing, in ``func`` and flow mode alike, before the top's ECO.

@@ -128,3 +128,43 @@ legalization (no route), which showed its order and its limit:
   near tree net that brings them at least 10 ps nearer; on ``r25`` that moved 6 of 56 groups,
   and not this one, whose near nets all arrive late. The cause lies in the tree stage, which
   should buffer a long branch or balance the edge registers on a trunk of their own.
+
+Detailed route and finish (r31)
+-------------------------------
+
+The detailed router ran iterations 0 to 3 on the mended guides, at eight threads, in 91 minutes
+and at most 29.4 GB::
+
+    iteration   violations   r25
+    0           64,378       95,345
+    1           10,674       19,950
+    2            8,455       12,504
+    3            2,456        5,213
+
+Of the 2,456 markers, 1,520 lie over a partition (4,371 at ``r25``) and 936 in the channels
+(842). 1,124 are shorts and 669 end-of-line keep-outs; by layer, 990 are on M6. One 40 um tile
+holds 864 of them: the channel between the lower partitions where it meets the channel below
+the spine, where the formatter's inputs from the partitions and the buses to the south strip
+cross, and the wires that cut its corners over the partitions on M6.
+
+The finish stage gives setup -231.8 ps at SS and hold -86.9 ps at FF, in the flow mode and in
+``func`` alike. The worst path runs from a gather engine's room register through its read
+request, the bank's round-robin grant and the read address mux into ``bank[0]``'s read
+registers, across the spine. Its launch clock arrives 70 ps after its capture clock, and with
+its routed wires it lost 181 ps against its placed slack (-50.7 ps, ideal clocks).
+
+The top's ECO on r31
+--------------------
+
+On ``r31``'s finish stage the ECO moved 3 of 56 port-register clock branches (their sinks were
+15 to 16 ps late at SS), and its repairs gave::
+
+    6_final: setup slow -231.8 ps (tns -20235.4), hold fast -86.9 ps (tns -2960.5)
+    after setup repair: setup slow -40.8 ps (tns -95.6), hold fast -86.9 ps (tns -2999.3)
+    [INFO RSZ-0032] Inserted 566 hold buffers.
+    after hold repair: setup slow -40.8 ps (tns -95.6), hold fast 5.0 ps (tns 0.0)
+
+894 cells changed. Its first detailed route stopped after 15 minutes on DRT-1231, a pin without
+an access point (the scan enable of an untouched flop beside new cells). The stage now also
+routes again the signal nets of every cell within 1 um of a changed one (21,258 nets in all),
+and on DRT-1231 removes that pin's net's wire and routes again, up to four times.

@@ -204,6 +204,50 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
+# The first run of this stage on r31 stopped in the detailed route after 15 minutes with DRT-1231
+# (no access point) on the scan-enable pin of an untouched flop beside new cells. The signal
+# nets of every cell within 1 um of a new or resized cell are routed again as well, and a pin
+# that still has no access point has its net's wire removed before the route runs again.
+set halo [dbu 1.0]
+set bin [dbu 5.0]
+set bins [dict create]
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock]} {
+    continue
+  }
+  set obox [$other getBBox]
+  dict lappend bins "[expr {[$obox xMin] / $bin}],[expr {[$obox yMin] / $bin}]" $other
+}
+set near_cells 0
+dict for {name inst} $changed_cells {
+  set box [$inst getBBox]
+  set nearby {}
+  for {set bx [expr {([$box xMin] - $halo) / $bin - 1}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $halo) / $bin - 1}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
+      if {[dict exists $bins $bx,$by]} {
+        lappend nearby {*}[dict get $bins $bx,$by]
+      }
+    }
+  }
+  foreach other $nearby {
+    set obox [$other getBBox]
+    if {[$obox xMin] > [$box xMax] + $halo || [$obox xMax] < [$box xMin] - $halo ||
+        [$obox yMin] > [$box yMax] + $halo || [$obox yMax] < [$box yMin] - $halo} {
+      continue
+    }
+    if {[[$other getMaster] isBlock] || [dict exists $changed_cells [$other getName]]} {
+      continue
+    }
+    incr near_cells
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "$near_cells cells beside the changed ones"
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -212,12 +256,32 @@ dict for {name net} $changed_nets {
 }
 puts "[dict size $changed_cells] cells changed, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
+write_db $out_dir/${eco_stage}_grt.odb
 set droute_args {}
 if {[info exists eco_droute_end_iter]} {
   lappend droute_args -droute_end_iter $eco_droute_end_iter
 }
-detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}$droute_args
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \
+      -drc_report_iter_step 5 -verbose 1 {*}$droute_args} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    utl::error FLW 45 "detailed route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 46 "detailed route failed on a pin of an unknown instance: $message"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "attempt $attempt: [$net getName] of $inst_name/$pin_name had no access point and is routed again"
+}
 set markers 0
 if {[file exists $out_dir/${eco_stage}_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $out_dir/${eco_stage}_drc.rpt]]
