@@ -165,6 +165,10 @@ On ``r31``'s finish stage the ECO moved 3 of 56 port-register clock branches (th
     after hold repair: setup slow -40.8 ps (tns -95.6), hold fast 5.0 ps (tns 0.0)
 
 894 cells changed. Its first detailed route stopped after 15 minutes on DRT-1231, a pin without
-an access point (the scan enable of an untouched flop beside new cells). The stage now also
-routes again the signal nets of every cell within 1 um of a changed one (21,258 nets in all),
-and on DRT-1231 removes that pin's net's wire and routes again, up to four times.
+an access point: the scan enable of ``bank[0].u_bank.u_ram.wdata[107]``, an untouched flop
+beside new cells. A second run also removed the wires of every net of the cells within 1 um of
+a changed one (21,258 nets to route in all) and stopped on the same pin after 50 minutes, so
+the wires were not the cause: a new neighbour had closed the pin off. Its retry did not start
+either, since the error's text reaches the script only through the log. The third run pads
+each new and resized cell by one site on either side while it is legalized, routes again only
+the nets whose pins changed, and reads the log of a failed route for the pin to retry.

@@ -170,6 +170,8 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name $inst
   }
 }
+# Each new and resized cell keeps a site free on either side: r31's first two routes stopped on
+# DRT-1231 at the scan enable of an untouched flop whose pin a new neighbour had closed off.
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -177,7 +179,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -instances [get_cells [dict keys $changed_cells]] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells [dict keys $changed_cells]] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -204,50 +208,8 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-# The first run of this stage on r31 stopped in the detailed route after 15 minutes with DRT-1231
-# (no access point) on the scan-enable pin of an untouched flop beside new cells. The signal
-# nets of every cell within 1 um of a new or resized cell are routed again as well, and a pin
-# that still has no access point has its net's wire removed before the route runs again.
-set halo [dbu 1.0]
-set bin [dbu 5.0]
-set bins [dict create]
-foreach other [$block getInsts] {
-  if {[[$other getMaster] isBlock]} {
-    continue
-  }
-  set obox [$other getBBox]
-  dict lappend bins "[expr {[$obox xMin] / $bin}],[expr {[$obox yMin] / $bin}]" $other
-}
-set near_cells 0
-dict for {name inst} $changed_cells {
-  set box [$inst getBBox]
-  set nearby {}
-  for {set bx [expr {([$box xMin] - $halo) / $bin - 1}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
-    for {set by [expr {([$box yMin] - $halo) / $bin - 1}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
-      if {[dict exists $bins $bx,$by]} {
-        lappend nearby {*}[dict get $bins $bx,$by]
-      }
-    }
-  }
-  foreach other $nearby {
-    set obox [$other getBBox]
-    if {[$obox xMin] > [$box xMax] + $halo || [$obox xMax] < [$box xMin] - $halo ||
-        [$obox yMin] > [$box yMax] + $halo || [$obox yMax] < [$box yMin] - $halo} {
-      continue
-    }
-    if {[[$other getMaster] isBlock] || [dict exists $changed_cells [$other getName]]} {
-      continue
-    }
-    incr near_cells
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
-}
-puts "$near_cells cells beside the changed ones"
+# A pin that has no access point after the edits (DRT-1231) has its net's wire removed before
+# the route runs again.
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -262,11 +224,14 @@ if {[info exists eco_droute_end_iter]} {
   lappend droute_args -droute_end_iter $eco_droute_end_iter
 }
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \
-      -drc_report_iter_step 5 -verbose 1 {*}$droute_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \
+    -drc_report_iter_step 5 -verbose 1 {*}$droute_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
     utl::error FLW 45 "detailed route failed: $message"
   }
   set inst [$block findInst $inst_name]
