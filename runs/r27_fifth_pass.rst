@@ -168,7 +168,41 @@ On ``r31``'s finish stage the ECO moved 3 of 56 port-register clock branches (th
 an access point: the scan enable of ``bank[0].u_bank.u_ram.wdata[107]``, an untouched flop
 beside new cells. A second run also removed the wires of every net of the cells within 1 um of
 a changed one (21,258 nets to route in all) and stopped on the same pin after 50 minutes, so
-the wires were not the cause: a new neighbour had closed the pin off. Its retry did not start
-either, since the error's text reaches the script only through the log. The third run pads
-each new and resized cell by one site on either side while it is legalized, routes again only
-the nets whose pins changed, and reads the log of a failed route for the pin to retry.
+the wires were not the cause. Its retry did not start either, since the error's text reaches
+the script only through the log. The third run (commit ``561d69a``) padded each new and resized
+cell by one site on either side while it was legalized, routed again only the 1,813 nets whose
+pins changed, and read the log of the failed route for the pin: its first route stopped on the
+same pin, and the second, with that pin's net's wire removed, passed it and ended iteration 0
+with 30,444 violations. That run was stopped in its iteration 1, since its route and a
+whole sign-off run after it would not both have ended within the session; the sign-off ran on
+the finish stage instead (below). The ECO's repairs are therefore figures of its own session on
+the finish stage's parasitics, and no routed ECO database of ``r31`` exists.
+
+Sign-off of the finish stage (r31f)
+-----------------------------------
+
+The top's sign-off ran on ``r31``'s finish stage (``6_final.odb`` and ``6_final.gds``) with a copy
+of ``signoff/efex_top.toml`` that names those two files in place of the ECO's, at eight jobs,
+from commit ``552ec02``. A first attempt at four jobs beside the ECO's route was stopped after
+17 checks when the machine ran short of memory; the whole run was started again alone.
+
+===========================  ===========================  ===========================
+check                        r25                          r31
+===========================  ===========================  ===========================
+setup at SS, ``func``        -113.3 ps, 428 endpoints     -231.8 ps, 596 endpoints
+hold at FF                   -60.5 ps, 828 endpoints      -86.9 ps, 270 endpoints
+scan output setup            -12.6 ps (``scan_out[28]``)  -15.7 ps (``scan_out[39]``)
+slew at SS                   181 pins, worst 0.479 ns     100 pins, worst 0.549 ns
+LVS shorts                   75                           88
+``rtl``                      528 registers differ         passes
+``macros``                   first-ECO LEF                passes
+IR drop, worst               VSS 1.75%                    VSS 1.75% (VDD_AO 1.34%)
+===========================  ===========================  ===========================
+
+The setup misses are the read request from the gather engines through the banks' grant, and
+the hold misses the formatter queues' scan inputs and the halo input registers. Of the
+project's own scripts on this database: scan shift (41 chains, 22,479 flops, and the
+partition's four), both reset simulations, the isolation simulation and its clamp case, and
+the SLVT share (2.89% and 1.22%) pass; the IR budget passes with a worst sum of 1.95% (VSS at
+``u_scorer3``); flat timing (-231.81 ps, -86.90 ps) and both clock reports (top 322.0 ps,
+partition 165.2 ps) fail.

@@ -12,15 +12,18 @@ switched VDD_SC.
 
 **The partition `efex_scorer` is signed off (SIGNOFF PASS, 29 checks) on its fourth-pass layout
 (r23 with its rerouting ECO), again at commit `d346062` after the top RTL that its bench reads
-changed. The top `efex_top` is not signed off.** See the open items below.
+changed. The top `efex_top` is not signed off**: its fifth pass (r31) was signed off on its
+finish stage, since the top's ECO did not finish its route in this session. See the open items
+below.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
 fifth pass of the top (r27 to r31, record `r27_fifth_pass`) was built from commit `d346062`
-(RTL of `3695140`); its ECO script is that of the commit that records it. The partition is
-the fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing
-view, so every timing figure that crosses them is an estimate.
+(RTL of `3695140`). Its sign-off ran on the finish stage's database with a copy of the
+configuration that names those files in place of the ECO's (run `r31f`). The partition is the
+fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing view, so
+every timing figure that crosses them is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -37,10 +40,13 @@ view, so every timing figure that crosses them is an estimate.
 | top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 |
 | top global route | 0 overflow | 25,204 (27,463 at r25); 62 nets over the partitions after mending (170) | r31 |
 | top routing | 0 markers | 2,456 router markers after four iterations (5,213 at r25), 1,520 of them over the partitions (4,371) | r31 |
-| top routed timing before the ECO | 0 ps | setup -231.8 ps at SS, hold -86.9 ps at FF | r31 finish stage |
-| top ECO on the routed database | 0 ps | setup -40.8 ps, hold +5.0 ps on the finish stage's parasitics, before its reroute | r31 `7_eco` |
-| top static IR drop | 2.4% | VDD_AO 1.45%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r25, sign-off `ir` (commit `5a2e963`) and `make ir-budget` |
-| SLVT share | at most 32% | partition 1.22%, top 3.44% (final netlists) | r23, r25, `make slvt-share` |
+| top routed timing, sign-off | 0 ps | setup -231.8 ps at SS on 596 endpoints, hold -86.9 ps at FF on 270; flat timing (own script) the same | r31 finish stage, sign-off `slack`, `make flat-timing` |
+| top ECO on the routed database | 0 ps | setup -40.8 ps, hold +5.0 ps in its own session on the finish stage's parasitics; its reroute did not finish | r31 `7_eco` (stopped) |
+| top slew at SS | 0.32 ns | 100 pins over, worst 0.549 ns (181 at r25); one output over its capacitance limit | r31 finish stage, sign-off `electrical` |
+| top clock skew (own script) | 47.1 ps | 322.0 ps (316.3 at r25) | r31 finish stage, `make clock-report` |
+| top LVS | clean | 88 shorts (75 at r25), from the unfinished route | r31 finish stage, sign-off `lvs` |
+| top static IR drop | 2.4% | VDD_AO 1.34%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r31 finish stage, sign-off `ir` and `make ir-budget`; pictures in `doc/figures` |
+| SLVT share | at most 32% | partition 1.22%, top 2.89% | r23 8_eco, r31 finish stage, `make slvt-share` |
 | RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140` |
 
 ## Closed and open
@@ -60,11 +66,14 @@ Closed:
 * The top's placement keeps the channel between the upper partitions free of cells, and the
   north-south guides over the partitions are moved to M7 before the detailed route: nets over
   the partitions fell from 170 to 62, router markers from 5,213 to 2,456 (r31).
+* Sign-off's `rtl` check passes at the top now that the queue of second halves is one vector,
+  and `macros` now that the top is laid out on the partition's final views (r31).
 * A scripted ECO on the routed top (`make top-eco`) repairs slew, setup and hold on extracted
-  parasitics and moves late port-register clock branches; before its reroute it took r31 from
-  setup -231.8 ps and hold -86.9 ps to -40.8 ps and +5.0 ps.
-* The IR budget script passes on r25's maps (worst sum 1.95% against 2.4%), and the IR pictures
-  are drawn from them.
+  parasitics and moves late port-register clock branches; in its own session it took r31 from
+  setup -231.8 ps and hold -86.9 ps to -40.8 ps and +5.0 ps (566 hold buffers, 894 cells).
+* IR drop passes at the top (VDD_AO 1.34%, VDD_SC 1.36%, VSS 1.75% against 2.4%), and the IR
+  budget script, which adds each partition's own drop at its pins, gives a worst sum of 1.95%
+  (r31). The IR pictures are drawn from those maps.
 * CI (`make ci`) passed on a clean clone of commit `6012b2a` with an empty HOME, in 627 s.
 
 Open:
@@ -82,8 +91,14 @@ Open:
   ECO). The port registers' clock branches that the tree stage took from distant tree nets
   arrive late at FF, so the halo inputs' hold and setup budgets cannot both be met by repair;
   the tree stage should buffer such branches or give the edge registers a trunk of their own.
+* The top's ECO did not finish its reroute: two runs stopped on DRT-1231 (a pin that new cells
+  had closed off), and the third, which padded the new cells and retried, passed that point and
+  was stopped in the router's iteration 1 (30,444 violations after iteration 0) so that the
+  finish stage could be signed off whole within the session. The sign-off figures above are the
+  finish stage's; no ECO database of r31 exists.
 * `make signoff` from a clean checkout has not been run, so release 1.0 is not made. The
-  hand-off views of the top and the integration notes' top figures are still of r21.
+  hand-off views of the top and the integration notes' top figures are still of r21; the
+  partition's hand-off views were built again from r23's 8_eco and match sign-off.
 
 ## Using the repository
 
