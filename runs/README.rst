@@ -49,6 +49,7 @@ r31  efex_top     placement         -50.7        -375        n/a       n/a      
 r31  efex_top     clock tree        -45.8        -804        +7.9 FF   n/a       n/a     82,711 / 81.9%     ``r27_fifth_pass``
 r31  efex_top     global route      -98.7 flow   -5,394      -41.7 FF  25,204    n/a     82,711 / 81.9%     ``r27_fifth_pass``
 r31  efex_top     final (5th pass)  -231.8       -20,235     -86.9 FF  25,204    2,456   82,711 / 81.9%     ``r27_fifth_pass``
+r31  efex_top     sign-off, finish  -231.8       -21,330     -86.9 FF  n/a       2,678   82,711 / 81.9%     ``r27_fifth_pass`` (finish stage)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -76,3 +77,6 @@ overflow (G) is a global route of the placed database with the flow's settings. 
 came out the same as r30's; its clock-tree row is in ``func`` on placement parasitics with the
 stage's clock wire setting (hold from the stage's flow-mode report), and its final row is the
 finish stage's own timing, in ``func`` and flow mode alike, before the top's ECO.
+r31's sign-off row is sign-off's whole run on its finish stage (run r31f in the record); its DRC
+column is sign-off's routing rule markers and its TNS sign-off's sum over the 596 missing
+endpoints.

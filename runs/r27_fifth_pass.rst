@@ -1,5 +1,5 @@
 r27 to r31: the fifth pass, a keep-out, mended guides and the top's ECO
-======================================================================
+=======================================================================
 
 The fourth pass (``r25``) ended with setup -113.3 ps at SS from ``seed_thr`` through the seed
 finder's comparators, 170 nets over the partitions (112 east to west) and 5,213 router markers,
@@ -45,14 +45,14 @@ guides as in ``r23_fourth_pass``: nets with a guide on M1 to M6 more than 4 um i
 partition, east to west if any such guide is on a horizontal layer. The placed WNS is in
 ``func`` with placement parasitics.
 
-====  ==================================  ===============  ========  ===================  =============
+====  ==================================  ===============  ========  ====================  =============
 run   strips kept free of cells           placed WNS/TNS   overflow  nets over partitions  after mending
-====  ==================================  ===============  ========  ===================  =============
+====  ==================================  ===============  ========  ====================  =============
 r29   none                                -25.9 / -115 ps  29,790    178 (82 E-W)          85 (82 E-W)
 r30   channel between upper partitions    -50.7 / -375 ps  24,792    124 (39 E-W)          40 (39 E-W)
 r27   that channel, east strip, north     -19.7 / -56 ps   26,540    235 (172 E-W)         not run
 r28   that channel, both strips, north    -30.9 / -465 ps  26,960    222 (195 E-W)         not run
-====  ==================================  ===============  ========  ===================  =============
+====  ==================================  ===============  ========  ====================  =============
 
 With the seed finder changed, placement misses by 20 to 51 ps in ``func`` instead of 94.1 ps.
 Keeping the side and north strips free as well moved their logic (the sum arrays, the halo
@@ -181,9 +181,9 @@ the finish stage's parasitics, and no routed ECO database of ``r31`` exists.
 Sign-off of the finish stage (r31f)
 -----------------------------------
 
-The top's sign-off ran on ``r31``'s finish stage (``6_final.odb`` and ``6_final.gds``) with a copy
-of ``signoff/efex_top.toml`` that names those two files in place of the ECO's, at eight jobs,
-from commit ``552ec02``. A first attempt at four jobs beside the ECO's route was stopped after
+The top's sign-off ran on ``r31``'s finish stage with a copy of ``signoff/efex_top.toml`` whose
+``[files]`` name ``build/efex_top/6_final.odb`` and ``6_final.gds`` in place of the ECO's, at
+eight jobs, from commit ``552ec02``; the copy was not committed. A first attempt at four jobs beside the ECO's route was stopped after
 17 checks when the machine ran short of memory; the whole run was started again alone.
 
 ===========================  ===========================  ===========================
@@ -194,13 +194,24 @@ hold at FF                   -60.5 ps, 828 endpoints      -86.9 ps, 270 endpoint
 scan output setup            -12.6 ps (``scan_out[28]``)  -15.7 ps (``scan_out[39]``)
 slew at SS                   181 pins, worst 0.479 ns     100 pins, worst 0.549 ns
 LVS shorts                   75                           88
+routing rule markers         6,253                        2,678
+deck markers                 213 in 19 rules              154 in 17 rules
 ``rtl``                      528 registers differ         passes
 ``macros``                   first-ECO LEF                passes
 IR drop, worst               VSS 1.75%                    VSS 1.75% (VDD_AO 1.34%)
+port-register skew at SS     85.6 ps, 98 of 907 over      89.2 ps, 12 of 907 over
+clock slew at TT             189.5 ps, 2 pins             140.5 ps, 1 pin
 ===========================  ===========================  ===========================
 
+The whole run ends::
+
+    SIGNOFF FAIL efex_top_r31_finish (not signed off): 23 passed; failed: routing, drc, lvs,
+    slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+``goals`` (the die area of 72,783 um2 against the locked 72,903) and ``levels`` (the partition's
+current report) pass in it; ``record`` errs, since the copy's name has no recorded run.
 The setup misses are the read request from the gather engines through the banks' grant, and
-the hold misses the formatter queues' scan inputs and the halo input registers. Of the
+the worst hold misses lie in formatter queue 1 (its scan inputs and data registers). Of the
 project's own scripts on this database: scan shift (41 chains, 22,479 flops, and the
 partition's four), both reset simulations, the isolation simulation and its clamp case, and
 the SLVT share (2.89% and 1.22%) pass; the IR budget passes with a worst sum of 1.95% (VSS at

@@ -39,13 +39,16 @@ every timing figure that crosses them is an estimate.
 | top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns (-94.1 ps at r25) | r31 (= trial r30) |
 | top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 |
 | top global route | 0 overflow | 25,204 (27,463 at r25); 62 nets over the partitions after mending (170) | r31 |
-| top routing | 0 markers | 2,456 router markers after four iterations (5,213 at r25), 1,520 of them over the partitions (4,371) | r31 |
+| top routing | 0 markers | 2,456 router markers after four iterations (5,213 at r25), 1,520 of them over the partitions (4,371); sign-off's routing check counts 2,678 rule markers (6,253) | r31, sign-off `routing` |
 | top routed timing, sign-off | 0 ps | setup -231.8 ps at SS on 596 endpoints, hold -86.9 ps at FF on 270; flat timing (own script) the same | r31 finish stage, sign-off `slack`, `make flat-timing` |
 | top ECO on the routed database | 0 ps | setup -40.8 ps, hold +5.0 ps in its own session on the finish stage's parasitics; its reroute did not finish | r31 `7_eco` (stopped) |
 | top slew at SS | 0.32 ns | 100 pins over, worst 0.549 ns (181 at r25); one output over its capacitance limit | r31 finish stage, sign-off `electrical` |
 | top clock skew (own script) | 47.1 ps | 322.0 ps (316.3 at r25) | r31 finish stage, `make clock-report` |
+| top port-register skew | 47.1 ps | 89.2 ps at SS, 12 of 907 port registers over (98 at r25); clock slew 140.5 ps at TT at one flop | r31 finish stage, sign-off `clocks` |
 | top LVS | clean | 88 shorts (75 at r25), from the unfinished route | r31 finish stage, sign-off `lvs` |
 | top static IR drop | 2.4% | VDD_AO 1.34%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r31 finish stage, sign-off `ir` and `make ir-budget`; pictures in `doc/figures` |
+| top deck (DRC) | no class beyond a stock block's | 154 markers in 17 rules on the deck's sampled windows (213 in 19 at r25) | r31 finish stage, sign-off `drc` |
+| top whole sign-off run | SIGNOFF PASS | not signed off: 23 checks pass, `goals` (die area 72,783 um2) and `levels` among them; routing, drc, lvs, slack, clocks and electrical fail, and `record` errs | r31f, commit `552ec02` |
 | SLVT share | at most 32% | partition 1.22%, top 2.89% | r23 8_eco, r31 finish stage, `make slvt-share` |
 | RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140` |
 
