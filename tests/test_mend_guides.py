@@ -29,7 +29,9 @@ def run(source, box=BOX):
 def guides(path):
     nets = {}
     name = None
-    for line in open(path):
+    with open(path) as handle:
+        lines = handle.readlines()
+    for line in lines:
         words = line.split()
         if len(words) == 1 and words[0] not in "()":
             name = words[0]
@@ -53,7 +55,8 @@ class MendGuides(unittest.TestCase):
         # The stack reaches every layer from M4 to M6 at both edges.
         for layer in ("M4", "M5", "M6"):
             self.assertEqual(sum(1 for r in crossing if r[4] == layer), 2, layer)
-        self.assertIn("mended_to_m7 1", open(report).read())
+        with open(report) as handle:
+            self.assertIn("mended_to_m7 1", handle.read())
 
     def test_turn_and_neighbour_stay(self):
         result, target, report = run(CASE)
@@ -61,7 +64,8 @@ class MendGuides(unittest.TestCase):
         nets = guides(target)
         self.assertEqual(nets["turning"], source["turning"])
         self.assertEqual(nets["beside"], source["beside"])
-        self.assertIn("left turning", open(report).read())
+        with open(report) as handle:
+            self.assertIn("left turning", handle.read())
 
     def test_bad_input_fails(self):
         work = tempfile.mkdtemp()

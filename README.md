@@ -91,17 +91,19 @@ Open:
   flow asks, and to keep the lower middle channel for the buses.
 * Timing: the read request from the gather engines through the banks' combinational grant to
   the banks' read registers crosses the spine and set r31's worst path (-231.8 ps before the
-  ECO). The port registers' clock branches that the tree stage took from distant tree nets
-  arrive late at FF, so the halo inputs' hold and setup budgets cannot both be met by repair;
-  the tree stage should buffer such branches or give the edge registers a trunk of their own.
-* The top's ECO did not finish its reroute: two runs stopped on DRT-1231 (a pin that new cells
-  had closed off), and the third, which padded the new cells and retried, passed that point and
+  ECO). On r25's database the halo input registers' clock branch, which the tree stage took
+  from a tree net 200 um away, came 115 ps late at FF, and hold repair could not meet their hold
+  without breaking their setup; in r31 12 port registers remain over the skew limit. The tree
+  stage should buffer such branches or give the edge registers a trunk of their own.
+* The top's ECO did not finish its reroute: two runs stopped on DRT-1231 (a pin without an
+  access point on an untouched flop beside new cells), and the third, which padded the new cells and retried, passed that point and
   was stopped in the router's iteration 1 (30,444 violations after iteration 0) so that the
   finish stage could be signed off whole within the session. The sign-off figures above are the
   finish stage's; no ECO database of r31 exists.
 * `make signoff` from a clean checkout has not been run, so release 1.0 is not made. The
-  hand-off views of the top and the integration notes' top figures are still of r21; the
-  partition's hand-off views were built again from r23's 8_eco and match sign-off.
+  hand-off views of the top are still of r21, since the hand-off is built only from the final
+  (ECO) database; the partition's were built again from r23's 8_eco and match sign-off. The
+  integration notes take r31's IR drop and clock arrival.
 
 ## Using the repository
 
