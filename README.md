@@ -77,7 +77,8 @@ Closed:
 * IR drop passes at the top (VDD_AO 1.34%, VDD_SC 1.36%, VSS 1.75% against 2.4%), and the IR
   budget script, which adds each partition's own drop at its pins, gives a worst sum of 1.95%
   (r31). The IR pictures are drawn from those maps.
-* CI (`make ci`) passed on a clean clone of commit `6012b2a` with an empty HOME, in 627 s.
+* CI (`make ci`, with the guide mender's unit test) passed on a clean clone of commit `c01e316`
+  with an empty HOME, in about 13 minutes.
 
 Open:
 
