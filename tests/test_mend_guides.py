@@ -1,8 +1,12 @@
 """Unit test of the top's guide mender (flow/scripts/mend_guides.py) on a hand-written case.
 
 The case (tests/cases/mend_guides/input.guide) has one partition outline from (0, 5000) to
-(20000, 15000) in database units, a net that runs across it on M3, a net that turns over it,
-and a net beside it. Only the first may move to M7.
+(20000, 15000) in database units, with one partition pin on its north edge
+(tests/cases/mend_guides/pins.txt), a net that runs across it on M3, a net that turns over
+it to a pin east of it, a net that runs across it on M5 inside its west edge, a net that
+reaches the partition pin, and a net beside it. The first moves to M7 over the outline; the
+second and third are routed again around it or across it on M7; the last two keep their
+guides.
 """
 
 import os
@@ -14,14 +18,19 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "flow", "scripts", "mend_guides.py")
 CASE = os.path.join(ROOT, "tests", "cases", "mend_guides", "input.guide")
+PINS = os.path.join(ROOT, "tests", "cases", "mend_guides", "pins.txt")
+# A net from west of an outline to east of it, which may not cross it.
+EAST_WEST = os.path.join(ROOT, "tests", "cases", "mend_guides", "east_west.guide")
+EAST_WEST_BOX = "5000,5000,20000,15000"
 BOX = "0,5000,20000,15000"
+GCELL = 570
 
 
-def run(source, box=BOX):
+def run(source, box=BOX, pins=PINS):
     work = tempfile.mkdtemp()
     target = os.path.join(work, "out.guide")
     report = os.path.join(work, "report.txt")
-    result = subprocess.run([sys.executable, SCRIPT, source, target, report, box],
+    result = subprocess.run([sys.executable, SCRIPT, source, target, report, pins, box],
                             capture_output=True, text=True)
     return result, target, report
 
@@ -58,14 +67,75 @@ class MendGuides(unittest.TestCase):
         with open(report) as handle:
             self.assertIn("mended_to_m7 1", handle.read())
 
-    def test_turn_and_neighbour_stay(self):
+    def inside(self, rect):
+        """Whether a guide other than M7 reaches a gcell whose centre lies inside the outline and
+        that holds no partition pin."""
+        x0, y0, x1, y1, layer = rect
+        if layer == "M7":
+            return False
+        for gx in range(x0 // GCELL, (x1 - 1) // GCELL + 1):
+            for gy in range(y0 // GCELL, (y1 - 1) // GCELL + 1):
+                cx, cy = gx * GCELL + GCELL // 2, gy * GCELL + GCELL // 2
+                pin = gx == 2280 // GCELL and gy in (14800 // GCELL, 14999 // GCELL)
+                if 0 <= cx < 20000 and 5000 <= cy < 15000 and not pin:
+                    return True
+        return False
+
+    def connected(self, rects):
+        """The guides' gcells form one piece, joined on one layer or stacked in one gcell."""
+        cells = {}
+        for x0, y0, x1, y1, layer in rects:
+            for gx in range(x0 // GCELL, (x1 - 1) // GCELL + 1):
+                for gy in range(y0 // GCELL, (y1 - 1) // GCELL + 1):
+                    cells.setdefault((gx, gy), set()).add(layer)
+        start = next(iter(cells))
+        seen = {start}
+        front = [start]
+        while front:
+            cell = front.pop()
+            for nxt in ((cell[0] + 1, cell[1]), (cell[0] - 1, cell[1]), (cell[0], cell[1] + 1), (cell[0], cell[1] - 1)):
+                if nxt in cells and nxt not in seen and cells[nxt] & cells[cell]:
+                    seen.add(nxt)
+                    front.append(nxt)
+        return len(seen) == len(cells)
+
+    def test_turn_and_edge_run_are_routed_again(self):
         result, target, report = run(CASE)
+        self.assertEqual(result.returncode, 0, result.stderr)
         source = guides(CASE)
         nets = guides(target)
-        self.assertEqual(nets["turning"], source["turning"])
+        for name in ("turning", "along_edge"):
+            self.assertNotEqual(nets[name], source[name], name)
+            for rect in nets[name]:
+                self.assertFalse(self.inside(rect), (name, rect))
+            self.assertTrue(self.connected(nets[name]), name)
+            # The pins' guides stay.
+            for rect in source[name]:
+                if rect[4] == "M1":
+                    self.assertIn(rect, nets[name], name)
+        # The edge run can only cross on M7.
+        self.assertTrue(any(r[4] == "M7" and r[1] <= 5000 + GCELL and r[3] >= 15000 - GCELL for r in nets["along_edge"]))
         self.assertEqual(nets["beside"], source["beside"])
+        self.assertEqual(nets["to_pin"], source["to_pin"])
         with open(report) as handle:
-            self.assertIn("left turning", handle.read())
+            text = handle.read()
+        self.assertIn("rerouted 2", text)
+        self.assertIn("left_over_partitions 0", text)
+
+    def test_east_west_net_goes_round(self):
+        result, target, report = run(EAST_WEST, box=EAST_WEST_BOX)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        rects = guides(target)["east_west"]
+        self.assertTrue(self.connected(rects))
+        for x0, y0, x1, y1, layer in rects:
+            # No guide but M7 has a gcell whose centre lies inside the outline.
+            for gx in range(x0 // GCELL, (x1 - 1) // GCELL + 1):
+                for gy in range(y0 // GCELL, (y1 - 1) // GCELL + 1):
+                    cx, cy = gx * GCELL + GCELL // 2, gy * GCELL + GCELL // 2
+                    self.assertFalse(layer != "M7" and 5000 <= cx < 20000 and 5000 <= cy < 15000, (x0, y0, x1, y1, layer))
+        # The net passes north or south of the outline.
+        self.assertTrue(any(r[4] == "M4" and r[0] < 5000 and r[2] > 20000 and not 5000 <= (r[1] + r[3]) // 2 < 15000
+                            for r in rects))
 
     def test_bad_input_fails(self):
         work = tempfile.mkdtemp()
@@ -77,6 +147,9 @@ class MendGuides(unittest.TestCase):
         self.assertIn("unparsed guide line", result.stderr)
         result, _, _ = run(CASE, box="5,5,1,1")
         self.assertNotEqual(result.returncode, 0)
+        result, _, _ = run(CASE, pins=bad)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("unparsed pin line", result.stderr)
 
 
 if __name__ == "__main__":
