@@ -28,7 +28,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 # ROUTING
 # The top mends its guides over the partitions with a script of its own.
 ROUTE_SCRIPTS_efex_scorer :=
-ROUTE_SCRIPTS_efex_top := flow/scripts/mend_guides.py
+ROUTE_SCRIPTS_efex_top := flow/scripts/mend_guides.tcl flow/scripts/mend_guides.py
 
 $(BUILD)/%/5_route.stamp: $(BUILD)/%/5_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/$*/5_cts.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/route.tcl flow/scripts/route_detail.tcl \

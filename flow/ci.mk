@@ -23,12 +23,29 @@ ci-early: ci-flow $(BUILD)/efex_top/1_synth.v
 
 # SIGN-OFF
 # Every level to GDS, the partition's ECO included, then the sign-off command at each level and
-# the project's own scripts. Each part runs even when one before it fails.
-.PHONY: signoff
-signoff: scorer-eco scorer-eco-views top-final top-eco
+# the project's own scripts. Each part runs even when one before it fails: each sign-off writes
+# its verdict into a file of its own, and the last step reads them. The partition's sign-off
+# needs only the partition, so 'make -j2 signoff' runs it beside the top's layout. The top's
+# waits for it, since the top's levels check reads the partition's report.
+SIGNOFF_VERDICT := $(BUILD)/signoff_verdict
+SCORER_SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-scorer signoff-top
+signoff-scorer: scorer-eco scorer-eco-views
+	@mkdir -p $(SIGNOFF_VERDICT)
+	@rm -f $(SIGNOFF_VERDICT)/efex_scorer; signoff run signoff/efex_scorer.toml -j $(SCORER_SIGNOFF_JOBS) && echo pass > $(SIGNOFF_VERDICT)/efex_scorer \
+	  || echo fail > $(SIGNOFF_VERDICT)/efex_scorer
+
+signoff-top: signoff-scorer top-final top-eco
+	@mkdir -p $(SIGNOFF_VERDICT)
+	@rm -f $(SIGNOFF_VERDICT)/efex_top; signoff run signoff/efex_top.toml -j $(SIGNOFF_JOBS) && echo pass > $(SIGNOFF_VERDICT)/efex_top \
+	  || echo fail > $(SIGNOFF_VERDICT)/efex_top
+
+signoff: signoff-scorer signoff-top
 	@failed=""; \
-	signoff run signoff/efex_scorer.toml -j $(SIGNOFF_JOBS) || failed="$$failed efex_scorer"; \
-	signoff run signoff/efex_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed efex_top"; \
+	for level in efex_scorer efex_top; do \
+	  [ "$$(cat $(SIGNOFF_VERDICT)/$$level 2>/dev/null)" = pass ] || failed="$$failed $$level"; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

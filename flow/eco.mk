@@ -70,7 +70,8 @@ scorer-eco-views: $(ECO_VIEWS) $(ROUTE_ECO_VIEWS)
 .PHONY: top-eco
 TOP_ECO_DIR := $(BUILD)/efex_top
 TOP_ECO_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt,$(TOP_ECO_DIR)/7_eco$(suffix))
-TOP_ECO_INPUTS := $(TOP_ECO_DIR)/6_final.odb $(SDC_efex_top) flow/scripts/eco_top.tcl flow/scripts/common.tcl \
+TOP_ECO_INPUTS := $(TOP_ECO_DIR)/6_final.odb $(SDC_efex_top) flow/scripts/eco_top.tcl flow/scripts/mend_guides.tcl \
+  flow/scripts/mend_guides.py flow/scripts/common.tcl \
   flow/scripts/backend.tcl flow/platform.tcl flow/levels/efex_top.tcl
 
 $(TOP_ECO_OUTPUTS) &: $(TOP_ECO_INPUTS)

@@ -218,6 +218,12 @@ dict for {name net} $changed_nets {
 }
 puts "[dict size $changed_cells] cells changed, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
+# The incremental global route puts the rerouted nets' guides over the partitions as the
+# routing stage's did, and they are mended in the same way.
+if {[info exists mend_guides] && $mend_guides} {
+  source $flow_dir/scripts/mend_guides.tcl
+  mend_partition_guides $out_dir/${eco_stage}_grt.guide $out_dir/${eco_stage}.guide $out_dir/${eco_stage}_mend.rpt
+}
 write_db $out_dir/${eco_stage}_grt.odb
 set droute_args {}
 if {[info exists eco_droute_end_iter]} {

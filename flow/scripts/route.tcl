@@ -66,33 +66,12 @@ report_stage 5_1_grt
 write_guides $out_dir/5_route.guide
 
 # GUIDES OVER THE PARTITIONS
-# A level with hardened partitions may have the north-south guides over them moved onto the
-# top routing layer (mend_guides, flow/scripts/mend_guides.py), where the layer assignment left
-# them on layers that the partitions own. The router's own guides stay in 5_route_grt.guide.
+# A level with hardened partitions may have the guides that lie over them on layers that the
+# partitions own moved onto the top routing layer or routed again around them (mend_guides,
+# flow/scripts/mend_guides.tcl). The router's own guides stay in 5_route_grt.guide.
 if {[info exists mend_guides] && $mend_guides} {
-  file rename -force $out_dir/5_route.guide $out_dir/5_route_grt.guide
-  set boxes {}
-  set pins [open $out_dir/5_route_partition_pins.txt w]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $black_boxes} {
-      set box [$inst getBBox]
-      lappend boxes [join [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ,]
-      # The guides in the gcells of the partition's signal pins stay, since the pins lie there.
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          set pin [$iterm getBBox]
-          puts $pins "[$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
-        }
-      }
-    }
-  }
-  close $pins
-  if {[llength $boxes] == 0} {
-    utl::error FLW 43 "no partition instance to mend the guides over"
-  }
-  puts [exec python3 $flow_dir/scripts/mend_guides.py $out_dir/5_route_grt.guide $out_dir/5_route.guide \
-    $out_dir/5_route_mend.rpt $out_dir/5_route_partition_pins.txt {*}$boxes]
-  read_guides $out_dir/5_route.guide
+  source $flow_dir/scripts/mend_guides.tcl
+  mend_partition_guides $out_dir/5_route_grt.guide $out_dir/5_route.guide $out_dir/5_route_mend.rpt
 }
 write_db $out_dir/5_1_grt.odb
 

@@ -120,7 +120,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
 | `make top-eco` | the top's hold, slew and setup ECO on its routed database, with an incremental route (`7_eco`) |
-| `make signoff` | every level to GDS and through its ECOs, `signoff run` at each level, and the own scripts |
+| `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
 | `make handoff` | the hand-off views of both levels from their final databases, with the timing comparison against sign-off (`make handoff-check-case` shows it failing on a changed SDC) |
 | `make ir-pictures` | the IR pictures, from sign-off's maps, with the run and commit given |
