@@ -74,14 +74,37 @@ proc rising_arrival {pin_name corner} {
   }
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
+# The nets of clk's tree that only buffers drive, from the port down: no clock gate lies
+# between the port and any of them, so a register may move between them freely.
+proc ungated_tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
 set top_mean [mean_clock_arrival clk slow]
 set branch_delay 20.0
 set sink_targets [dict create]
 set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
+set ungated [ungated_tree_nets]
+foreach net $ungated {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
@@ -141,6 +164,86 @@ foreach move $moves {
 }
 puts "$moved of [dict size $sink_targets] port-register clock branches moved"
 print_slacks "after clock branches"
+
+# PORT REGISTERS NEAR THE MEAN
+# Sign-off holds every register on a port path within 5% of the period of the mean register
+# arrival, at every corner. At r31's finish stage 12 of 907 were over at SS, the worst 89 ps
+# late: registers one adder behind the halo inputs (u_ingest.sums), which no port-register group
+# holds, on a leaf that a wire repeater had made 85 ps late. Each register on a port path of clk
+# whose clock arrives more than 4% of the period off the mean at SS, and hangs on an ungated
+# tree net other than a port-register group's branch, moves its clock pin to the ungated net
+# within the reach whose driver's arrival, with its wire, comes nearest the mean, if that is at
+# least 10 ps nearer.
+set period [get_property [get_clocks clk] period]
+set skew_target [expr {0.04 * $period}]
+set ungated_names [dict create]
+foreach net $ungated {
+  dict set ungated_names [$net getName] 1
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  set pin_name [get_full_name $pin]
+  set slash [string last / $pin_name]
+  if {$slash < 0} {
+    continue
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+set register_moves {}
+set off_count 0
+dict for {name inst} $port_registers {
+  set clock_iterm [$inst findITerm CLK]
+  set current [$clock_iterm getNet]
+  if {$current eq "NULL" || ![dict exists $ungated_names [$current getName]]} {
+    continue
+  }
+  # The port-register groups' branches stand a lead ahead of the mean by design (above).
+  set driver [$current getFirstOutput]
+  if {$driver ne "NULL" && [regexp {_clkbuf[0-9]+$} [[$driver getInst] getName]]} {
+    continue
+  }
+  set now [rising_arrival $name/CLK slow]
+  if {$now eq "" || abs($now - $top_mean) <= $skew_target} {
+    continue
+  }
+  incr off_count
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_cost [expr {abs($now - $top_mean) - 10.0}]
+  foreach entry $candidates {
+    lassign $entry net arrival driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$distance > $branch_reach || $net eq $current} {
+      continue
+    }
+    set cost [expr {abs($arrival + $distance / 4.0 - $top_mean)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne ""} {
+    lappend register_moves [list $clock_iterm $best $now $best_cost]
+  }
+}
+foreach move $register_moves {
+  lassign $move clock_iterm net now cost
+  set old [[$clock_iterm getNet] getName]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  puts [format "%s: clock at %.1f ps against a mean of %.1f, from %s to %s (%.1f ps off, estimated)" \
+    [[$clock_iterm getInst] getName] $now $top_mean $old [$net getName] $cost]
+}
+puts [format "%d port registers, %d more than %.1f ps off the mean at SS, %d moved" \
+  [dict size $port_registers] $off_count $skew_target [llength $register_moves]]
+print_slacks "after port registers"
 
 remove_fillers
 set_global_routing_layer_adjustment M2 0.5
