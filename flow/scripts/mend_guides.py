@@ -16,8 +16,9 @@ Every net that still has a guide on M1 to M6 in a gcell whose centre lies inside
 other than a gcell that holds a partition pin, loses those guides, and the pieces left are
 joined again by a maze route on the gcell grid. In it a gcell inside an outline may be crossed
 only north to south, and every gcell costs more the more guides of all nets already cover it.
-The new runs go on M4 east to west, on M5 north to south outside the outlines and on M7 where
-a run crosses one, with a stack at each turn and where a run meets a piece. The report counts
+Each new run east to west goes on M4 or M6, and north to south on M5 or M7 (on M7 where it
+crosses an outline), whichever has the fewer guides over its tracks along the run, with a stack
+at each turn and where a run meets a piece. The report counts
 both kinds, and names each net that still has a guide over a partition.
 """
 
@@ -111,8 +112,11 @@ def mend_net(rects, boxes, gcell):
 
 
 # MAZE ROUTE OF THE NETS THAT TURN OVER A PARTITION
-H_LAYER = "M4"
-V_LAYER = "M5"
+# Layers that a new run may take, by direction, and the usable tracks of each in one gcell
+# (the gcell over the layer's pitch, less the global router's adjustment).
+H_LAYERS = ("M4", "M6")
+V_LAYERS = ("M5", "M7")
+TRACKS = {"M2": 7.3, "M3": 10.3, "M4": 9.5, "M5": 9.5, "M6": 7.1, "M7": 7.1}
 # Tracks of one gcell by direction, against which the other nets' guides in it are weighed.
 CAPACITY = {"H": 24.0, "V": 22.0}
 BEND = 2.0
@@ -150,16 +154,33 @@ class Grid:
             self.pin_cells.update(cells_of(pin, gcell))
         self.owned_cells = self.inside - self.pin_cells
         self.use = {"H": {}, "V": {}}
+        self.layer_use = {layer: {} for layer in TRACKS}
         for _, rects in nets:
             for rect in rects:
-                if rect[4] in HORIZONTAL:
-                    table = self.use["H"]
-                elif rect[4] in VERTICAL or rect[4] == TOP:
-                    table = self.use["V"]
-                else:
-                    continue
-                for cell in cells_of(rect, gcell):
-                    table[cell] = table.get(cell, 0) + 1
+                self.add(rect)
+
+    def add(self, rect):
+        """Counts a guide in the usage of its direction and its layer."""
+        if rect[4] in HORIZONTAL:
+            table = self.use["H"]
+        elif rect[4] in VERTICAL or rect[4] == TOP:
+            table = self.use["V"]
+        else:
+            return
+        layer_table = self.layer_use.get(rect[4])
+        for cell in cells_of(rect, self.gcell):
+            table[cell] = table.get(cell, 0) + 1
+            if layer_table is not None:
+                layer_table[cell] = layer_table.get(cell, 0) + 1
+
+    def layer_for(self, cells, choices):
+        """The layer of choices whose tracks along cells are least overfull, then least used."""
+        def load(layer):
+            table = self.layer_use[layer]
+            over = sum(max(0.0, table.get(cell, 0) + 1 - TRACKS[layer]) for cell in cells)
+            used = sum(table.get(cell, 0) / TRACKS[layer] for cell in cells)
+            return (over, used)
+        return min(choices, key=load)
 
     def owned(self, cell, layer):
         """Whether a guide on layer in cell lies where a partition owns the layer."""
@@ -279,11 +300,14 @@ def reroute_net(rects, grid):
         runs = runs_of(path)
         for kind, cells in runs:
             if kind == "H":
-                layer = H_LAYER
+                layer = grid.layer_for(cells, H_LAYERS)
+            elif any(cell in grid.owned_cells for cell in cells):
+                layer = TOP
             else:
-                layer = TOP if any(cell in grid.owned_cells for cell in cells) else V_LAYER
+                layer = grid.layer_for(cells, V_LAYERS)
             for cell in cells:
                 out.append((*cell_box(*cell, gcell), layer))
+                grid.add((*cell_box(*cell, gcell), layer))
                 layers_at.setdefault(cell, set()).add(layer)
         # Each turn, and each end where the path meets a piece, stacks between the layers there.
         for cell in {path[0], path[-1]} | {cells[0] for _, cells in runs}:
