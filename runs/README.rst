@@ -50,6 +50,9 @@ r31  efex_top     clock tree        -45.8        -804        +7.9 FF   n/a      
 r31  efex_top     global route      -98.7 flow   -5,394      -41.7 FF  25,204    n/a     82,711 / 81.9%     ``r27_fifth_pass``
 r31  efex_top     final (5th pass)  -231.8       -20,235     -86.9 FF  25,204    2,456   82,711 / 81.9%     ``r27_fifth_pass``
 r31  efex_top     sign-off, finish  -231.8       -21,330     -86.9 FF  n/a       2,678   82,711 / 81.9%     ``r27_fifth_pass`` (finish stage)
+r32  efex_top     detailed route    stopped      n/a         n/a       25,204    96,403  82,711 / 81.9%     ``r32_sixth_pass`` (iteration 0)
+r33  efex_top     global route      -98.7 flow   -5,394      -41.7 FF  25,204    n/a     82,711 / 81.9%     ``r32_sixth_pass``
+r33  efex_top     final (6th pass)  -78.2        -11,381     -34.0 FF  25,204    1,073   82,711 / 81.9%     ``r32_sixth_pass``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -80,3 +83,6 @@ finish stage's own timing, in ``func`` and flow mode alike, before the top's ECO
 r31's sign-off row is sign-off's whole run on its finish stage (run r31f in the record); its DRC
 column is sign-off's routing rule markers and its TNS sign-off's sum over the 596 missing
 endpoints.
+r32 and r33 rerun r31's route stage on its placement and tree with the second step of the guide
+mender; r32 was stopped in the router's iteration 1, and its DRC column is iteration 0's
+violations. r33's global-route row is the stage's report before the mender, as r31's.
