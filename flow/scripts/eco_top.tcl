@@ -249,7 +249,17 @@ remove_fillers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
-global_route -start_incremental
+# The incremental global route keeps the routing stage's congestion settings. Without them, on
+# r33's finish stage it spent 19 minutes in its congestion iterations and took the non-default
+# rule off two trunk nets of the clock tree; with them it ended in about a minute.
+set eco_grt_args {}
+if {[info exists grt_congestion_iterations]} {
+  lappend eco_grt_args -congestion_iterations $grt_congestion_iterations
+}
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  lappend eco_grt_args -allow_congestion
+}
+global_route -start_incremental {*}$eco_grt_args
 
 # REPAIRS
 # Setup goes before hold: on a copy of r25's database, hold repair first left 1,234 endpoints
@@ -320,7 +330,7 @@ dict for {name net} $changed_nets {
   }
 }
 puts "[dict size $changed_cells] cells changed, [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
+global_route -end_incremental {*}$eco_grt_args -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
 # The incremental global route puts the rerouted nets' guides over the partitions as the
 # routing stage's did, and they are mended in the same way.
 if {[info exists mend_guides] && $mend_guides} {
