@@ -53,6 +53,8 @@ r31  efex_top     sign-off, finish  -231.8       -21,330     -86.9 FF  n/a      
 r32  efex_top     detailed route    stopped      n/a         n/a       25,204    96,403  82,711 / 81.9%     ``r32_sixth_pass`` (iteration 0)
 r33  efex_top     global route      -98.7 flow   -5,394      -41.7 FF  25,204    n/a     82,711 / 81.9%     ``r32_sixth_pass``
 r33  efex_top     final (6th pass)  -78.2        -11,381     -34.0 FF  25,204    1,073   82,711 / 81.9%     ``r32_sixth_pass``
+r33  efex_top     ECO (stopped)     -8.0 own     -8          +5.0 FF   n/a       15,862  n/a                ``r32_sixth_pass`` (iteration 1)
+r33  efex_top     sign-off, finish  -79.9        -12,400     -34.0 FF  n/a       1,073   82,711 / 81.9%     ``r32_sixth_pass`` (finish stage)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -85,4 +87,7 @@ column is sign-off's routing rule markers and its TNS sign-off's sum over the 59
 endpoints.
 r32 and r33 rerun r31's route stage on its placement and tree with the second step of the guide
 mender; r32 was stopped in the router's iteration 1, and its DRC column is iteration 0's
-violations. r33's global-route row is the stage's report before the mender, as r31's.
+violations. r33's global-route row is the stage's report before the mender, as r31's. r33's ECO
+row is the ECO's own session after its repairs, its DRC column the router's violations after
+iteration 1 when it was stopped; its sign-off row is sign-off's whole run on the finish stage
+(run r33f in the record).

@@ -118,3 +118,89 @@ corners run in the channels, and the gather engines' read request through the ba
 which set ``r31``'s worst path, is no longer among the worst. The worst path is now the link beat
 count (``u_ingest.link_beat``) into the halo transmitter's entries (``u_halo_tx.entry_q``),
 -78.2 ps, through two placement buffers of 130.7 and 78.4 ps with 16.5 and 20 fF of wire.
+
+The top's ECO on r33 (stopped)
+------------------------------
+
+``make top-eco`` ran on ``r33``'s finish stage from commit ``b1ad545``, at eight threads. Its
+repairs, in its own session on the finish stage's extracted parasitics::
+
+    6_final: setup slow -78.2 ps (tns -11380.8), hold fast -34.0 ps (tns -2079.1)
+    3 of 56 port-register clock branches moved
+    976 port registers, 11 more than 37.6 ps off the mean at SS, 10 moved
+    [INFO RSZ-0038] Inserted 104 buffers in 83 nets.
+    after setup repair: setup slow -8.0 ps (tns -8.0), hold fast -34.0 ps (tns -2229.2)
+    [INFO RSZ-0032] Inserted 488 hold buffers.
+    after hold repair: setup slow -8.0 ps (tns -8.0), hold fast 5.0 ps (tns 0.0)
+    758 cells changed, 1535 nets to route again
+
+The port registers that moved are the halo sum registers (``u_ingest.sums``, 89 to 91 ps after the
+mean at SS) and two halo transmitter entries; the estimate puts the sums' new nets still about
+60 ps late, since every tree net within 25 um of them is late. The incremental global route
+then spent 19 minutes in congestion iterations and took the non-default rule off two trunk
+clock nets; the mender routed 169 nets again round the partitions. The detailed route:
+
+* attempt 1 stopped in iteration 0 on DRT-1231, at the scan input of an untouched flop
+  (``bank[1].u_bank.wr_data[51]``), and its net's wire was removed;
+* attempt 2 ended iteration 0 with 33,623 violations and iteration 1 with 15,862 (the finish
+  stage had 1,073), at 31.4 GB, and stopped in iteration 2 on DRT-1231 at another untouched
+  flop (``u_ingest.g_bank[3].u_queue.entry_above[185]``, pin D).
+
+The run was stopped there, since a third attempt starts again from iteration 0 (about an hour
+with its iterations) and a whole sign-off run had still to follow. No ECO database of ``r33``
+exists. Two causes stand: every retry routes the whole top again from iteration 0, and the
+ECO's three iterations give back far more violations than the routing stage's four left, so
+the routed ECO, as built, cannot end nearer sign-off than its finish stage. Its incremental
+global route now keeps the routing stage's congestion settings (commit ``bdfc177``): a copy of
+the same session ended it in about a minute, with 66 nets mended.
+
+Sign-off of the finish stage (r33f)
+-----------------------------------
+
+The top's sign-off ran on ``r33``'s finish stage with a copy of ``signoff/efex_top.toml`` whose
+``[files]`` name ``build/efex_top/6_final.odb`` and ``6_final.gds`` in place of the ECO's, at
+eight jobs, from commit ``bdfc177`` in a separate checkout (so its ``lock`` check found no
+locked limits beside it and was not applicable; CI runs ``lock`` on the main checkout). The
+copy was not committed. The whole run took 50 minutes.
+
+===========================  ===========================  ===========================
+check                        r31                          r33
+===========================  ===========================  ===========================
+setup at SS, ``func``        -231.8 ps, 596 endpoints     -79.9 ps, 544 endpoints
+hold at FF                   -86.9 ps, 270 endpoints      -34.0 ps, 264 endpoints
+scan output setup            -15.7 ps (``scan_out[39]``)  -18.4 ps (``scan_out[39]``)
+slew at SS                   100 pins, worst 0.549 ns     124 pins, worst 0.500 ns
+LVS shorts                   88                           88
+routing rule markers         2,678                        1,073
+deck markers                 154 in 17 rules              107 in 11 rules
+IR drop, worst               VSS 1.75% (VDD_AO 1.34%)     VSS 1.75% (VDD_AO 1.34%)
+port-register skew at SS     89.2 ps, 12 of 907 over      91.5 ps, 8 of 907 over
+clock slew at TT             140.5 ps, 1 pin              137.8 ps, 1 pin
+===========================  ===========================  ===========================
+
+The whole run ends::
+
+    SIGNOFF FAIL efex_top_r33_finish (not signed off): 22 passed; failed: routing, drc, lvs,
+    slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The worst setup path is now a halo input against its port budget (``halo_in_data[49]`` into
+``u_ingest.halo_data_q[49]``), whose register's branch stands a lead ahead of the mean; the
+worst hold misses are the halo sum registers' inputs at FF. The deck's markers lie mostly in
+the channel junction below the spine (M4 bends and spacing at about (116 to 121, 110 to 117)).
+Of the project's own scripts on this database: scan shift (41 chains, 22,479 flops), the reset
+and isolation simulations, the isolation clamp case, the SLVT share (2.89%) and the IR budget
+(worst sum 1.95%, VSS at ``u_scorer3``) pass; flat timing (-78.22 ps, -33.97 ps) and the clock
+report (323.3 ps) fail. The IR pictures in ``doc/figures`` are drawn from this run's maps.
+
+What is left
+------------
+
+* Routing: the channel junction below the spine (468 markers, most deck markers), where the
+  formatter's inputs, the partitions' result pins and the buses to the south strip meet; the
+  formatter belongs beside the spine and the partitions' pins.
+* The ECO's route: the repairs (-8.0 ps, +5.0 ps) reach sign-off only through a route that ends
+  at least as clean as the routing stage's. Either the repairs move before the detailed route,
+  on the global routes, or the ECO's route runs the routing stage's iterations and continues
+  past DRT-1231 instead of starting again.
+* Clocks: the halo sum registers need a branch of their own near the mean, as the port-register
+  groups have.
