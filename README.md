@@ -77,8 +77,8 @@ Closed:
 * The scripted ECO on the routed top (`make top-eco`) takes r33 from setup -78.2 ps and hold
   -34.0 ps to -8.0 ps and +5.0 ps in its own session (488 hold buffers, 758 cells), and moves
   the port registers that sit far off the mean to nearer tree nets.
-* CI (`make ci`, with the guide mender's unit tests) passed on a clean clone of commit `3075412`
-  with an empty HOME, in 12.5 minutes.
+* CI (`make ci`, with the guide mender's unit tests) passed on a clean clone of commit `8c83af1`
+  with an empty HOME, in 11 minutes.
 
 Open:
 
