@@ -126,8 +126,10 @@ set mend_guides 1
 
 # TOP ECO
 # Hold, slew and setup repairs on the routed database (eco_top.tcl). Hold takes a 5 ps margin at
-# FF and at most 5% new buffers; the router's repair passes stop after iteration 2, since the
-# whole top's markers come back into each pass.
+# FF and at most 5% new buffers. The router in a new session routes the whole top again (r33's
+# ECO ended its iteration 0 with 33,623 violations, the routing stage with 46,931), and after
+# two iterations it had 15,862 against the routing stage's 1,073 after four: it runs the routing
+# stage's iterations.
 set eco_hold_margin 5
 set eco_hold_buffer_percent 5
-set eco_droute_end_iter 2
+set eco_droute_end_iter $droute_end_iter

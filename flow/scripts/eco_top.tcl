@@ -44,8 +44,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set masters [dict create]
+set boxes_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict set boxes_before [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set net_before [dict create]
 foreach net [$block getNets] {
@@ -321,6 +324,56 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
+# The cells beside each new, resized, moved or removed cell keep their wires only if their pins
+# keep their access. r33's ECO route stopped twice on DRT-1231, each time at a pin of an
+# untouched flop beside a new cell (bank[1].u_bank.wr_data[51] SI, u_ingest.g_bank[3].u_queue.
+# entry_above[185] D), and each retry began the whole route again. Every signal net of a cell in
+# the same row within four sites of such a cell, old place or new, loses its wire as well.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {4 * $site_width}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [llength [$inst getITerms]] > 0} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set edit_boxes {}
+dict for {name inst} $changed_cells {
+  set box [$inst getBBox]
+  lappend edit_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+  if {[dict exists $boxes_before $name]} {
+    lassign [dict get $boxes_before $name] x0 y0 x1
+    lappend edit_boxes [list $x0 $y0 $x1]
+  }
+}
+dict for {name box} $boxes_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lassign $box x0 y0 x1
+    lappend edit_boxes [list $x0 $y0 $x1]
+  }
+}
+set neighbour_nets 0
+foreach edit $edit_boxes {
+  lassign $edit x0 y0 x1
+  if {![dict exists $row_cells $y0]} {
+    continue
+  }
+  foreach cell [dict get $row_cells $y0] {
+    lassign $cell cx0 cx1 inst
+    if {$cx1 < $x0 - $reach || $cx0 > $x1 + $reach || [dict exists $changed_cells [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+}
+puts "$neighbour_nets nets of cells beside the edits are routed again"
 # A pin that has no access point after the edits (DRT-1231) has its net's wire removed before
 # the route runs again.
 dict for {name net} $changed_nets {
