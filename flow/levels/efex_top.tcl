@@ -67,6 +67,14 @@ set tie_separation 1.0
 # These ports' registers go onto their pins after global placement. The placer had left 20 of
 # the halo output registers 10 to 110 um inside the east edge, 80 ps over the budget (r17).
 set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
+# The formatter's queues, the gather engines and the control registers are held in the band
+# between the partitions' pin edges. Left free, the placer pulled the formatter's queues to the
+# TOB registers at the south edge and the registers with them, so that the partitions' results
+# and the engines' words ran down the channel between the lower partitions: 450 of r33's 1,073
+# router markers lay in one 20 um square at that channel's mouth (100-120, 100-120 um), and the
+# channel held 369 cells of gather engine 0. Only the registered TOB, the AHB bus and the test
+# signals need the south edge.
+set place_regions {spine_band 110.1 217.9 {u_formatter.queue* u_gather.* u_control.u_csr.*}}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10
@@ -87,7 +95,9 @@ set clock_buffer_vt SL
 # Routing the top is most of its run: it takes eight threads, the partition four.
 set flow_threads 8
 # Port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
-set port_register_pattern {^(link_|halo_in_|halo_out_|tob_)}
+# The scan chains' first and last flops are port registers too, since the scan ports are timed
+# in every mode.
+set port_register_pattern {^(link_|halo_in_|halo_out_|tob_|scan_in|scan_out)}
 set port_register_lead 30.0
 # The banks' SRAMs are clocked this far ahead of the mean register arrival (cts.tcl).
 set sram_clock_lead 60.0

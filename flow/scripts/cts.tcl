@@ -179,10 +179,27 @@ if {[info exists port_register_lead]} {
     }
     set registers {}
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-          lappend registers [$iterm getInst]
+      # A scan input reaches its chain's first flop (SI) through the port buffer.
+      set nets [list [$bterm getNet]]
+      for {set step 0} {$step < 2 && [llength $nets] > 0} {incr step} {
+        set next {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+              if {$pin in {D SI}} {
+                lappend registers $inst
+              }
+            } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+              set output [$inst findITerm Y]
+              if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
         }
+        set nets $next
       }
     } else {
       # An output is driven from its register's QN through an inverter and a port buffer.
@@ -209,24 +226,51 @@ if {[info exists port_register_lead]} {
     }
   }
   # Runs of up to port_group_size registers along each die edge share a buffer. A register
-  # belongs to the edge that it lies nearest.
+  # belongs to the edge that it lies nearest. The chains' first and last flops lie anywhere on
+  # the die: those more than the branch reach from every edge share a buffer with the others in
+  # the same square of that size. Left on the tree, eight of them came 72 to 92 ps after the mean
+  # at sign-off against 47 ps (r33, u_ingest.sums).
   set die [$block getDieArea]
   set on_side [dict create west {} east {} south {} north {}]
+  set inside [dict create]
+  set square [expr {round($branch_reach * [$block getDbUnitsPerMicron])}]
+  set seen [dict create]
   foreach entry $port_clocks {
     lassign $entry clock_iterm x y
+    set name [[$clock_iterm getInst] getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
     set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
       south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-    dict lappend on_side $side $entry
+    lassign [lsort -integer -stride 2 -index 1 $distances] side distance
+    if {$distance > $square} {
+      dict lappend inside "[expr {$x / $square}]_[expr {$y / $square}]" $entry
+    } else {
+      dict lappend on_side $side $entry
+    }
+  }
+  dict for {cell entries} $inside {
+    dict set on_side inside_$cell $entries
   }
   set group 0
   dict for {side entries} $on_side {
     set along [expr {$side in {west east} ? 2 : 1}]
     set entries [lsort -integer -index $along $entries]
-    for {set first 0} {$first < [llength $entries]} {incr first $port_group_size} {
-      set run [lrange $entries $first [expr {$first + $port_group_size - 1}]]
-      dict set port_groups port_registers_$group [lmap entry $run {lindex $entry 0}]
-      incr group
+    # A run also ends where the next register lies more than the reach along the edge from the
+    # run's first: the chains' ends in the west strip lie 60 um south of the link registers.
+    set run {}
+    foreach entry [concat $entries [list {}]] {
+      if {[llength $run] > 0 && ($entry eq "" || [llength $run] >= $port_group_size ||
+          [lindex $entry $along] - [lindex $run 0 $along] > $square)} {
+        dict set port_groups port_registers_$group [lmap item $run {lindex $item 0}]
+        incr group
+        set run {}
+      }
+      if {$entry ne ""} {
+        lappend run $entry
+      }
     }
   }
 }
