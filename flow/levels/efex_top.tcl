@@ -67,14 +67,14 @@ set tie_separation 1.0
 # These ports' registers go onto their pins after global placement. The placer had left 20 of
 # the halo output registers 10 to 110 um inside the east edge, 80 ps over the budget (r17).
 set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
-# The formatter's queues, the gather engines and the control registers are held in the band
-# between the partitions' pin edges. Left free, the placer pulled the formatter's queues to the
-# TOB registers at the south edge and the registers with them, so that the partitions' results
-# and the engines' words ran down the channel between the lower partitions: 450 of r33's 1,073
-# router markers lay in one 20 um square at that channel's mouth (100-120, 100-120 um), and the
-# channel held 369 cells of gather engine 0. Only the registered TOB, the AHB bus and the test
-# signals need the south edge.
-set place_regions {spine_band 110.1 217.9 {u_formatter.queue* u_gather.* u_control.u_csr.*}}
+# The formatter's queues and the control registers are held in a box at the foot of the spine,
+# above the channel between the lower partitions and beside the partitions' pin edges. Left
+# free, the placer pulled the formatter's queues to the TOB registers at the south edge, so that
+# the partitions' results and the engines' words ran down that channel to them: 450 of r33's
+# 1,073 router markers lay in the 20 um square at the channel's mouth (100-120, 100-120 um),
+# where r33 placed almost no logic. Only the registered TOB, the AHB bus and the test signals
+# need the south edge.
+set place_regions {formatter {80.0 110.5 142.0 120.5} {u_formatter.queue* u_control.u_csr.*}}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10

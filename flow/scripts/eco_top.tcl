@@ -45,8 +45,15 @@ proc net_pins {net} {
 }
 set masters [dict create]
 set boxes_before [dict create]
+# Fill, taps and decaps are left out of the boxes: the fill is removed before the repairs, and
+# with it the first form of the step below took 69,672 nets of cells beside it (r33).
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  dict set masters [$inst getName] [$master getName]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP} ||
+      [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   dict set boxes_before [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

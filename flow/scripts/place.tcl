@@ -161,18 +161,19 @@ if {[info exists port_buffer_ports]} {
 }
 
 # PLACEMENT REGIONS
-# A level may hold groups of cells inside a band of the die (place_regions: name, lower and upper
-# edge in um, name patterns), and PLACE_REGIONS sets it for a trial run. Other cells may share
-# the band.
+# A level may hold groups of cells inside a box of the die (place_regions: name, box in um as
+# {x0 y0 x1 y1}, name patterns), and PLACE_REGIONS sets it for a trial run. The global placer
+# keeps every other cell out of the box (a band across the whole die left the rest of the top
+# 100.4% of the room outside it, GPL-0301), so a box must hold little else.
 if {[info exists ::env(PLACE_REGIONS)]} {
   set place_regions $::env(PLACE_REGIONS)
 }
 if {[info exists place_regions]} {
-  set die [$block getDieArea]
-  foreach {name low high patterns} $place_regions {
+  foreach {name box patterns} $place_regions {
+    lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$die xMin] [dbu $low] [$die xMax] [dbu $high]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
