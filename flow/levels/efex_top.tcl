@@ -74,7 +74,7 @@ set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
 # 1,073 router markers lay in the 20 um square at the channel's mouth (100-120, 100-120 um),
 # where r33 placed almost no logic. Only the registered TOB, the AHB bus and the test signals
 # need the south edge.
-set place_regions {formatter {80.0 110.5 142.0 120.5} {u_formatter.queue* u_control.u_csr.*}}
+set place_boxes {formatter {80.0 110.5 142.0 120.5} {u_formatter.queue* u_control.u_csr.*}}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10
