@@ -66,15 +66,16 @@ set repair_setup 1
 set tie_separation 1.0
 # These ports' registers go onto their pins after global placement. The placer had left 20 of
 # the halo output registers 10 to 110 um inside the east edge, 80 ps over the budget (r17).
-set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
-# The formatter's queues and the control registers are held in a box at the foot of the spine,
-# above the channel between the lower partitions and beside the partitions' pin edges. Left
-# free, the placer pulled the formatter's queues to the TOB registers at the south edge, so that
-# the partitions' results and the engines' words ran down that channel to them: 450 of r33's
-# 1,073 router markers lay in the 20 um square at the channel's mouth (100-120, 100-120 um),
-# where r33 placed almost no logic. Only the registered TOB, the AHB bus and the test signals
-# need the south edge.
-set place_boxes {formatter {80.0 110.5 142.0 120.5} {u_formatter.queue* u_control.u_csr.*}}
+# The TOB registers stay free: held at the south edge, they pulled three quarters of the
+# formatter's queue cells into the south strip (r33), so that the partitions' results and the
+# engines' words ran down the channel between the lower partitions to them, and 450 of r33's
+# 1,073 router markers lay in the 20 um square at that channel's mouth (100-120, 100-120 um).
+# A TOB output has 420 ps of budget (against 612 at the halo), which leaves about 490 ps for
+# its register's clock-to-output and the wire to the pin. Moving the queue and control cells
+# into a box at the foot of the spine after global placement instead left 1,594 slew misses for
+# the repair and 208 of its buffers that the legalizer could not place (DPL-0036, r34's first
+# placement); a placement region of the global placer read a negative utilization for it.
+set pin_register_ports {link_* halo_in_* halo_out_*}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10

@@ -160,6 +160,34 @@ if {[info exists port_buffer_ports]} {
   utl::info FLW 34 "$buffered input ports buffered"
 }
 
+# PLACEMENT REGIONS
+# A level may hold groups of cells inside a band of the die (place_regions: name, lower and upper
+# edge in um, name patterns), and PLACE_REGIONS sets it for a trial run. Other cells may share
+# the band.
+if {[info exists ::env(PLACE_REGIONS)]} {
+  set place_regions $::env(PLACE_REGIONS)
+}
+if {[info exists place_regions]} {
+  set die [$block getDieArea]
+  foreach {name low high patterns} $place_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$die xMin] [dbu $low] [$die xMax] [dbu $high]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    utl::info FLW 35 "$members cells held in region $name"
+  }
+}
+
 # GLOBAL PLACEMENT
 # A level may ask for routability-driven placement (place_routability). PLACE_ROUTABILITY and
 # PLACE_TIMING_DRIVEN set both for a trial run.
@@ -177,60 +205,6 @@ if {[info exists place_routability] && $place_routability} {
   lappend gpl_args -routability_driven
 }
 global_placement {*}$gpl_args
-
-# PLACEMENT BOXES
-# A level may hold groups of cells inside a box of the die (place_boxes: name, box in um as
-# {x0 y0 x1 y1}, name patterns), and PLACE_BOXES sets it for a trial run. The global placer's
-# own regions did not serve: one across the die's width kept every other cell out of it and left
-# them 100.4% of the room outside (GPL-0301), and one of 620 um2 read a negative utilization and
-# density. After the global placement, the matching cells are moved into their box, their spread
-# scaled to its size and their order kept, and held there (FIRM) while an incremental global
-# placement lets the rest follow them. The detailed placement then legalizes them as any other.
-if {[info exists ::env(PLACE_BOXES)]} {
-  set place_boxes $::env(PLACE_BOXES)
-}
-if {[info exists place_boxes]} {
-  set boxed {}
-  foreach {name box patterns} $place_boxes {
-    lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
-    set members {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-      }
-      foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]]} {
-          lappend members $inst
-          break
-        }
-      }
-    }
-    if {[llength $members] == 0} {
-      utl::error FLW 36 "no cell matches the patterns of box $name"
-    }
-    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-    set min_x [tcl::mathfunc::min {*}$xs]
-    set min_y [tcl::mathfunc::min {*}$ys]
-    set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $min_x)}]
-    set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $min_y)}]
-    foreach inst $members x $xs y $ys {
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      set new_x [expr {$x0 + round(double($x - $min_x) / $span_x * ($x1 - $x0 - $width))}]
-      set new_y [expr {$y0 + round(double($y - $min_y) / $span_y * ($y1 - $y0 - $height))}]
-      $inst setLocation $new_x $new_y
-      $inst setPlacementStatus FIRM
-      lappend boxed $inst
-    }
-    utl::info FLW 35 [format "%d cells moved into box %s from a spread of %.1f x %.1f um" \
-      [llength $members] $name [microns $span_x] [microns $span_y]]
-  }
-  global_placement -incremental {*}$gpl_args
-  foreach inst $boxed {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # SCAN STITCHING
 set by_clock [dict create]
