@@ -139,8 +139,9 @@ set mend_guides 1
 # Hold, slew and setup repairs on the routed database (eco_top.tcl). Hold takes a 5 ps margin at
 # FF and at most 5% new buffers. The router in a new session routes the whole top again (r33's
 # ECO ended its iteration 0 with 33,623 violations, the routing stage with 46,931), and after
-# two iterations it had 15,862 against the routing stage's 1,073 after four: it runs the routing
-# stage's iterations.
+# two iterations it had 15,862 against the routing stage's 1,073 after four. Since it is the
+# top's last route, it runs on to iteration 15: r33's routing stage took 12 minutes for its
+# iteration 3 (7,250 violations to 1,073), and the later ones work only where markers remain.
 set eco_hold_margin 5
 set eco_hold_buffer_percent 5
-set eco_droute_end_iter $droute_end_iter
+set eco_droute_end_iter 15

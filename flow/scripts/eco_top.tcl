@@ -7,9 +7,9 @@ source $flow_dir/scripts/backend.tcl
 # (r25) ended with hold -60.5 ps at FF on 828 endpoints and 181 pins over the slew limit at SS.
 # This stage repairs them on the extracted parasitics of 6_final: slew and capacitance by
 # repair_design, hold by repair_timing with the kit's delay cells, each guarded against setup.
-# Unchanged cells are locked while the new and resized ones are legalized, the wires of every
-# net that gained, lost or moved a pin are removed, and the global and detailed routes run
-# incrementally. The recipe sets SIGNOFF_MODE to func.
+# Unchanged cells are locked while the new and resized ones are legalized, the global route runs
+# incrementally, and the detailed route runs again from the guides with every signal wire
+# removed. The recipe sets SIGNOFF_MODE to func.
 set eco_stage 7_eco
 
 proc print_slacks {label} {
@@ -44,18 +44,8 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set masters [dict create]
-set boxes_before [dict create]
-# Fill, taps and decaps are left out of the boxes: the fill is removed before the repairs, and
-# with it the first form of the step below took 69,672 nets of cells beside it (r33).
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set masters [$inst getName] [$master getName]
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP} ||
-      [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict set boxes_before [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set net_before [dict create]
 foreach net [$block getNets] {
@@ -312,7 +302,7 @@ check_placement -verbose
 
 # REROUTE
 # Every net of a new or resized cell, and every net whose pins changed (a removed buffer's,
-# a cloned gate's, a swapped pin's), is routed again.
+# a cloned gate's, a swapped pin's), is counted as changed.
 set changed_nets [dict create]
 dict for {name inst} $changed_cells {
   foreach iterm [$inst getITerms] {
@@ -331,64 +321,20 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-# The cells beside each new, resized, moved or removed cell keep their wires only if their pins
-# keep their access. r33's ECO route stopped twice on DRT-1231, each time at a pin of an
-# untouched flop beside a new cell (bank[1].u_bank.wr_data[51] SI, u_ingest.g_bank[3].u_queue.
-# entry_above[185] D), and each retry began the whole route again. Every signal net of a cell in
-# the same row within four sites of such a cell, old place or new, loses its wire as well.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set reach [expr {4 * $site_width}]
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [llength [$inst getITerms]] > 0} {
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+# Every signal wire is removed, and the detailed route runs from the guides. A new session's
+# router routes the whole top again whatever wires it is given: with the wires of r33's 1,535
+# changed nets removed it ended its iteration 0 with 33,623 violations, and the routing stage
+# with 46,931. Kept wires only stopped it: twice on DRT-1231, at untouched flops beside new
+# cells (bank[1].u_bank.wr_data[51] SI, u_ingest.g_bank[3].u_queue.entry_above[185] D), each
+# retry beginning the whole route again.
+set removed_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
   }
 }
-set edit_boxes {}
-dict for {name inst} $changed_cells {
-  set box [$inst getBBox]
-  lappend edit_boxes [list [$box xMin] [$box yMin] [$box xMax]]
-  if {[dict exists $boxes_before $name]} {
-    lassign [dict get $boxes_before $name] x0 y0 x1
-    lappend edit_boxes [list $x0 $y0 $x1]
-  }
-}
-dict for {name box} $boxes_before {
-  if {[$block findInst $name] eq "NULL"} {
-    lassign $box x0 y0 x1
-    lappend edit_boxes [list $x0 $y0 $x1]
-  }
-}
-set neighbour_nets 0
-foreach edit $edit_boxes {
-  lassign $edit x0 y0 x1
-  if {![dict exists $row_cells $y0]} {
-    continue
-  }
-  foreach cell [dict get $row_cells $y0] {
-    lassign $cell cx0 cx1 inst
-    if {$cx1 < $x0 - $reach || $cx0 > $x1 + $reach || [dict exists $changed_cells [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-        dict set changed_nets [$net getName] $net
-        incr neighbour_nets
-      }
-    }
-  }
-}
-puts "$neighbour_nets nets of cells beside the edits are routed again"
-# A pin that has no access point after the edits (DRT-1231) has its net's wire removed before
-# the route runs again.
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+puts "$removed_wires signal wires removed"
 puts "[dict size $changed_cells] cells changed, [dict size $changed_nets] nets to route again"
 global_route -end_incremental {*}$eco_grt_args -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
 # The incremental global route puts the rerouted nets' guides over the partitions as the
