@@ -66,16 +66,15 @@ set repair_setup 1
 set tie_separation 1.0
 # These ports' registers go onto their pins after global placement. The placer had left 20 of
 # the halo output registers 10 to 110 um inside the east edge, 80 ps over the budget (r17).
-# The TOB registers stay free: held at the south edge, they pulled three quarters of the
-# formatter's queue cells into the south strip (r33), so that the partitions' results and the
-# engines' words ran down the channel between the lower partitions to them, and 450 of r33's
-# 1,073 router markers lay in the 20 um square at that channel's mouth (100-120, 100-120 um).
-# A TOB output has 420 ps of budget (against 612 at the halo), which leaves about 490 ps for
-# its register's clock-to-output and the wire to the pin. Moving the queue and control cells
-# into a box at the foot of the spine after global placement instead left 1,594 slew misses for
-# the repair and 208 of its buffers that the legalizer could not place (DPL-0036, r34's first
-# placement); a placement region of the global placer read a negative utilization for it.
-set pin_register_ports {link_* halo_in_* halo_out_*}
+# Three quarters of the formatter's queue cells lie in the south strip beside the TOB registers,
+# so that the partitions' results and the engines' words run down the channel between the lower
+# partitions, where 450 of r33's 1,073 router markers lay in the 20 um square at its mouth
+# (100-120, 100-120 um). Two ways to move them were tried at placement (r34) and are not used:
+# cells moved into a box at the foot of the spine after global placement left 1,594 slew misses
+# for the repair and 208 of its buffers that the legalizer could not place (DPL-0036), and with
+# the TOB registers left free the queues stayed in the south strip (295 of 320 um2, against 301)
+# and the global route's overflow with them (25,298 against 25,204).
+set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10

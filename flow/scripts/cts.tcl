@@ -163,6 +163,35 @@ proc best_branch {arrivals x y target {reach inf} {tolerance inf}} {
   return [list $best $best_cost]
 }
 
+# The port whose tree drives a clock pin, found by walking back through the tree's buffers and
+# clock gates, or "" if the walk ends elsewhere.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input "NULL"
+    foreach pin {A CLK} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # PORT REGISTERS
 # The link and halo inputs are budgeted from the register nearest the mean arrival, with a
 # minimum delay of 0. A port register clocked later than the mean misses hold by the
@@ -219,7 +248,10 @@ if {[info exists port_register_lead]} {
     }
     foreach inst $registers {
       set clock_iterm [$inst findITerm CLK]
-      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+      # Only the core clock's registers hang on its tree: a chain of the AHB clock begins and
+      # ends at that clock's registers, which the first form of this step moved onto the core
+      # clock's tree (setup -1,191.6 ps at global route, r34).
+      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" && [clock_source $clock_iterm] eq "clk"} {
         lassign [$inst getLocation] x y
         lappend port_clocks [list $clock_iterm $x $y]
       }
