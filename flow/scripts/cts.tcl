@@ -208,9 +208,10 @@ if {[info exists port_register_lead]} {
     }
     set registers {}
     if {[$bterm getIoType] eq "INPUT"} {
-      # A scan input reaches its chain's first flop (SI) through the port buffer.
+      # A scan input reaches its chain's first flop (SI) through the port buffer and the
+      # repair's wire buffers (u_ingest.sums[1580] of r34: two of them).
       set nets [list [$bterm getNet]]
-      for {set step 0} {$step < 2 && [llength $nets] > 0} {incr step} {
+      for {set step 0} {$step < 8 && [llength $nets] > 0} {incr step} {
         set next {}
         foreach net $nets {
           foreach iterm [$net getITerms] {
@@ -231,20 +232,40 @@ if {[info exists port_register_lead]} {
         set nets $next
       }
     } else {
-      # An output is driven from its register's QN through an inverter and a port buffer.
-      set driver [[$bterm getNet] getFirstOutput]
-      for {set step 0} {$step < 3 && $driver ne "NULL"} {incr step} {
-        set inst [$driver getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          lappend registers $inst
-          break
+      # An output is driven from its register's QN through an inverter and a port buffer; a
+      # scan output through the chain's gate (an AND of two inputs) and wire buffers as well.
+      # Cells of at most two inputs are walked back, six deep.
+      set drivers [list [[$bterm getNet] getFirstOutput]]
+      for {set step 0} {$step < 6 && [llength $drivers] > 0} {incr step} {
+        set next {}
+        foreach driver $drivers {
+          if {$driver eq "NULL"} {
+            continue
+          }
+          set inst [$driver getInst]
+          if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend registers $inst
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          set inputs {}
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+              lappend inputs $iterm
+            }
+          }
+          if {[llength $inputs] > 2} {
+            continue
+          }
+          foreach iterm $inputs {
+            lappend next [[$iterm getNet] getFirstOutput]
+          }
         }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-          break
-        }
-        set driver [[$input getNet] getFirstOutput]
+        set drivers $next
       }
+      set registers [lsort -unique $registers]
     }
     foreach inst $registers {
       set clock_iterm [$inst findITerm CLK]
