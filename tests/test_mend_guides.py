@@ -1,6 +1,7 @@
 """Unit test of the top's guide mender (flow/scripts/mend_guides.py) on a hand-written case.
 
-The case (tests/cases/mend_guides/input.guide) has one partition outline from (0, 5000) to
+The case (tests/cases/mend_guides/input.guide, every guide stacked through the layers between its
+neighbours as the global router writes them) has one partition outline from (0, 5000) to
 (20000, 15000) in database units, with one partition pin on its north edge
 (tests/cases/mend_guides/pins.txt), a net that runs across it on M3, a net that turns over
 it to a pin east of it, a net that runs across it on M5 inside its west edge, a net that
@@ -150,6 +151,37 @@ class MendGuides(unittest.TestCase):
         result, _, _ = run(CASE, pins=bad)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("unparsed pin line", result.stderr)
+
+
+class JoinsAndPieces(unittest.TestCase):
+    """The maze route's joins, on the script's own functions (no outline: the net is routed
+    again as given)."""
+
+    def setUp(self):
+        sys.path.insert(0, os.path.dirname(SCRIPT))
+        import mend_guides
+        self.mend = mend_guides
+
+    def test_path_from_an_earlier_path_stacks_to_its_layer(self):
+        # Three one-gcell pieces on M2: west (0, 0), east (10, 0) and north (5, 6). The first
+        # join runs east on M4; the second leaves it at (5, 0) and runs north, on M7 since M5 is
+        # crowded along x = 5. Its first gcell must stack from M4 up to M7.
+        grid = self.mend.Grid([], [], [], GCELL)
+        for gy in range(0, 8):
+            grid.layer_use["M5"][(5, gy)] = 50
+        rects = [(*self.mend.cell_box(*cell, GCELL), "M2") for cell in ((0, 0), (10, 0), (5, 6))]
+        out = self.mend.reroute_net(rects, grid)
+        self.assertIsNotNone(out)
+        self.assertTrue(any(r[4] == "M7" for r in out))
+        self.assertTrue(self.mend.connected(out, GCELL), out)
+
+    def test_check_fails_on_guides_in_two_pieces(self):
+        # M4 and M6 in one gcell with no M5 between them, as r34's net15989 came out.
+        box = (0, 0, GCELL, GCELL)
+        self.assertFalse(self.mend.connected([(*box, "M4"), (*box, "M6")], GCELL))
+        self.assertTrue(self.mend.connected([(*box, "M4"), (*box, "M5"), (*box, "M6")], GCELL))
+        far = (5 * GCELL, 0, 6 * GCELL, GCELL)
+        self.assertFalse(self.mend.connected([(*box, "M4"), (*far, "M4")], GCELL))
 
 
 if __name__ == "__main__":

@@ -289,6 +289,10 @@ def reroute_net(rects, grid):
     xs = [cell[0] for cell, _ in kept]
     ys = [cell[1] for cell, _ in kept]
     bounds = (min(xs) - REACH, min(ys) - REACH, max(xs) + REACH, max(ys) + REACH)
+    # The layers of every guide so far in each gcell: a path may start on an earlier path, and
+    # its first run must stack to that path's layer there (r34's net15989 had M4 and M6 in one
+    # gcell with no M5 between them, DRT-0218).
+    layers_all = {cell: set(layers) for cell, layers in by_cell.items()}
     while rest:
         path = search(grid, tree, set().union(*rest), bounds)
         if path is None:
@@ -309,12 +313,42 @@ def reroute_net(rects, grid):
                 out.append((*cell_box(*cell, gcell), layer))
                 grid.add((*cell_box(*cell, gcell), layer))
                 layers_at.setdefault(cell, set()).add(layer)
-        # Each turn, and each end where the path meets a piece, stacks between the layers there.
+        # Each turn, and each end where the path meets a piece or an earlier path, stacks
+        # between the layers there.
         for cell in {path[0], path[-1]} | {cells[0] for _, cells in runs}:
-            layers = layers_at.get(cell, set()) | by_cell.get(cell, set())
+            layers = layers_at.get(cell, set()) | layers_all.get(cell, set())
             if len(layers) > 1:
                 out.extend(stack(cell, layers, gcell))
+                layers_at.setdefault(cell, set()).update(
+                    ORDER[level] for level in range(max(min(ORDER.index(layer) for layer in layers), 1),
+                                                    max(ORDER.index(layer) for layer in layers) + 1))
+        for cell, layers in layers_at.items():
+            layers_all.setdefault(cell, set()).update(layers)
     return merge(out, gcell)
+
+
+def connected(rects, gcell):
+    """Whether a net's guides form one piece: one layer in neighbouring gcells, or neighbouring
+    layers in one gcell."""
+    nodes = set()
+    for rect in rects:
+        for cell in cells_of(rect, gcell):
+            nodes.add((cell, rect[4]))
+    if not nodes:
+        return True
+    start = next(iter(nodes))
+    seen = {start}
+    front = [start]
+    while front:
+        cell, layer = front.pop()
+        level = ORDER.index(layer)
+        near = [((cell[0] + dx, cell[1] + dy), layer) for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1))]
+        near += [(cell, ORDER[other]) for other in (level - 1, level + 1) if 0 <= other < len(ORDER)]
+        for node in near:
+            if node in nodes and node not in seen:
+                seen.add(node)
+                front.append(node)
+    return len(seen) == len(nodes)
 
 
 def merge(rects, gcell):
@@ -385,12 +419,18 @@ def main():
     # first step left, and those whose guides run inside an outline's edge.
     grid = Grid(first, boxes, pins, gcell)
     failed = []
+    # A net whose new guides would not form one piece keeps its guides from the first step, and
+    # the report names it.
+    disconnected = []
     for index, (name, rects) in enumerate(first):
         if not any(grid.owned(cell, rect[4]) for rect in rects for cell in cells_of(rect, gcell)):
             continue
         result = reroute_net(rects, grid)
         if result is None:
             failed.append(name)
+            continue
+        if not connected(result, gcell):
+            disconnected.append(name)
             continue
         first[index] = (name, result)
         rerouted += 1
@@ -410,13 +450,17 @@ def main():
         handle.write(f"mended_to_m7 {mended}\n")
         handle.write(f"rerouted {rerouted}\n")
         handle.write(f"reroute_failed {len(failed)}\n")
+        handle.write(f"reroute_disconnected {len(disconnected)}\n")
         handle.write(f"left_over_partitions {len(left)}\n")
         for name in failed:
             handle.write(f"failed {name}\n")
+        for name in disconnected:
+            handle.write(f"disconnected {name}\n")
         for name in left:
             handle.write(f"left {name}\n")
     print(f"mend_guides: {len(nets)} nets, {mended} moved to M7 over the partitions, "
-          f"{rerouted} rerouted around them ({len(failed)} without a path), {len(left)} left")
+          f"{rerouted} rerouted around them ({len(failed)} without a path, {len(disconnected)} not in "
+          f"one piece), {len(left)} left")
 
 
 if __name__ == "__main__":
