@@ -202,10 +202,15 @@ proc clock_source {iterm} {
 set port_groups [dict create]
 if {[info exists port_register_lead]} {
   set port_clocks {}
+  # The chains' ends, which hang at the mean itself: a lead ahead of it moved their outputs
+  # earlier into the logic and the next flop, and the tree's hold repair took 5,938 buffers
+  # against 4,795 (r34, first form).
+  set chain_ends [dict create]
   foreach bterm [$block getBTerms] {
     if {![regexp $port_register_pattern [$bterm getName]]} {
       continue
     }
+    set scan_port [string match scan_* [$bterm getName]]
     set registers {}
     if {[$bterm getIoType] eq "INPUT"} {
       # A scan input reaches its chain's first flop (SI) through the port buffer and the
@@ -273,6 +278,9 @@ if {[info exists port_register_lead]} {
       # ends at that clock's registers, which the first form of this step moved onto the core
       # clock's tree (setup -1,191.6 ps at global route, r34).
       if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" && [clock_source $clock_iterm] eq "clk"} {
+        if {$scan_port} {
+          dict set chain_ends [$inst getName] 1
+        }
         lassign [$inst getLocation] x y
         lappend port_clocks [list $clock_iterm $x $y]
       }
@@ -382,7 +390,13 @@ if {[llength $partitions] > 0 || [llength $srams] > 0 || [dict size $port_groups
     }
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
-    set target [expr {$top_mean - $port_register_lead - $buffer_delay}]
+    set lead 0.0
+    foreach iterm $iterms {
+      if {![dict exists $chain_ends [[$iterm getInst] getName]]} {
+        set lead $port_register_lead
+      }
+    }
+    set target [expr {$top_mean - $lead - $buffer_delay}]
     lassign [best_branch $arrivals $x $y $target $branch_reach $branch_tolerance] best best_cost
     dict set branches $group_name [list $iterms $best $x $y $best_cost]
   }
