@@ -95,9 +95,12 @@ set clock_buffer_vt SL
 # Routing the top is most of its run: it takes eight threads, the partition four.
 set flow_threads 8
 # Port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
-# The scan chains' first and last flops are port registers too, since the scan ports are timed
-# in every mode.
-set port_register_pattern {^(link_|halo_in_|halo_out_|tob_|scan_in|scan_out)}
+# Sign-off counts the scan chains' first and last flops as port registers too, and eight of them
+# (u_ingest.sums) came 72 to 92 ps after the mean (r33f). Hung on branches of their own on r33's
+# placement (r34), they took 5,938 hold buffers in the tree stage a lead ahead of the mean and
+# 5,560 at the mean, against 4,795, and the global route read hold -54.6 and -124.6 ps at FF
+# against -41.7: they stay on the tree, and the top's ECO moves those far off the mean.
+set port_register_pattern {^(link_|halo_in_|halo_out_|tob_)}
 set port_register_lead 30.0
 # The banks' SRAMs are clocked this far ahead of the mean register arrival (cts.tcl).
 set sram_clock_lead 60.0

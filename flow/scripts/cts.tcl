@@ -163,35 +163,6 @@ proc best_branch {arrivals x y target {reach inf} {tolerance inf}} {
   return [list $best $best_cost]
 }
 
-# The port whose tree drives a clock pin, found by walking back through the tree's buffers and
-# clock gates, or "" if the walk ends elsewhere.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input "NULL"
-    foreach pin {A CLK} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL"} {
-        break
-      }
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # PORT REGISTERS
 # The link and halo inputs are budgeted from the register nearest the mean arrival, with a
 # minimum delay of 0. A port register clocked later than the mean misses hold by the
@@ -202,136 +173,60 @@ proc clock_source {iterm} {
 set port_groups [dict create]
 if {[info exists port_register_lead]} {
   set port_clocks {}
-  # The chains' ends, which hang at the mean itself: a lead ahead of it moved their outputs
-  # earlier into the logic and the next flop, and the tree's hold repair took 5,938 buffers
-  # against 4,795 (r34, first form).
-  set chain_ends [dict create]
   foreach bterm [$block getBTerms] {
     if {![regexp $port_register_pattern [$bterm getName]]} {
       continue
     }
-    set scan_port [string match scan_* [$bterm getName]]
     set registers {}
     if {[$bterm getIoType] eq "INPUT"} {
-      # A scan input reaches its chain's first flop (SI) through the port buffer and the
-      # repair's wire buffers (u_ingest.sums[1580] of r34: two of them).
-      set nets [list [$bterm getNet]]
-      for {set step 0} {$step < 8 && [llength $nets] > 0} {incr step} {
-        set next {}
-        foreach net $nets {
-          foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* [[$inst getMaster] getName]]} {
-              if {$pin in {D SI}} {
-                lappend registers $inst
-              }
-            } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
-              set output [$inst findITerm Y]
-              if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
-            }
-          }
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers [$iterm getInst]
         }
-        set nets $next
       }
     } else {
-      # An output is driven from its register's QN through an inverter and a port buffer; a
-      # scan output through the chain's gate (an AND of two inputs) and wire buffers as well.
-      # Cells of at most two inputs are walked back, six deep.
-      set drivers [list [[$bterm getNet] getFirstOutput]]
-      for {set step 0} {$step < 6 && [llength $drivers] > 0} {incr step} {
-        set next {}
-        foreach driver $drivers {
-          if {$driver eq "NULL"} {
-            continue
-          }
-          set inst [$driver getInst]
-          if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend registers $inst
-            continue
-          }
-          if {[[$inst getMaster] isBlock]} {
-            continue
-          }
-          set inputs {}
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-              lappend inputs $iterm
-            }
-          }
-          if {[llength $inputs] > 2} {
-            continue
-          }
-          foreach iterm $inputs {
-            lappend next [[$iterm getNet] getFirstOutput]
-          }
+      # An output is driven from its register's QN through an inverter and a port buffer.
+      set driver [[$bterm getNet] getFirstOutput]
+      for {set step 0} {$step < 3 && $driver ne "NULL"} {incr step} {
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          lappend registers $inst
+          break
         }
-        set drivers $next
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set driver [[$input getNet] getFirstOutput]
       }
-      set registers [lsort -unique $registers]
     }
     foreach inst $registers {
       set clock_iterm [$inst findITerm CLK]
-      # Only the core clock's registers hang on its tree: a chain of the AHB clock begins and
-      # ends at that clock's registers, which the first form of this step moved onto the core
-      # clock's tree (setup -1,191.6 ps at global route, r34).
-      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" && [clock_source $clock_iterm] eq "clk"} {
-        if {$scan_port} {
-          dict set chain_ends [$inst getName] 1
-        }
+      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
         lassign [$inst getLocation] x y
         lappend port_clocks [list $clock_iterm $x $y]
       }
     }
   }
   # Runs of up to port_group_size registers along each die edge share a buffer. A register
-  # belongs to the edge that it lies nearest. The chains' first and last flops lie anywhere on
-  # the die: those more than the branch reach from every edge share a buffer with the others in
-  # the same square of that size. Left on the tree, eight of them came 72 to 92 ps after the mean
-  # at sign-off against 47 ps (r33, u_ingest.sums).
+  # belongs to the edge that it lies nearest.
   set die [$block getDieArea]
   set on_side [dict create west {} east {} south {} north {}]
-  set inside [dict create]
-  set square [expr {round($branch_reach * [$block getDbUnitsPerMicron])}]
-  set seen [dict create]
   foreach entry $port_clocks {
     lassign $entry clock_iterm x y
-    set name [[$clock_iterm getInst] getName]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
     set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
       south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-    lassign [lsort -integer -stride 2 -index 1 $distances] side distance
-    if {$distance > $square} {
-      dict lappend inside "[expr {$x / $square}]_[expr {$y / $square}]" $entry
-    } else {
-      dict lappend on_side $side $entry
-    }
-  }
-  dict for {cell entries} $inside {
-    dict set on_side inside_$cell $entries
+    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend on_side $side $entry
   }
   set group 0
   dict for {side entries} $on_side {
     set along [expr {$side in {west east} ? 2 : 1}]
     set entries [lsort -integer -index $along $entries]
-    # A run also ends where the next register lies more than the reach along the edge from the
-    # run's first: the chains' ends in the west strip lie 60 um south of the link registers.
-    set run {}
-    foreach entry [concat $entries [list {}]] {
-      if {[llength $run] > 0 && ($entry eq "" || [llength $run] >= $port_group_size ||
-          [lindex $entry $along] - [lindex $run 0 $along] > $square)} {
-        dict set port_groups port_registers_$group [lmap item $run {lindex $item 0}]
-        incr group
-        set run {}
-      }
-      if {$entry ne ""} {
-        lappend run $entry
-      }
+    for {set first 0} {$first < [llength $entries]} {incr first $port_group_size} {
+      set run [lrange $entries $first [expr {$first + $port_group_size - 1}]]
+      dict set port_groups port_registers_$group [lmap entry $run {lindex $entry 0}]
+      incr group
     }
   }
 }
@@ -390,13 +285,7 @@ if {[llength $partitions] > 0 || [llength $srams] > 0 || [dict size $port_groups
     }
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
-    set lead 0.0
-    foreach iterm $iterms {
-      if {![dict exists $chain_ends [[$iterm getInst] getName]]} {
-        set lead $port_register_lead
-      }
-    }
-    set target [expr {$top_mean - $lead - $buffer_delay}]
+    set target [expr {$top_mean - $port_register_lead - $buffer_delay}]
     lassign [best_branch $arrivals $x $y $target $branch_reach $branch_tolerance] best best_cost
     dict set branches $group_name [list $iterms $best $x $y $best_cost]
   }
