@@ -55,6 +55,12 @@ r33  efex_top     global route      -98.7 flow   -5,394      -41.7 FF  25,204   
 r33  efex_top     final (6th pass)  -78.2        -11,381     -34.0 FF  25,204    1,073   82,711 / 81.9%     ``r32_sixth_pass``
 r33  efex_top     ECO (stopped)     -8.0 own     -8          +5.0 FF   n/a       15,862  n/a                ``r32_sixth_pass`` (iteration 1)
 r33  efex_top     sign-off, finish  -79.9        -12,400     -34.0 FF  n/a       1,073   82,711 / 81.9%     ``r32_sixth_pass`` (finish stage)
+r34  efex_top     place (trials)    stopped      n/a         n/a       n/a       n/a     n/a                ``r34_seventh_pass`` (formatter)
+r34  efex_top     placement         -332.3 flow  -9,999      n/a       n/a       n/a     76,298 / 81.0%     ``r34_seventh_pass`` (TOB free)
+r34  efex_top     global route      -96.1 flow   -8,468      -54.6 FF  27,689    n/a     83,888 / 82.1%     ``r34_seventh_pass`` (r34d)
+r34  efex_top     global route      -186.1 flow  -4,382      -124.6    27,512    n/a     83,509 / 82.0%     ``r34_seventh_pass`` (r34e)
+r33  efex_top     ECO, whole route  -112.6       -1,595      -3.3 FF   n/a       422     83,304 / 82.0%     ``r34_seventh_pass`` (7_eco)
+r33  efex_top     sign-off, ECO     -114.8       -2,406      -1.4 FF   n/a       425     83,304 / 82.0%     ``r34_seventh_pass`` (r33e)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -91,3 +97,11 @@ violations. r33's global-route row is the stage's report before the mender, as r
 row is the ECO's own session after its repairs, its DRC column the router's violations after
 iteration 1 when it was stopped; its sign-off row is sign-off's whole run on the finish stage
 (run r33f in the record).
+r34's rows are trials of the seventh pass on r33's netlist: the formatter's placements (stopped
+at global placement or legalization), the placement with the TOB registers free of their pins
+(its WNS is the stage's own report in flow mode; r31's reads -368.1 ps there), and two forms of
+the chains' ends on port-register branches, each to its global route (r34d a lead ahead of the
+mean, r34e at the mean), whose setup is in flow mode. None was kept.
+r33's ECO rows are the ECO of the seventh pass on r33's finish stage: its own session after the
+whole new route (7_eco), and sign-off's whole run on it (run r33e), whose DRC column is
+sign-off's routing rule markers and its TNS sign-off's sum over the 135 missing endpoints.
