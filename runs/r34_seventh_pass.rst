@@ -184,6 +184,17 @@ earlier. Branches of their own cost more hold repair than their port skew is wor
 stage, so the tree stage is ``r33``'s again (commit ``b593004``) and the top's ECO, which moves
 only the port registers that sit far off the mean and repairs hold after, keeps that job.
 
+Hand-off
+--------
+
+``make handoff`` ran at commit ``42b6557`` on the partition's 8_eco and the top's ECO database.
+OpenSTA on each level's hand-off netlist, SPEF and SDC gave sign-off's worst setup and hold
+slack in all 36 mode and corner pairs (``build/handoff/work/check/summary.txt``), the top's
+against run r33e::
+
+    efex_top    func  SS setup hand-off    -114.8 ps  sign-off    -114.8 ps  difference    0.0 ps  same
+    efex_top    func  FF hold  hand-off      -1.4 ps  sign-off      -1.4 ps  difference    0.0 ps  same
+
 What is left
 ------------
 

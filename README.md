@@ -8,22 +8,25 @@ in one of four hardened scorer partitions, and sends one 64-bit trigger object (
 It is built in ASAP7 at 1.0625 GHz (941 ps). The top is on VDD_AO and the four partitions on a
 switched VDD_SC.
 
-![Top level after its sixth route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels, the channel between the upper partitions kept free of cells; no top wire crosses a partition except north to south on M7 (r33 finish stage, 1,073 router markers, commit b1ad545)](doc/figures/efex_top_route.png)
+![Top level after its ECO route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels, the channel between the upper partitions kept free of cells; no top wire crosses a partition except north to south on M7 (r33 ECO, 7_eco: sixteen router iterations, 422 router markers, commit e9ab33c)](doc/figures/efex_top_route.png)
 
 **The partition `efex_scorer` is signed off (SIGNOFF PASS, 29 checks) on its fourth-pass layout
 (r23 with its rerouting ECO), again at commit `d346062` after the top RTL that its bench reads
-changed. The top `efex_top` is not signed off**: its sixth pass (r33) was signed off on its
-finish stage, since the top's ECO did not finish its route. See the open items below.
+changed. The top `efex_top` is not signed off**: its sign-off on its final database, the ECO of
+the sixth pass's layout (run r33e, commit `b593004`), passes 23 checks and leaves routing, drc,
+lvs, slack, clocks and electrical open. See the open items below.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
-sixth pass of the top (r32 and r33, record `r32_sixth_pass`) reran the fifth pass's route stage
-(r31, from commit `d346062`, RTL of `3695140`) with the guide mender of commit `b1ad545`, on r31's
-placement and clock tree. Its sign-off ran on the finish stage's database with a copy of the
-configuration that names those files in place of the ECO's (run `r33f`). The partition is the
-fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing view, so
-every timing figure that crosses them is an estimate.
+top's final database is the ECO (`7_eco`, record `r34_seventh_pass`) of the sixth pass's finish
+stage (r33, record `r32_sixth_pass`: r31's placement and clock tree from commit `d346062`, RTL of
+`3695140`, rerouted with the guide mender of `b1ad545`). The ECO ran from commit `e9ab33c`; the flow's
+changes after it up to `b593004` leave r33's stages and the ECO's settings as they ran (the
+guide mender's fix gives r33's guides again byte for byte). Its whole
+sign-off (run r33e) ran from the main checkout at commit `b593004`, in 33 minutes. The partition
+is the fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing
+view, so every timing figure that crosses them is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -35,22 +38,23 @@ every timing figure that crosses them is an estimate.
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
 | partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (gated against ungated branches) | `make clock-report`, r23 |
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs | `make handoff-check`, r23 8_eco |
+| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup -114.8 ps at SS, hold -1.4 ps at FF, as sign-off) | `make handoff-check`, r33 ECO, commit `42b6557` |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33) |
 | top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33) |
 | top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33) |
 | top global route | 0 overflow | 25,204; after the mender no net has a guide on M1 to M6 over a partition (58 at r31) | r33 |
-| top routing | 0 markers | 1,073 router markers after four iterations (2,456 at r31), 88 of them over the partitions (1,520); sign-off's routing check counts the same 1,073 rule markers (2,678 at r31) | r33, sign-off `routing` |
-| top routed timing, sign-off | 0 ps | setup -79.9 ps at SS on 544 endpoints (halo input to its register), hold -34.0 ps at FF on 264; flat timing (own script) -78.22 ps and -33.97 ps | r33 finish stage, sign-off `slack`, `make flat-timing` |
-| top ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's parasitics; its reroute did not finish | r33 `7_eco` (stopped) |
-| top slew at SS | 0.32 ns | 124 pins over, worst 0.500 ns; one output over its capacitance limit by 0.02 fF | r33 finish stage, sign-off `electrical` |
-| top clock skew (own script) | 47.1 ps | 323.3 ps (322.0 at r31) | r33 finish stage, `make clock-report` |
-| top port-register skew | 47.1 ps | 91.5 ps at SS, 8 of 907 port registers over (12 at r31); clock slew 137.8 ps at TT at one flop | r33 finish stage, sign-off `clocks` |
-| top LVS | clean | 88 shorts (88 at r31) | r33 finish stage, sign-off `lvs` |
-| top static IR drop | 2.4% | VDD_AO 1.34%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r33 finish stage, sign-off `ir` and `make ir-budget`; pictures in `doc/figures` |
-| top deck (DRC) | no class beyond a stock block's | 107 markers in 11 rules on the deck's sampled windows (154 in 17 at r31), most of them in the channel junction below the spine | r33 finish stage, sign-off `drc` |
-| top whole sign-off run | SIGNOFF PASS | not signed off: 22 checks pass, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir` and `gatesim` among them; routing, drc, lvs, slack, clocks and electrical fail, and `record` errs (the copy has no recorded row) | r33f, commit `bdfc177` |
-| SLVT share | at most 32% | partition 1.22%, top 2.89% | r23 8_eco, r33 finish stage, `make slvt-share` |
-| RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140`; again in r33f |
+| top routing | 0 markers | 422 router markers after sixteen iterations of the ECO's route (1,073 at the finish stage), 373 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 425 rule markers and 140 shorts | r33 ECO, sign-off `routing` (r33e) |
+| top routed timing, sign-off | 0 ps | setup -114.8 ps at SS on 135 endpoints (a scan input into its chain's first flop; -112.6 ps at a link word's parity cone), `scan_out[39]` -26.0 ps, hold -1.4 ps at FF on 5; flat timing (own script) -112.63 ps and -3.87 ps | r33 ECO, sign-off `slack` (r33e), `make flat-timing` |
+| top ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -112.6 ps (TNS -1.59 ns, -11.38 at the finish stage) and -3.3 ps (TNS -6.8 ps) | r33 ECO, `7_eco`, 4 h 3 min |
+| top slew at SS | 0.32 ns | 37 pins over, worst 0.461 ns at formatter queue 1's scan enables (124 at the finish stage) | r33 ECO, sign-off `electrical` (r33e) |
+| top clock skew (own script) | 47.1 ps | 323.5 ps (323.3 at the finish stage) | r33 ECO, `make clock-report` |
+| top port-register skew | 47.1 ps | 66.8 ps at SS, 8 of 907 port registers over (91.5 ps at the finish stage); clock slew 138.7 ps at TT at one flop | r33 ECO, sign-off `clocks` (r33e) |
+| top LVS | clean | 25 shorts (88 at the finish stage) | r33 ECO, sign-off `lvs` (r33e) |
+| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r33 ECO, sign-off `ir` (r33e) and `make ir-budget`; pictures in `doc/figures` |
+| top deck (DRC) | no class beyond a stock block's | 19 markers in 4 rules on the deck's sampled windows (107 in 11 at the finish stage), most at the channel mouth below the spine | r33 ECO, sign-off `drc` (r33e) |
+| top whole sign-off run | SIGNOFF PASS | not signed off: 23 checks pass, `lock`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir` and `gatesim` among them; routing, drc, lvs, slack, clocks and electrical are open, and `record` failed only on its pending row, removed since (the run recorded the top's figures in `runs/signoff.csv`) | r33e, commit `b593004` |
+| SLVT share | at most 32% | partition 1.22%, top 3.14% | r23 8_eco, r33 ECO, `make slvt-share` |
+| RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140`; again in r33e |
 
 ## Closed and open
 
@@ -67,40 +71,49 @@ Closed:
 * No top wire runs over a partition on a layer that the partition owns. The guide mender moves
   the north-south runs over the partitions to M7 and routes every other net that the global
   router had put over a partition again around it (r33: 772 nets); router markers over the
-  partitions fell from 1,520 to 88, all markers from 2,456 to 1,073, and the finish stage's
-  setup from -231.8 ps to -78.2 ps, since the nets that had cut the partitions' corners no
-  longer detour in the detailed route.
-* Sign-off's `rtl`, `macros`, `ir`, `gatesim`, `equiv`, `goals` and `levels` checks pass at the
-  top (r33f), with the project's scan shift through all 41 chains (22,479 flops), both
+  partitions fell from 1,520 to 88 at the finish stage and to 15 after the ECO's route. A join
+  that starts on an earlier join now stacks to its layer, and a net whose new guides would not
+  form one piece keeps its old ones (r34's route had stopped on DRT-0218); on r33's guides the
+  fix changes nothing.
+* The scripted ECO on the routed top (`make top-eco`) finishes: it repairs slew, setup and hold
+  on the finish stage's parasitics, moves the port registers far off the mean to nearer tree
+  nets, removes every signal wire and routes the whole top again from the guides, to iteration
+  15. On r33 it took the router's markers from 1,073 to 422, LVS shorts from 88 to 25, the deck's
+  markers from 107 to 19 and, in its own timing, the setup total from -11.4 to -1.6 ns; sign-off
+  reads hold -1.4 ps (-34.0 at the finish stage).
+* Sign-off's `lock`, `rtl`, `macros`, `ir`, `gatesim`, `equiv`, `goals` and `levels` checks pass
+  at the top (r33e), with the project's scan shift through all 41 chains (22,479 flops), both
   four-state simulations and the isolation case, the IR budget (worst sum 1.95%) and the SLVT
-  share on r33's finish stage.
-* The scripted ECO on the routed top (`make top-eco`) takes r33 from setup -78.2 ps and hold
-  -34.0 ps to -8.0 ps and +5.0 ps in its own session (488 hold buffers, 758 cells), and moves
-  the port registers that sit far off the mean to nearer tree nets.
-* CI (`make ci`, with the guide mender's unit tests) passed on a clean clone of commit `8c83af1`
+  share on the ECO's database. The run recorded the top's figures in `runs/signoff.csv`.
+* The hand-off views of both levels are built from their final databases (`make handoff`,
+  commit `42b6557`): OpenSTA on each level's hand-off netlist, SPEF and SDC gives sign-off's
+  worst setup and hold slack in all 36 mode and corner pairs. The top's views carry its open
+  misses (setup -114.8 ps at SS, hold -1.4 ps at FF).
+* CI (`make ci`, with the guide mender's unit tests) passed on a clean clone of commit `68ad4fc`
   with an empty HOME, in 11 minutes.
 
 Open:
 
-* **The top is not signed off.** Six full passes (r16, r19, r21, r25, r31, r33) have missed
-  routing, slack, clocks, electrical, drc and lvs, each with its record in `runs/`.
+* **The top is not signed off.** Seven passes (r16, r19, r21, r25, r31, r33 and its ECO) have
+  missed routing, slack, clocks, electrical, drc and lvs, each with its record in `runs/`.
   `signoff/pending` lists every miss with its figure and cause.
-* Routing: 468 of r33's 1,073 markers lie in the 40 um tile where the channel between the lower
-  partitions meets the channel below the spine (formatter inputs, the partitions' result pins
-  and the buses to the south strip), and 215 shorts involve a supply net. The next step is to
-  place the formatter beside the spine and the partitions' pins, as the data flow asks.
-* Timing: before the ECO, the halo inputs miss their setup budget (-79.9 ps) and the halo sum
-  registers' hold at FF (-34.0 ps). The ECO's repairs meet hold and leave -8.0 ps of setup, but
-  its reroute does not finish: in r33 it stopped twice on DRT-1231 at untouched flops, each
-  retry starts again from the router's iteration 0, and its iterations 0 and 1 gave back 33,623
-  and 15,862 violations against the finish stage's 1,073. The repairs belong before the detailed
-  route, or the ECO's route needs the routing stage's iterations.
-* Clocks: 8 of 907 port registers (the halo sum registers) sit 72 to 92 ps after the mean, on
-  leaves behind a wire repeater, and every tree net near them is late; the tree stage should
-  balance them with the other port registers. The project's clock report gives 323.3 ps of skew.
-* `make signoff` from a clean checkout has not been run, so release 1.0 is not made. The
-  hand-off views of the top are still of r21, since the hand-off is built only from the final
-  (ECO) database; the partition's were built again from r23's 8_eco and match sign-off.
+* Routing: 373 of the ECO's 422 markers lie in the 20 um square where the channel between the
+  lower partitions meets the spine, along the partitions' inner edges just north of their north
+  edges. Three quarters of the formatter's queue cells sit in the south strip, so that their
+  inputs run down that channel; neither a placement region, nor moving the cells into a box
+  after global placement, nor freeing the TOB registers moved them (r34). The band beside the
+  spine has to make room for them.
+* Timing: the ECO repairs setup and hold on the finish stage's wires, and its whole new route
+  does not keep them: sign-off reads -114.8 ps (a scan input into its chain's first flop, and a
+  link word's parity cone at -112.6 ps) and hold -1.4 ps. The repairs need a second round on the
+  new route, or a route that keeps the old wires.
+* Clocks: 8 of 907 port registers (the scan chains' ends among the halo sum registers) sit up to
+  66.8 ps off the mean. Branches of their own at the tree stage cost 765 to 1,143 more hold
+  buffers and up to -124.6 ps of hold at global route (r34d, r34e), and were not kept. The
+  project's clock report gives 323.5 ps of skew.
+* The ECO takes about four hours (3 h 50 min in its router), so the release run (`make -j2
+  signoff` from a clean checkout: partition, top to its finish stage, ECO and both sign-offs)
+  takes longer than a working session and has not been run; release 1.0 is not made.
 
 ## Using the repository
 
@@ -115,7 +128,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
-| `make top-eco` | the top's hold, slew and setup ECO on its routed database, with an incremental route (`7_eco`) |
+| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed (`7_eco`, about four hours) |
 | `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
 | `make handoff` | the hand-off views of both levels from their final databases, with the timing comparison against sign-off (`make handoff-check-case` shows it failing on a changed SDC) |
