@@ -90,7 +90,7 @@ Closed:
   worst setup and hold slack in all 36 mode and corner pairs. The top's views carry its open
   misses (setup -114.8 ps at SS, hold -1.4 ps at FF).
 * CI (`make ci`, with the guide mender's unit tests) passed on clean clones of commits `68ad4fc` and `42b6557`,
-  each with an empty HOME, in about 11 minutes.
+  each with an empty HOME, in 11 and 8 minutes.
 
 Open:
 
