@@ -40,7 +40,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 # FILL, FINAL CHECKS AND GDS
 # The top streams the partition's own GDS into its layout.
 GDS_efex_scorer :=
-GDS_efex_top = $(ECO_DIR)/10_eco.gds
+GDS_efex_top = $(ECO_DIR)/8_eco.gds
 
 $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_route.odb $$(GDS_$$*) FORCE
 	@$(STAMP) $@ $(BUILD)/$*/5_route.odb $(GDS_$*) $(SDC_$*) flow/scripts/finish.tcl \
