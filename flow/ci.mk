@@ -11,7 +11,7 @@ ci: ci-model ci-function ci-flow ci-early
 	@echo "ci: every check passed"
 
 ci-model:
-	python3 -m unittest model/test_model.py tests/test_mend_guides.py tests/test_held_wires.py
+	python3 -m unittest model/test_model.py tests/test_mend_guides.py tests/test_held_wires.py tests/test_scan_stages.py
 
 ci-function:
 	signoff run signoff/efex_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
@@ -36,7 +36,7 @@ signoff-scorer: scorer-eco scorer-eco-views
 	@rm -f $(SIGNOFF_VERDICT)/efex_scorer; signoff run signoff/efex_scorer.toml -j $(SCORER_SIGNOFF_JOBS) && echo pass > $(SIGNOFF_VERDICT)/efex_scorer \
 	  || echo fail > $(SIGNOFF_VERDICT)/efex_scorer
 
-signoff-top: signoff-scorer top-final top-eco top-eco-held top-eco-mend top-eco-mend-again
+signoff-top: signoff-scorer top-final top-eco top-eco-held top-eco-mend top-eco-mend-again top-eco-scan-stages
 	@mkdir -p $(SIGNOFF_VERDICT)
 	@rm -f $(SIGNOFF_VERDICT)/efex_top; signoff run signoff/efex_top.toml -j $(SIGNOFF_JOBS) && echo pass > $(SIGNOFF_VERDICT)/efex_top \
 	  || echo fail > $(SIGNOFF_VERDICT)/efex_top

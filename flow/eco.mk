@@ -26,7 +26,12 @@ define run_eco
 endef
 
 
-$(ECO_OUTPUTS) &: $(ECO_INPUTS)
+# Each ECO stage is redone when the content of its inputs changes, not their dates: its stamp
+# (flow/scripts/stamp.sh) is rewritten only on a change of content.
+$(ECO_DIR)/7_eco.stamp: $(ECO_DIR)/6_final.odb $(foreach corner,ss tt ff,$(ECO_DIR)/6_final_$(corner).spef) FORCE
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(ECO_OUTPUTS) &: $(ECO_DIR)/7_eco.stamp
 	$(call run_eco,7_eco,)
 
 # One session a corner, each with only its own Liberty loaded.
@@ -51,7 +56,10 @@ define run_route_eco
   echo "$(1) $$(( $$(date +%s) - start )) s"
 endef
 
-$(ROUTE_ECO_OUTPUTS) &: $(ROUTE_ECO_INPUTS)
+$(ECO_DIR)/8_eco.stamp: $(ECO_OUTPUTS) FORCE
+	@$(STAMP) $@ $(ROUTE_ECO_INPUTS)
+
+$(ROUTE_ECO_OUTPUTS) &: $(ECO_DIR)/8_eco.stamp
 	$(call run_route_eco,8_eco,)
 
 $(ROUTE_ECO_VIEWS) &: $(ROUTE_ECO_OUTPUTS)
@@ -75,7 +83,10 @@ TOP_ECO_INPUTS := $(TOP_ECO_DIR)/6_final.odb $(SDC_efex_top) flow/scripts/eco_to
   flow/scripts/mend_guides.py flow/scripts/common.tcl \
   flow/scripts/backend.tcl flow/platform.tcl flow/levels/efex_top.tcl
 
-$(TOP_ECO_OUTPUTS) &: $(TOP_ECO_INPUTS)
+$(TOP_ECO_DIR)/7_eco.stamp: $(TOP_ECO_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP_ECO_INPUTS)
+
+$(TOP_ECO_OUTPUTS) &: $(TOP_ECO_DIR)/7_eco.stamp
 	@echo "efex_top 7_eco"
 	@start=$$(date +%s); \
 	  LEVEL=efex_top SDC_FILE=$(SDC_efex_top) SIGNOFF_MODE=func $(OPENROAD) flow/scripts/eco_top.tcl \
@@ -100,54 +111,73 @@ HELD_COMMON := $(SDC_efex_top) flow/scripts/eco_top_repairs.tcl flow/scripts/eco
   flow/scripts/common.tcl flow/scripts/backend.tcl flow/platform.tcl flow/levels/efex_top.tcl
 
 # $(1): the stage, $(2): its input stage, $(3): its repair script, $(4): non-empty if its repairs
-# read sign-off's port-budget reference registers (flow/scripts/port_refs.tcl, one session a corner).
+# read sign-off's port-budget reference registers (flow/scripts/port_refs.tcl, one session a corner),
+# $(5): non-empty if its routed nets get a rule check of their own (below).
 # A route that leaves router markers runs once more with the nets that they name, and every net
 # with a shape within HELD_RETRY_REACH um of one, freed from the held wires: on r36's third ECO
 # two shorts between new and held wires stood through the router's last ten iterations, since
 # the router cannot move a held wire. With the six nets at the two markers freed, a second route
 # ended with none in nine iterations; with the 65 nets within 0.3 um it had 100 after four.
+# With $(5), the spliced database's rerouted nets get the router's rule check with every wire
+# regular (flow/scripts/eco_held_check.tcl), which sees the corner spacings to held wires that
+# the held route's router does not, and the stage's report counts them as check_markers. They
+# are counted, not mended: on r37's fifth ECO a route with the nets at its 49 such markers freed
+# as well left 78, and three shorts, since the freed nets met other held wires; and a first
+# route with the nets at 10_eco's 40 markers freed left 48 violations after six iterations of
+# seven minutes in the band below the upper partitions, and was stopped (record r37).
 HELD_RETRY_REACH ?= 0.0
 define held_eco_recipe
 	@echo "efex_top $(1)"
-	@start=$$(date +%s); held=$(TOP_ECO_DIR)/$(1); \
+	@start=$$(date +%s); held=$(TOP_ECO_DIR)/$(1); logs=$(TOP_ECO_DIR)/logs/$(1); \
 	  env="LEVEL=efex_top SDC_FILE=$(SDC_efex_top) SIGNOFF_MODE=func ECO_STAGE=$(1) ECO_INPUT=$(2)"; \
 	  $(if $(4),for corner in slow fast; do \
-	    env $$env CORNER=$$corner $(OPENROAD) flow/scripts/port_refs.tcl > $(TOP_ECO_DIR)/logs/$(1)_port_refs_$$corner.log 2>&1 \
-	      || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_port_refs_$$corner.log; exit 1; }; \
+	    env $$env CORNER=$$corner $(OPENROAD) flow/scripts/port_refs.tcl > $${logs}_port_refs_$$corner.log 2>&1 \
+	      || { tail -20 $${logs}_port_refs_$$corner.log; exit 1; }; \
 	  done;) \
-	  env $$env $(OPENROAD) $(3) > $(TOP_ECO_DIR)/logs/$(1)_repair.log 2>&1 \
-	    || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_repair.log; exit 1; }; \
+	  env $$env $(OPENROAD) $(3) > $${logs}_repair.log 2>&1 || { tail -20 $${logs}_repair.log; exit 1; }; \
 	  openroad -python -no_init flow/scripts/held_wires.py hold $${held}_patched.odb $${held}_changed_nets.txt \
-	    $${held}_changed_cells.txt $${held}_held.def $${held}_route_list.txt > $(TOP_ECO_DIR)/logs/$(1)_hold.log 2>&1 \
-	    || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_hold.log; exit 1; }; \
-	  env $$env $(OPENROAD) flow/scripts/eco_held_route.tcl > $(TOP_ECO_DIR)/logs/$(1)_route.log 2>&1 \
-	    || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_route.log; exit 1; }; \
+	    $${held}_changed_cells.txt $${held}_held.def $${held}_route_list.txt > $${logs}_hold.log 2>&1 \
+	    || { tail -20 $${logs}_hold.log; exit 1; }; \
+	  env $$env $(OPENROAD) flow/scripts/eco_held_route.tcl > $${logs}_route.log 2>&1 \
+	    || { tail -20 $${logs}_route.log; exit 1; }; \
+	  rm -f $${held}_drc_first.rpt; \
 	  markers=$$(awk '$$1 == "drc_markers" {print $$2}' $${held}_route.rpt); \
 	  if [ "$$markers" != 0 ]; then \
 	    cp $${held}_drc.rpt $${held}_drc_first.rpt; \
 	    openroad -python -no_init flow/scripts/held_wires.py hold $${held}_patched.odb $${held}_changed_nets.txt \
 	      $${held}_changed_cells.txt $${held}_held.def $${held}_route_list.txt $${held}_drc_first.rpt $(HELD_RETRY_REACH) \
-	      > $(TOP_ECO_DIR)/logs/$(1)_hold_again.log 2>&1 || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_hold_again.log; exit 1; }; \
-	    env $$env $(OPENROAD) flow/scripts/eco_held_route.tcl > $(TOP_ECO_DIR)/logs/$(1)_route_again.log 2>&1 \
-	      || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_route_again.log; exit 1; }; \
+	      > $${logs}_hold_again.log 2>&1 || { tail -20 $${logs}_hold_again.log; exit 1; }; \
+	    env $$env $(OPENROAD) flow/scripts/eco_held_route.tcl > $${logs}_route_again.log 2>&1 \
+	      || { tail -20 $${logs}_route_again.log; exit 1; }; \
 	  fi; \
 	  openroad -python -no_init flow/scripts/held_wires.py splice $${held}_patched.odb $${held}_routed_scratch.odb \
-	    $${held}_route_list.txt $${held}_spliced.odb > $(TOP_ECO_DIR)/logs/$(1)_splice.log 2>&1 \
-	    || { tail -20 $(TOP_ECO_DIR)/logs/$(1)_splice.log; exit 1; }; \
-	  env $$env $(OPENROAD) flow/scripts/eco_held_finish.tcl > $(TOP_ECO_DIR)/logs/$(1).log 2>&1 \
-	    || { tail -20 $(TOP_ECO_DIR)/logs/$(1).log; exit 1; }; \
+	    $${held}_route_list.txt $${held}_spliced.odb > $${logs}_splice.log 2>&1 \
+	    || { tail -20 $${logs}_splice.log; exit 1; }; \
+	  $(if $(5),env $$env CHECK_ODB=$${held}_spliced.odb CHECK_LIST=$${held}_route_list.txt CHECK_REPORT=$${held}_check.rpt \
+	    $(OPENROAD) flow/scripts/eco_held_check.tcl > $${logs}_check.log 2>&1 || { tail -20 $${logs}_check.log; exit 1; };) \
+	  env $$env $(OPENROAD) flow/scripts/eco_held_finish.tcl > $${logs}.log 2>&1 || { tail -20 $${logs}.log; exit 1; }; \
+	  $(if $(5),cat $${held}_check.rpt.count >> $${held}.rpt;) \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_ECO_DIR)/logs/runtime.txt
 endef
 
+# $(1): the stage, $(2): its input stage, $(3): its own scripts. The stage's stamp holds the content
+# of its input database and extraction, of every script it runs and of the settings it reads.
+define held_eco_stamp
+$(TOP_ECO_DIR)/$(1).stamp: $(TOP_ECO_DIR)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(TOP_ECO_DIR)/$(2).odb $(TOP_ECO_DIR)/$(2).spef $(HELD_COMMON) $(3) HELD_RETRY_REACH=$(HELD_RETRY_REACH)
+endef
+
 TOP_HELD_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt,$(TOP_ECO_DIR)/8_eco$(suffix))
-$(TOP_HELD_OUTPUTS) &: $(TOP_ECO_OUTPUTS) $(HELD_COMMON) flow/scripts/eco_top_held.tcl
+$(eval $(call held_eco_stamp,8_eco,7_eco,flow/scripts/eco_top_held.tcl))
+$(TOP_HELD_OUTPUTS) &: $(TOP_ECO_DIR)/8_eco.stamp
 	$(call held_eco_recipe,8_eco,7_eco,flow/scripts/eco_top_held.tcl)
 
 top-eco-held: $(TOP_HELD_OUTPUTS)
 
 TOP_MEND_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt,$(TOP_ECO_DIR)/9_eco$(suffix))
-$(TOP_MEND_OUTPUTS) &: $(TOP_HELD_OUTPUTS) $(HELD_COMMON) flow/scripts/eco_top_mend.tcl flow/scripts/eco_mend.tcl \
-  flow/scripts/port_refs.tcl
+MEND_SCRIPTS := flow/scripts/eco_top_mend.tcl flow/scripts/eco_mend.tcl flow/scripts/port_refs.tcl
+$(eval $(call held_eco_stamp,9_eco,8_eco,$(MEND_SCRIPTS)))
+$(TOP_MEND_OUTPUTS) &: $(TOP_ECO_DIR)/9_eco.stamp
 	$(call held_eco_recipe,9_eco,8_eco,flow/scripts/eco_top_mend.tcl,port_refs)
 
 top-eco-mend: $(TOP_MEND_OUTPUTS)
@@ -156,10 +186,22 @@ top-eco-mend: $(TOP_MEND_OUTPUTS)
 # second route lengthened one held net that it had freed (net18778, 130.5 to 161.4 um), whose
 # one load then read 0.374 ns of slew at sign-off; the fourth gives it an SLVT driver and two
 # split buffers.
-.PHONY: top-eco-mend-again
+.PHONY: top-eco-mend-again top-eco-scan-stages
 TOP_MEND2_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt,$(TOP_ECO_DIR)/10_eco$(suffix))
-$(TOP_MEND2_OUTPUTS) &: $(TOP_MEND_OUTPUTS) $(HELD_COMMON) flow/scripts/eco_top_mend.tcl flow/scripts/eco_mend.tcl \
-  flow/scripts/port_refs.tcl
+$(eval $(call held_eco_stamp,10_eco,9_eco,$(MEND_SCRIPTS)))
+$(TOP_MEND2_OUTPUTS) &: $(TOP_ECO_DIR)/10_eco.stamp
 	$(call held_eco_recipe,10_eco,9_eco,flow/scripts/eco_top_mend.tcl,port_refs)
 
 top-eco-mend-again: $(TOP_MEND2_OUTPUTS)
+
+# A fifth stage on the fourth's database (11_eco): a stage flop near the mean clock arrival on
+# each chain that fails sign-off at its scan port (flow/scripts/eco_top_scan_stages.tcl), with the
+# rule check of its routed nets. The top's sign-off, own checks and hand-off read 11_eco.
+TOP_STAGES_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt _scan_stages.txt,$(TOP_ECO_DIR)/11_eco$(suffix))
+STAGES_SCRIPTS := flow/scripts/eco_top_scan_stages.tcl flow/scripts/eco_scan_stages.tcl flow/scripts/port_refs.tcl \
+  flow/scripts/eco_held_check.tcl
+$(eval $(call held_eco_stamp,11_eco,10_eco,$(STAGES_SCRIPTS)))
+$(TOP_STAGES_OUTPUTS) &: $(TOP_ECO_DIR)/11_eco.stamp
+	$(call held_eco_recipe,11_eco,10_eco,flow/scripts/eco_top_scan_stages.tcl,port_refs,check)
+
+top-eco-scan-stages: $(TOP_STAGES_OUTPUTS)

@@ -37,6 +37,23 @@ def read_chain_report(path, expected_chains):
     return lengths
 
 
+def read_stages(path, lengths):
+    """Scan stages that an ECO added at the ports (PORT STAGE LEAF): each puts one more
+    inverting flop on its chain, every line accounted for."""
+    added = {}
+    for number, line in enumerate(sim_support.require_file(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        stage = re.fullmatch(r"scan_(in|out)\[(\d+)\] (\S+) (\S+)", line)
+        if not stage:
+            raise CheckFailure(f"{path}:{number}: unparsed line: {line}")
+        chain = int(stage.group(2))
+        if chain not in lengths:
+            raise CheckFailure(f"{path}:{number}: no chain {chain}")
+        added[chain] = added.get(chain, 0) + 1
+    return added
+
+
 def write_bench(path, module, ports, cycles, pattern_file, output_file):
     scan_width = {name: width for _, name, width in ports}["scan_in"]
     half_period = SHIFT_PERIOD_NS / 2
@@ -87,6 +104,7 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--partition-chains")
     parser.add_argument("--core-chains", type=int, required=True)
+    parser.add_argument("--stages", help="scan stages added at the ports by an ECO")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -104,6 +122,10 @@ def main():
                 for chain, length in partition_lengths.items():
                     lengths[PARTITION_FIRST_PORT + 4 * instance + chain] = length
             sources.append(sim_support.require_file(arguments.partition_netlist))
+        if arguments.stages:
+            for chain, count in read_stages(arguments.stages, lengths).items():
+                print(f"chain {chain:2d}  {count} stage flop(s) at its port")
+                lengths[chain] += count
         for netlist in sources:
             sim_support.check_names(netlist)
         ports = sim_support.module_ports(arguments.netlist, arguments.level)

@@ -248,6 +248,13 @@ if {[info exists eco_port_budgets] && $eco_port_budgets} {
   set port_offsets [vt_port_offsets $out_dir/${eco_stage}_port_refs]
 }
 
+# OWN EDITS
+# A stage may make edits of its own here (eco_edits_script), with the tree's nets, the offsets
+# above and the snapshot of masters and pins at hand.
+if {[info exists eco_edits_script]} {
+  source $eco_edits_script
+}
+
 # MENDS (flow/scripts/eco_mend.tcl)
 # A stage may move registers off trunk nets of the tree (eco_trunk_sinks, with
 # eco_trunk_sink_slew and eco_trunk_sink_margin in ps, eco_trunk_sink_reach in um), mend nets
