@@ -11,9 +11,9 @@ CORE_CHAINS_efex_scorer := 4
 CORE_CHAINS_efex_top := 25
 # Each level's final database: each level's last ECO on its routed database
 FINAL_efex_scorer := 8_eco
-FINAL_efex_top := 11_eco
+FINAL_efex_top := 12_eco
 FINAL_SPEF_efex_scorer := 8_eco_ss.spef
-FINAL_SPEF_efex_top := 11_eco.spef
+FINAL_SPEF_efex_top := 12_eco.spef
 CHECK_FINAL = $(BUILD)/$(CHECK_LEVEL)/$(FINAL_$(CHECK_LEVEL))
 
 PARTITION_NETLIST ?= $(BUILD)/efex_scorer/8_eco.v
@@ -23,17 +23,17 @@ PARTITION_SPEF ?= $(BUILD)/efex_scorer/8_eco_ss.spef
 # SCAN SHIFT
 SCAN_NETLIST ?= $(CHECK_FINAL).v
 SCAN_CHAINS ?= $(BUILD)/$(CHECK_LEVEL)/4_place_chains.rpt
-# The top's fifth ECO puts a stage flop on some chains at their ports (eco_scan_stages.tcl).
-SCAN_STAGES_efex_top ?= $(BUILD)/efex_top/11_eco_scan_stages.txt
+# The top's fifth and sixth ECOs put a stage flop on some chains at their ports (eco_scan_stages.tcl).
+SCAN_STAGES_efex_top ?= $(BUILD)/efex_top/11_eco_scan_stages.txt $(BUILD)/efex_top/12_eco_scan_stages.txt
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --level $(CHECK_LEVEL) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --core-chains $(CORE_CHAINS_$(CHECK_LEVEL)) --partition-netlist $(PARTITION_NETLIST) \
 	  --partition-chains $(PARTITION_CHAINS) --work $(CHECK_DIR)/scan_shift \
-	  $(if $(SCAN_STAGES_$(CHECK_LEVEL)),--stages $(SCAN_STAGES_$(CHECK_LEVEL)))
+	  $(foreach stages,$(SCAN_STAGES_$(CHECK_LEVEL)),--stages $(stages))
 
 # FOUR-STATE SIMULATIONS
-ISO_NETLIST ?= $(BUILD)/efex_top/11_eco.v
+ISO_NETLIST ?= $(BUILD)/efex_top/12_eco.v
 RESET_NETLIST ?= $(CHECK_FINAL).v
 
 iso-xsim:
@@ -116,8 +116,8 @@ slvt-share:
 	$(PYTHON) scripts/slvt_share.py --level $(CHECK_LEVEL) --netlist $(SLVT_NETLIST) --limit-pct $(SLVT_LIMIT_PCT)
 
 # FLAT TIMING
-TOP_NETLIST ?= $(BUILD)/efex_top/11_eco.v
-TOP_SPEF ?= $(BUILD)/efex_top/11_eco.spef
+TOP_NETLIST ?= $(BUILD)/efex_top/12_eco.v
+TOP_SPEF ?= $(BUILD)/efex_top/12_eco.spef
 TOP_SDC ?= constraints/efex_top.sdc
 
 flat-timing:

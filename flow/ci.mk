@@ -36,7 +36,7 @@ signoff-scorer: scorer-eco scorer-eco-views
 	@rm -f $(SIGNOFF_VERDICT)/efex_scorer; signoff run signoff/efex_scorer.toml -j $(SCORER_SIGNOFF_JOBS) && echo pass > $(SIGNOFF_VERDICT)/efex_scorer \
 	  || echo fail > $(SIGNOFF_VERDICT)/efex_scorer
 
-signoff-top: signoff-scorer top-final top-eco top-eco-held top-eco-mend top-eco-mend-again top-eco-scan-stages
+signoff-top: signoff-scorer top-final top-eco top-eco-held top-eco-mend top-eco-mend-again top-eco-scan-stages top-eco-flat-margins
 	@mkdir -p $(SIGNOFF_VERDICT)
 	@rm -f $(SIGNOFF_VERDICT)/efex_top; signoff run signoff/efex_top.toml -j $(SIGNOFF_JOBS) && echo pass > $(SIGNOFF_VERDICT)/efex_top \
 	  || echo fail > $(SIGNOFF_VERDICT)/efex_top

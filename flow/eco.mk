@@ -196,7 +196,7 @@ top-eco-mend-again: $(TOP_MEND2_OUTPUTS)
 
 # A fifth stage on the fourth's database (11_eco): a stage flop near the mean clock arrival on
 # each chain that fails sign-off at its scan port (flow/scripts/eco_top_scan_stages.tcl), with the
-# rule check of its routed nets. The top's sign-off, own checks and hand-off read 11_eco.
+# rule check of its routed nets.
 TOP_STAGES_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt _scan_stages.txt,$(TOP_ECO_DIR)/11_eco$(suffix))
 STAGES_SCRIPTS := flow/scripts/eco_top_scan_stages.tcl flow/scripts/eco_scan_stages.tcl flow/scripts/port_refs.tcl \
   flow/scripts/eco_held_check.tcl
@@ -205,3 +205,20 @@ $(TOP_STAGES_OUTPUTS) &: $(TOP_ECO_DIR)/11_eco.stamp
 	$(call held_eco_recipe,11_eco,10_eco,flow/scripts/eco_top_scan_stages.tcl,port_refs,check)
 
 top-eco-scan-stages: $(TOP_STAGES_OUTPUTS)
+
+# A sixth stage on the fifth's database (12_eco): flat timing of both netlists reads the paths out
+# of the partitions worse than the top alone (r37: setup -0.39 ps at scan_out[38], hold -1.45 ps
+# at res_score0_q[1]), so scan ports under 15 ps of setup get a scan stage and paths from a
+# partition under 5 ps of hold get a hold cell of the same width in place of their first top
+# buffer (flow/scripts/eco_top_flat_margins.tcl). The top's sign-off, own checks and hand-off
+# read 12_eco.
+.PHONY: top-eco-flat-margins
+TOP_MARGINS_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt _scan_stages.txt,$(TOP_ECO_DIR)/12_eco$(suffix))
+MARGINS_SCRIPTS := flow/scripts/eco_top_flat_margins.tcl flow/scripts/eco_flat_margins.tcl \
+  flow/scripts/eco_scan_stages.tcl flow/scripts/eco_hold_cells.tcl flow/scripts/port_refs.tcl \
+  flow/scripts/eco_held_check.tcl
+$(eval $(call held_eco_stamp,12_eco,11_eco,$(MARGINS_SCRIPTS)))
+$(TOP_MARGINS_OUTPUTS) &: $(TOP_ECO_DIR)/12_eco.stamp
+	$(call held_eco_recipe,12_eco,11_eco,flow/scripts/eco_top_flat_margins.tcl,port_refs,check)
+
+top-eco-flat-margins: $(TOP_MARGINS_OUTPUTS)

@@ -17,7 +17,7 @@ HANDOFF_MODES := func iso shift
 HANDOFF_CHECK_CORNERS ?= ss tt ff
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_DB_efex_scorer := $(BUILD)/efex_scorer/8_eco.odb
-HANDOFF_DB_efex_top := $(HANDOFF_TOP_DIR)/11_eco.odb
+HANDOFF_DB_efex_top := $(HANDOFF_TOP_DIR)/12_eco.odb
 # The level settings steer the flow's stages and reach no view, so a change to them leaves the
 # hand-off as it is.
 HANDOFF_SCRIPTS := flow/scripts/handoff.tcl flow/scripts/handoff_liberty.tcl \

@@ -104,7 +104,8 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--partition-chains")
     parser.add_argument("--core-chains", type=int, required=True)
-    parser.add_argument("--stages", help="scan stages added at the ports by an ECO")
+    parser.add_argument("--stages", action="append", default=[],
+                        help="scan stages added at the ports by an ECO (one file a stage, repeatable)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -122,9 +123,9 @@ def main():
                 for chain, length in partition_lengths.items():
                     lengths[PARTITION_FIRST_PORT + 4 * instance + chain] = length
             sources.append(sim_support.require_file(arguments.partition_netlist))
-        if arguments.stages:
-            for chain, count in read_stages(arguments.stages, lengths).items():
-                print(f"chain {chain:2d}  {count} stage flop(s) at its port")
+        for stages in arguments.stages:
+            for chain, count in read_stages(stages, lengths).items():
+                print(f"chain {chain:2d}  {count} stage flop(s) at its port ({stages})")
                 lengths[chain] += count
         for netlist in sources:
             sim_support.check_names(netlist)

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/efex_top/1_synth.v"
-odb = "build/efex_top/11_eco.odb"
-gds = "build/efex_top/11_eco.gds"
+odb = "build/efex_top/12_eco.odb"
+gds = "build/efex_top/12_eco.gds"
 
 # MODES
 [[mode]]
