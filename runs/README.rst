@@ -74,6 +74,11 @@ r36  efex_top     sign-off, first   -25.7        -29         +1.0 FF   n/a      
 r36  efex_top     sign-off, third   -26.5        -26         +1.0 FF   n/a       453     83,232 / 82.0%     ``r36_ninth_pass`` (r36b)
 r36  efex_top     ECO, 4th round    -46.6 flow   -74         -8.7 FF   n/a       +0      83,234 / 82.0%     ``r36_ninth_pass`` (10_eco)
 r36  efex_top     sign-off, final   -26.0        -26         +1.0 FF   n/a       460     83,234 / 82.0%     ``r36_ninth_pass`` (r36c)
+r37  efex_top     held ECO, trials  stopped      n/a         -89.7 FF  n/a       48      n/a                ``r37_tenth_pass`` (forms)
+r37  efex_top     ECO, scan stages  +0.9 flow    0           +1.0 FF   n/a       +0      83,267 / 82.0%     ``r37_tenth_pass`` (11_eco)
+r37  efex_top     sign-off, 11_eco  +0.9         0           +1.0 FF   n/a       501     83,267 / 82.0%     ``r37_tenth_pass`` (r37)
+r37  efex_top     ECO, flat margin  +0.9 flow    0           +5.2 FF   n/a       +0      83,269 / 82.0%     ``r37_tenth_pass`` (12_eco)
+r37  efex_top     sign-off, final   +0.9         0           +5.2 FF   n/a       503     83,269 / 82.0%     ``r37_tenth_pass`` (r37b)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -136,3 +141,12 @@ with one route (r36a, commit ``588eb6f``) and the run with two (r36b, commit ``f
 DRC column is sign-off's routing rule markers and whose TNS is ``scan_out[39]`` with, for r36a,
 three halo inputs. The fourth round (10_eco) is the same stage on 9_eco, and its sign-off (r36c,
 commit ``56b5342``) is the top's final run.
+r37's rows are the top's fifth and sixth ECOs, scan stages at the ports on the fourth round's
+database (10_eco). The trials' row is the two forms stopped: the first's hold is its session's
+worst at an input stage with no delay cell, the second's DRC column its router's violations
+after iteration 6 with 40 markers' nets freed. The ECO rows are each stage's finish session,
+whose port budgets count from a stage flop within 2.5 ps of sign-off's reference; their DRC
+column counts the markers that their routes left, on top of the 422 that the held wires keep.
+The sign-off rows are the runs on 11_eco (r37, commit ``9bf50b1``) and 12_eco (r37b, commit
+``183855c``, the top's final run), whose DRC column is sign-off's routing rule markers and
+whose WNS is the register setup at SS (every scan output meets its budget).

@@ -15,16 +15,16 @@ efex_scorer,timed_endpoints,15326
 efex_scorer,wire_length_um,126623
 efex_top,bench_seed_interval_cycles,8.01
 efex_top,bench_tob_latency_cycles,79
-efex_top,cell_area_um2,11370.7
+efex_top,cell_area_um2,11377.1
 efex_top,core_area_um2,70426.3
 efex_top,die_area_um2,72782.9
 efex_top,excepted_endpoints,58734
 efex_top,exceptions,15
-efex_top,hold_slack_ns,0.001038
+efex_top,hold_slack_ns,0.00515
 efex_top,max_delays_ns,14.941
 efex_top,period_ns,0.941
-efex_top,power_mw,138.163
-efex_top,setup_slack_ns,-0.026008
+efex_top,power_mw,138.192
+efex_top,setup_slack_ns,0.00094
 efex_top,synth_cells,58005
-efex_top,timed_endpoints,106002
-efex_top,wire_length_um,859791
+efex_top,timed_endpoints,106038
+efex_top,wire_length_um,860059

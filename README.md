@@ -8,19 +8,23 @@ in one of four hardened scorer partitions, and sends one 64-bit trigger object (
 It is built in ASAP7 at 1.0625 GHz (941 ps). The top is on VDD_AO and the four partitions on a
 switched VDD_SC.
 
-![Top level after its ECO route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels, the channel between the upper partitions kept free of cells; no top wire crosses a partition except north to south on M7 (r36, 10_eco at commit 56b5342: the wires of the first ECO's sixteen router iterations, r33 ECO at commit e9ab33c, with 422 router markers, the 78 nets that the second ECO routed again among them, and the 21 and 6 that the third and fourth rounds routed again)](doc/figures/efex_top_route.png)
+![Top level after its ECO route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels, the channel between the upper partitions kept free of cells; no top wire crosses a partition except north to south on M7 (r37, 12_eco at commit 183855c: the wires of the first ECO's sixteen router iterations, r33 ECO at commit e9ab33c, with 422 router markers, the 78 nets that the second ECO routed again among them, the 21 and 6 that the third and fourth rounds routed again, and the 120 and 13 of the fifth and sixth, the scan stages)](doc/figures/efex_top_route.png)
 
 **The partition `efex_scorer` is signed off (SIGNOFF PASS, 29 checks) on its fourth-pass layout
 (r23 with its rerouting ECO), again at commit `d346062` after the top RTL that its bench reads
-changed. The top `efex_top` is not signed off**: its sign-off on its final database, the fourth ECO
-round (run r36c, commit `56b5342`), passes 23 checks and every slew item of `electrical`, and
-leaves routing, drc, lvs, slack and clocks open; every register endpoint meets setup and hold
-there, and the one timing miss left is a scan output. See the open items below.
+changed. The top `efex_top` is not signed off**: its sign-off on its final database, the sixth ECO
+(run r37b, commit `183855c`), passes 26 checks, `slack`, `clocks` and `electrical` among them,
+so every timing, clock and slew item is met in every mode and corner; routing, drc and lvs stay
+open, from the first ECO's route at the channel mouth below the spine and the held-wire rounds'
+corner spacings. See the open items below.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
-top's final database is the fourth ECO round (`10_eco`, record `r36_ninth_pass`, commit
+top's final database is the sixth ECO (`12_eco`, record `r37_tenth_pass`, commit `183855c`),
+which adds one more scan stage and two hold cells for flat timing, on the fifth (`11_eco`,
+commit `9bf50b1`), which puts a stage flop near the mean clock arrival on eleven chains at their
+scan ports, on the fourth round (`10_eco`, record `r36_ninth_pass`, commit
 `56b5342`), which mends the one slew net that the third left, on the third (`9_eco`, commit
 `f7aac14`), which judges the port budgets as sign-off counts them, swaps 152 cells' flavours,
 moves one flop off a trunk net of the clock tree, adds six split buffers and routes its 21
@@ -31,8 +35,9 @@ every other wire held, on the first ECO (`7_eco`, record
 `3695140`, rerouted with the guide mender of `b1ad545`). The ECO ran from commit `e9ab33c`; the flow's
 changes after it up to `b593004` leave r33's stages and the ECO's settings as they ran (the
 guide mender's fix gives r33's guides again byte for byte). The second
-ECO ran from the main checkout at commit `596ad1e`, the third at `f7aac14`, and the fourth and
-its whole sign-off (run r36c, 35 minutes) at `56b5342`. The partition
+ECO ran from the main checkout at commit `596ad1e`, the third at `f7aac14`, the fourth at
+`56b5342`, the fifth at `9bf50b1`, and the sixth at `183855c`, where its whole sign-off ran
+(run r37b, 33 minutes). The partition
 is the fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing
 view, so every timing figure that crosses them is an estimate.
 
@@ -51,20 +56,21 @@ view, so every timing figure that crosses them is an estimate.
 | top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33) |
 | top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33) |
 | top global route | 0 overflow | 25,204; after the mender no net has a guide on M1 to M6 over a partition (58 at r31) | r33 |
-| top routing | 0 markers | 422 router markers after sixteen iterations of the first ECO's route (1,073 at the finish stage), 373 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 460 rule markers, 35 of them corner spacings at the nets that the second, third and fourth ECOs routed again among held wires | r33 ECO and r36 10_eco, sign-off `routing` (r36c) |
-| top routed timing, sign-off | 0 ps | `scan_out[39]` output setup -26.0 ps at SS, the one endpoint that misses; registers setup +0.9 ps at SS and hold +1.0 ps at FF in every mode (-19.7 ps on 28 and -1.4 ps at r35f, -114.8 ps on 135 on the first ECO); flat timing (own script) -40.04 ps and -1.45 ps | r36 10_eco, sign-off `slack` (r36c), `make flat-timing` |
+| top routing | 0 markers | 422 router markers after sixteen iterations of the first ECO's route (1,073 at the finish stage), 373 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 503 rule markers, 78 of them corner spacings at the nets that the second to sixth ECOs routed again among held wires | r33 ECO and r37 12_eco, sign-off `routing` (r37b) |
+| top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +0.94 ps at SS, scan outputs +15.6 ps (`scan_out[37]`; `scan_out[39]` was -26.0 ps at r36c), hold +5.15 ps at FF (-114.8 ps on 135 setup endpoints on the first ECO); flat timing (own script) setup +0.94 ps and hold +4.37 ps | r37 12_eco, sign-off `slack` (r37b), `make flat-timing` |
 | top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -112.6 ps (TNS -1.59 ns, -11.38 at the finish stage) and -3.3 ps (TNS -6.8 ps) | r33 ECO, `7_eco`, 4 h 3 min |
 | top second ECO (flavours, hold buffers off) | 0 ps | 544 cells swapped and 78 hold buffers off, their merged nets routed among held wires with no router marker: setup -46.6 ps (TNS -0.07 ns), hold -8.8 ps in its own session after extraction; two forms with added buffers read -214.5 and -197.9 ps | r35, `8_eco`, 7 min 56 s |
 | top third ECO (sign-off's port budgets, mends) | 0 ps | port budgets read as sign-off counts them (+19.1 ps at SS, +18.6 ps at FF against the flow's), 30 cells of 28 input paths to SLVT, 118 cells one flavour slower on hold paths, one flop off a trunk net, 4 SLVT drivers and 6 split buffers on slew nets; 21 nets routed among held wires, no router marker after the second route; a fourth round, the same stage on its result, mends the one slew net that its second route lengthened | r36, `9_eco` 26 min 36 s, `10_eco` 18 min 32 s |
-| top slew at SS | 0.32 ns | no pin over (37 at r35f, 124 at the finish stage) | r36 10_eco, sign-off `electrical` (r36c) |
-| top clock skew (own script) | 47.1 ps | 323.5 ps (323.3 at the finish stage) | r36 10_eco, `make clock-report` |
-| top port-register skew | 47.1 ps | 66.5 ps at SS, 8 of 907 port registers over (91.5 ps at the finish stage); the clock slew limit is met (36.0 ps at TT; 138.7 ps at r35f) | r36 10_eco, sign-off `clocks` (r36c) |
-| top LVS | clean | 25 shorts (88 at the finish stage) | r36 10_eco, sign-off `lvs` (r36c) |
-| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r36 10_eco, sign-off `ir` (r36c) and `make ir-budget`; pictures in `doc/figures` |
-| top deck (DRC) | no class beyond a stock block's | 50 markers in 6 rules on the deck's sampled windows: the first ECO's 19 in 4 (107 in 11 at the finish stage), most at the channel mouth below the spine, and 31 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again | r36 10_eco, sign-off `drc` (r36c) |
-| top whole sign-off run | SIGNOFF PASS | not signed off: 23 checks pass, `lock`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir` and `gatesim` among them, and every slew item of `electrical` (whose pending row the run asked to remove, and which is removed); routing, drc, lvs, slack and clocks are open; the run recorded the top's figures in `runs/signoff.csv` | r36c, commit `56b5342` |
-| SLVT share | at most 32% | partition 1.22%, top 3.92% | r23 8_eco, r36 10_eco, `make slvt-share` |
-| RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140`; again in r36c |
+| top fifth and sixth ECOs (scan stages, hold cells) | 0 ps | a stage flop near the mean clock arrival on 12 chains at their scan ports (`scan_in[0..7]`, `[20]` with HB4xp67 hold cells; `scan_out[38..40]`) and two BUFx2 to HB2xp67 swaps on partition paths; 120 and 13 nets routed among held wires with no router marker; a rule check of the rerouted nets counts 49 and 2 corner-spacing and end-of-line markers that the held route's router does not see | r37, `11_eco` 21 min, `12_eco` 12 min |
+| top slew at SS | 0.32 ns | no pin over (37 at r35f, 124 at the finish stage) | r37 12_eco, sign-off `electrical` (r37b) |
+| top clock skew (own script) | 47.1 ps | 323.5 ps (323.3 at the finish stage) | r37 12_eco, `make clock-report` |
+| top port-register skew | 47.1 ps | 45.6 ps at SS, 0 of 910 port registers over (66.5 ps, 8 of 907 at r36c; 91.5 ps at the finish stage); the clock slew limit is met (36.0 ps at TT) | r37 12_eco, sign-off `clocks` (r37b) |
+| top LVS | clean | 25 shorts (88 at the finish stage) | r37 12_eco, sign-off `lvs` (r37b) |
+| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r37 12_eco, sign-off `ir` (r37b) and `make ir-budget`; pictures in `doc/figures` |
+| top deck (DRC) | no class beyond a stock block's | 71 markers in 6 rules on the deck's sampled windows: the first ECO's 19 in 4 (107 in 11 at the finish stage), most at the channel mouth below the spine, and 52 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again | r37 12_eco, sign-off `drc` (r37b) |
+| top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `lock`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir` and `gatesim` among them; routing, drc and lvs are open; the run recorded the top's figures in `runs/signoff.csv` | r37b, commit `183855c` |
+| SLVT share | at most 32% | partition 1.22%, top 3.92% | r23 8_eco, r37 12_eco, `make slvt-share` |
+| RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140`; again in r37b |
 
 ## Closed and open
 
@@ -110,12 +116,28 @@ Closed:
   markers runs once more with the held nets at them freed. A fourth round (`make
   top-eco-mend-again`, 19 minutes) runs the same stage on the third's result and mends the one
   slew net that the third's second route lengthened. At sign-off (r36c) every register endpoint
-  meets setup (+0.9 ps) and hold (+1.0 ps) in every mode, and the slew and clock slew limits are
+  met setup (+0.9 ps) and hold (+1.0 ps) in every mode, and the slew and clock slew limits were
   met (record `r36_ninth_pass`).
-* Sign-off's `lock`, `rtl`, `macros`, `ir`, `gatesim`, `equiv`, `goals` and `levels` checks pass
-  at the top (r36c), and every item of `electrical` but its pending row, with the project's scan shift through all 41 chains (22,479 flops), both
-  four-state simulations and the isolation case, the IR budget (worst sum 1.95%) and the SLVT
-  share on the final database. The run recorded the top's figures in `runs/signoff.csv`.
+* Timing and clocks at the top (record `r37_tenth_pass`). The fifth ECO (`make
+  top-eco-scan-stages`, 21 minutes) puts a stage flop near the mean clock arrival on each chain
+  that failed at its scan port: after the port buffer of `scan_out[39]` (-26.0 ps) and
+  `scan_out[40]`, and before the first repeater of `scan_in[0..7]`, whose chains' first flops
+  were the eight late port registers, and of `scan_in[20]`, with hold cells before the input
+  stages. The long wires keep their pins and stay held. The sixth (`make top-eco-flat-margins`,
+  12 minutes) adds a stage on `scan_out[38]` and two hold cells on partition paths, where flat
+  timing read -0.39 and -1.45 ps. Sign-off on it (r37b) passes `slack`, `clocks` and
+  `electrical`: setup +0.94 ps, every scan output +15.6 ps or more, hold +5.15 ps, port-register
+  skew 45.6 ps with none over. The stages lengthen twelve chains by one flop each (integration
+  notes, section Scan), and the scan shift reads their lists. Each stage's route gets a rule
+  check of its own (`flow/scripts/eco_held_check.tcl`), which finds the corner spacings that the
+  held route's router does not see; on 10_eco it found the 35 of r36c. Every ECO stage is now
+  redone on a change of its inputs' content, not their dates.
+* Sign-off passes 26 checks at the top (r37b), `slack`, `clocks`, `electrical`, `lock`, `rtl`,
+  `macros`, `ir`, `gatesim`, `equiv`, `goals` and `levels` among them, with the project's scan
+  shift through all 41 chains (22,491 flops with the stages), both four-state simulations and
+  the isolation case, flat timing of both netlists (setup +0.94 ps, hold +4.37 ps), the IR
+  budget (worst sum 1.95%) and the SLVT share on the final database. The run recorded the top's
+  figures in `runs/signoff.csv`.
 * The hand-off views of both levels are built from their final databases (`make handoff`,
   commit `56b5342`, 25 minutes): OpenSTA on each level's hand-off netlist, SPEF and SDC gives
   sign-off's worst setup and hold slack in all 36 mode and corner pairs. The top's views carry
@@ -126,33 +148,28 @@ Closed:
 
 Open:
 
-* **The top is not signed off.** Nine passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
-  have missed routing, slack, clocks, drc and lvs, each with its record in `runs/`.
-  `signoff/pending` lists every miss with its figure and cause.
-* Routing: 373 of the ECO's 422 markers lie in the 20 um square where the channel between the
-  lower partitions meets the spine, along the partitions' inner edges just north of their north
-  edges. Three quarters of the formatter's queue cells sit in the south strip, so that their
-  inputs run down that channel; neither a placement region, nor moving the cells into a box
-  after global placement, nor freeing the TOB registers moved them (r34). The band beside the
-  spine has to make room for them.
-* Timing: sign-off reads `scan_out[39]` at -26.0 ps (r36c): from `u_scorer3`'s scan output
-  through 153 um of wire down the channel mouth to a south-edge port, every cell SLVT. A repeater
-  halfway along was judged to mend it, but its net could not be routed among the held wires
-  there. Hold and setup at the registers are met by 1.0 and 0.9 ps; flat timing (own script)
-  reads hold -1.45 ps at a partition result.
+* **The top is not signed off.** Ten passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
+  have missed routing, drc and lvs, each with its record in `runs/`; since r37b every other
+  sign-off check passes. `signoff/pending` lists every miss with its figure and cause.
+* Routing: 373 of the first ECO's 422 markers lie in the 20 um square where the channel between
+  the lower partitions meets the spine, along the partitions' inner edges just north of their
+  north edges, and give the 25 LVS shorts. Three quarters of the formatter's queue cells sit in
+  the south strip, so that their inputs run down that channel; neither a placement region, nor
+  moving the cells into a box after global placement, nor freeing the TOB registers moved them
+  (r34). The band beside the spine has to make room for them, which asks for a new placement and
+  route of the top.
+* The held routes' router does not check the corner-to-corner rule between its new wires and
+  the held ones: 78 such routing markers (52 in the deck) came from the held-wire rounds. Freeing
+  the nets at them and routing again only moved them (49 to 78, with three new shorts, r37).
 * Slew into the partitions: the scan enable and test mode nets reach the partitions' pins at up
   to 844 ps in the flow's timing, which sign-off's check does not list; a split of them could
   not be routed at the channel mouth (r36).
-* The held routes' router does not check the corner-to-corner rule between its new wires and
-  the held ones: 35 such routing markers (31 in the deck) came from the held-wire rounds.
-* Clocks: 8 of 907 port registers (the scan chains' ends among the halo sum registers) sit up to
-  66.5 ps off the mean (r36c); every leaf net near them arrives later than the mean. Branches of
-  their own at the tree stage cost 765 to 1,143 more hold buffers and up to -124.6 ps of hold at
-  global route (r34d, r34e), and were not kept. The project's clock report gives 323.5 ps of
-  skew.
-* The first ECO takes about four hours (3 h 50 min in its router), so the release run (`make -j2
-  signoff` from a clean checkout: partition, top to its finish stage, ECO and both sign-offs)
-  takes longer than a working session and has not been run; release 1.0 is not made.
+* The project's clock report gives 323.5 ps of skew at the top and 165.2 ps in the partition,
+  against 47.1 ps; sign-off's clock checks pass at both levels.
+* The first ECO takes about four hours (3 h 50 min in its router), and the held rounds after it
+  about 1 h 15 min, so the release run (`make -j2 signoff` from a clean checkout: partition, top
+  to its finish stage, the six ECOs and both sign-offs) takes longer than a working session and
+  has not been run; release 1.0 is not made.
 
 ## Using the repository
 
@@ -163,14 +180,16 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the unit tests of the reference model, the guide mender and the held-wire ECO, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: the unit tests of the reference model, the guide mender, the held-wire ECO and the scan shift's stage lists, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
 | `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed (`7_eco`, about four hours) |
 | `make top-eco-held` | the top's second ECO on the first one's database: setup by flavour swaps and by taking off hold buffers that hold can spare, the changed nets routed with every other wire held (`8_eco`, eight minutes) |
 | `make top-eco-mend` | the top's third ECO on the second one's database: port budgets read as sign-off counts them, flavour swaps for setup and hold, a flop off a trunk net, slew drivers and splits, the changed nets routed with every other wire held, once more if markers are left (`9_eco`, 27 minutes) |
-| `make top-eco-mend-again` | the same repairs once more on the third ECO's database (`10_eco`, 19 minutes), the top's final database |
+| `make top-eco-mend-again` | the same repairs once more on the third ECO's database (`10_eco`, 19 minutes) |
+| `make top-eco-scan-stages` | the top's fifth ECO: a stage flop near the mean clock arrival on each chain that fails at its scan port, the changed nets routed with every other wire held, and a rule check of the rerouted nets (`11_eco`, 21 minutes) |
+| `make top-eco-flat-margins` | the sixth: scan stages where a scan port has under 15 ps of setup, and hold cells on partition paths under 5 ps of hold (`12_eco`, 12 minutes), the top's final database |
 | `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
 | `make handoff` | the hand-off views of both levels from their final databases, with the timing comparison against sign-off (`make handoff-check-case` shows it failing on a changed SDC) |
