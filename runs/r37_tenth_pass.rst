@@ -215,6 +215,12 @@ Flow changes
   ``tests/test_scan_stages.py`` (in ``make ci``) refuses a line it cannot read and a chain that
   does not exist.
 
+The hand-off views of both levels were built again from their final databases (``make handoff``
+at commit ``bd1c5d1``, 23 min): OpenSTA on each level's hand-off netlist, SPEF and SDC gives
+sign-off's worst setup and hold slack in all 36 mode and corner pairs (top: setup +0.9 ps at SS,
+hold +5.2 ps at FF in ``func``). CI passed on a clean clone of ``bd1c5d1`` with an empty HOME in
+10 min 33 s.
+
 What is left
 ------------
 

@@ -37,7 +37,8 @@ changes after it up to `b593004` leave r33's stages and the ECO's settings as th
 guide mender's fix gives r33's guides again byte for byte). The second
 ECO ran from the main checkout at commit `596ad1e`, the third at `f7aac14`, the fourth at
 `56b5342`, the fifth at `9bf50b1`, and the sixth at `183855c`, where its whole sign-off ran
-(run r37b, 33 minutes). The partition
+(run r37b, 33 minutes); the fifth's commit adds a hook to the repairs that the earlier rounds
+share, which they leave unset, and content stamps to every ECO stage. The partition
 is the fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing
 view, so every timing figure that crosses them is an estimate.
 
@@ -51,7 +52,7 @@ view, so every timing figure that crosses them is an estimate.
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
 | partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (gated against ungated branches) | `make clock-report`, r23 |
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs | `make handoff-check`, r23 8_eco |
-| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup -26.0 ps at SS, hold +1.0 ps at FF, as sign-off) | `make handoff-check`, r36 10_eco, commit `56b5342` |
+| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +0.9 ps at SS, hold +5.2 ps at FF in `func`, as sign-off) | `make handoff-check`, r37 12_eco, commit `bd1c5d1` |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33) |
 | top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33) |
 | top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33) |
@@ -139,12 +140,12 @@ Closed:
   budget (worst sum 1.95%) and the SLVT share on the final database. The run recorded the top's
   figures in `runs/signoff.csv`.
 * The hand-off views of both levels are built from their final databases (`make handoff`,
-  commit `56b5342`, 25 minutes): OpenSTA on each level's hand-off netlist, SPEF and SDC gives
-  sign-off's worst setup and hold slack in all 36 mode and corner pairs. The top's views carry
-  its open miss (setup -26.0 ps at SS at `scan_out[39]`).
-* CI (`make ci`, with the unit tests of the guide mender and of the held-wire ECO) passed on a
-  clean clone of commit `bd0d8b6` with an empty HOME, in 9 min 49 s (and before on `7b064bc`,
-  `68ad4fc` and `42b6557`).
+  commit `bd1c5d1`, 23 minutes): OpenSTA on each level's hand-off netlist, SPEF and SDC gives
+  sign-off's worst setup and hold slack in all 36 mode and corner pairs (the top's from 12_eco,
+  run r37b).
+* CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO and the scan shift's
+  stage lists) passed on a clean clone of commit `bd1c5d1` with an empty HOME, in 10 min 33 s
+  (and before on `bd0d8b6`, `7b064bc`, `68ad4fc` and `42b6557`).
 
 Open:
 
