@@ -488,7 +488,10 @@ fabric chain on ``scan_in[24:0]`` and ``scan_out[24:0]``, and partition ``k`` fo
 ``scan_out`` bits ``25 + 4k`` to ``28 + 4k``. The top's 16,150 core flops give core chains of about
 675 flops, against the partition's 504, since test time follows the longest chain. After the
 clock tree each chain is ordered so that the flops of one clock leaf follow one another, which
-leaves a shift path between leaves only where a chain moves to its next leaf. In the RTL the scan outputs of both levels are tied low.
+leaves a shift path between leaves only where a chain moves to its next leaf. Where a chain's
+port register would sit more than 5% of the period off the top's mean clock arrival, or its scan
+output would miss its budget, the layout adds one stage flop to the chain at its port, clocked
+near the mean (integration notes, section Scan); that chain is then one flop longer. In the RTL the scan outputs of both levels are tied low.
 ``scan_en`` and ``test_mode`` are buffered to their loads and never registered.
 
 Units
