@@ -626,6 +626,53 @@ and the partitions' boundary registers in the top. Every partition pin is regist
 sides, so a skew between the top and a partition costs one channel crossing of slack and never a
 functional hazard. In ``shift`` both clocks run at 10 ns.
 
+Clock tree
+~~~~~~~~~~
+
+The core clock pin lies on the south edge, 14 um from the west corner, and a trunk with two
+repeaters takes the clock about 260 um to the root buffer at the centre of the die (110, 163 um).
+Below the root, SLVT ``BUFx12`` buffers branch over the spine and the channels, and leaf
+buffers drive clusters of at most 12 sinks within 20 um, which fit a 12 um strip. The tree is
+estimated with the resistance of M5 (19 ohm/um) rather than the platform's 51 ohm/um.
+
+The insertion delay at SS follows from this structure: about 190 ps to the root's output (the
+trunk), about 33 ps for each of the eight buffer levels from the root to a leaf, and a few ps of
+leaf wire, so about 460 ps. CRPR removes the OCV of the common trunk. Below the root, 5% OCV on
+about 270 ps of branch costs up to 27 ps of hold on a path between two branches, which the hold
+margin and repair cover.
+
+Each kind of sink has a target arrival at SS about the mean of the top's flops:
+
+=====================================  ===============================  ================================
+sink                                   target                           reason
+=====================================  ===============================  ================================
+top flops                              the mean, about 460 ps
+link, halo and TOB registers           30 ps ahead of the mean          input hold with OCV on the
+                                                                        insertion
+bank SRAM clock pins                   60 ps ahead of the mean          a fakeram input needs about
+                                                                        50 ps of hold
+partition clock pins                   the mean less the partition's    the partition's flops arrive
+                                       internal latency (230.2 ps)      with the top's
+=====================================  ===============================  ================================
+
+The skew limit is 5% of the period (47.1 ps) between the clock pins of a launch and capture
+pair, with a partition's flops taken at its pin's arrival plus the internal latency of its
+timing view. Sign-off holds every port register within 47.05 ps of the mean. The project's clock
+report measures the skew of every timed pair, so the two leads count in it as skew, and the
+60 ps lead of the banks alone exceeds the limit on a path between a flop and a bank.
+
+The final top (``r37b``, with the clock report of ``r38``) misses the limit for another reason.
+Its flops arrive from 381.5 ps (early) to 634.7 ps (late) at SS, and the worst pair is
+``u_ingest.sums[252]`` (634.2 ps) into ``u_ingest.u_finder.upper_q[12]`` (397.0 ps), 215.2 ps
+with CRPR. 1,037 of the 2,400 sum registers arrive after 520 ps, about the north end of the west
+strip (their mean position is 14, 296 um). The latest hang on one branch from the spine
+(``clkbuf_7_95__f_clk`` at 140.6, 216.5 um) whose wire runs about 150 um past the upper
+partitions to a single repeater in the north strip (89.0, 314.8 um), 60.7 ps at SS, and arrive
+up to 175 ps after the mean. In the partition the
+flops arrive within 50.7 ps of each other (248.9 to 299.6 ps at SS, ``r23``), gated and ungated
+alike, and the report's worst pair (165.2 ps) is a flop and the clock pin of the clock gate whose
+enable it drives, which stands ahead of its gated subtree.
+
 Floorplan
 ---------
 

@@ -116,7 +116,8 @@ target            check
 ``slvt-share``    SLVT cells at most 32% at each level
 ``flat-timing``   setup and hold across the hierarchy, both final netlists and SPEFs, every mode at
                   SS and FF
-``clock-report``  clock skew and insertion delay per clock on a routed database
+``clock-report``  clock skew and insertion delay per clock on a routed database, a partition's
+                  flops at its clock pin's arrival plus its timing view's internal latency
 ================  ==================================================================================
 
 Each own check is seen to fail on a bad input: ``ir-budget-case`` gives the budget script maps

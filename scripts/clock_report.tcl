@@ -28,8 +28,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # SKEW
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
+# A partition's clock pin is not a sink: its flops sit behind the pin by the internal latency
+# of the partition's timing view, which the skew counts.
+report_clock_skew -setup -digits 1 -include_internal_latency
+report_clock_skew -hold -digits 1 -include_internal_latency
 
 # INSERTION DELAY
 # Flops and macros are kept apart, since a macro's pin latency comes from its own view.

@@ -50,7 +50,7 @@ view, so every timing figure that crosses them is an estimate.
 | partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23, 8_eco |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift` | r23, 8_eco, commit `d346062` |
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
-| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (gated against ungated branches) | `make clock-report`, r23 |
+| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps) | `make clock-report` r38 on r23's 8_eco |
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs | `make handoff-check`, r23 8_eco |
 | top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +0.9 ps at SS, hold +5.2 ps at FF in `func`, as sign-off) | `make handoff-check`, r37 12_eco, commit `bd1c5d1` |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33) |
@@ -64,7 +64,7 @@ view, so every timing figure that crosses them is an estimate.
 | top third ECO (sign-off's port budgets, mends) | 0 ps | port budgets read as sign-off counts them (+19.1 ps at SS, +18.6 ps at FF against the flow's), 30 cells of 28 input paths to SLVT, 118 cells one flavour slower on hold paths, one flop off a trunk net, 4 SLVT drivers and 6 split buffers on slew nets; 21 nets routed among held wires, no router marker after the second route; a fourth round, the same stage on its result, mends the one slew net that its second route lengthened | r36, `9_eco` 26 min 36 s, `10_eco` 18 min 32 s |
 | top fifth and sixth ECOs (scan stages, hold cells) | 0 ps | a stage flop near the mean clock arrival on 12 chains at their scan ports (`scan_in[0..7]`, `[20]` with HB4xp67 hold cells; `scan_out[38..40]`) and two BUFx2 to HB2xp67 swaps on partition paths; 120 and 13 nets routed among held wires with no router marker; a rule check of the rerouted nets counts 49 and 2 corner-spacing and end-of-line markers that the held route's router does not see | r37, `11_eco` 21 min, `12_eco` 12 min |
 | top slew at SS | 0.32 ns | no pin over (37 at r35f, 124 at the finish stage) | r37 12_eco, sign-off `electrical` (r37b) |
-| top clock skew (own script) | 47.1 ps | 323.5 ps (323.3 at the finish stage) | r37 12_eco, `make clock-report` |
+| top clock skew (own script) | 47.1 ps | 215.2 ps (north strip's sum registers; 323.5 ps at r37 without the partitions' internal latency) | `make clock-report` r38 on 12_eco |
 | top port-register skew | 47.1 ps | 45.6 ps at SS, 0 of 910 port registers over (66.5 ps, 8 of 907 at r36c; 91.5 ps at the finish stage); the clock slew limit is met (36.0 ps at TT) | r37 12_eco, sign-off `clocks` (r37b) |
 | top LVS | clean | 25 shorts (88 at the finish stage) | r37 12_eco, sign-off `lvs` (r37b) |
 | top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r37 12_eco, sign-off `ir` (r37b) and `make ir-budget`; pictures in `doc/figures` |
@@ -165,8 +165,11 @@ Open:
 * Slew into the partitions: the scan enable and test mode nets reach the partitions' pins at up
   to 844 ps in the flow's timing, which sign-off's check does not list; a split of them could
   not be routed at the channel mouth (r36).
-* The project's clock report gives 323.5 ps of skew at the top and 165.2 ps in the partition,
-  against 47.1 ps; sign-off's clock checks pass at both levels.
+* The project's clock report gives 215.2 ps of skew at the top and 165.2 ps in the partition,
+  against 47.1 ps; sign-off's clock checks pass at both levels. At the top, the sum registers
+  at the north end of the west strip hang on one long branch from the spine and arrive up to
+  175 ps after the mean. In the partition the worst pair is a flop and the clock pin of the
+  clock gate that it enables, and the flops arrive within 50.7 ps of each other.
 * The first ECO takes about four hours (3 h 50 min in its router), and the held rounds after it
   about 1 h 15 min, so the release run (`make -j2 signoff` from a clean checkout: partition, top
   to its finish stage, the six ECOs and both sign-offs) takes longer than a working session and
