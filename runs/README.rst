@@ -79,6 +79,9 @@ r37  efex_top     ECO, scan stages  +0.9 flow    0           +1.0 FF   n/a      
 r37  efex_top     sign-off, 11_eco  +0.9         0           +1.0 FF   n/a       501     83,267 / 82.0%     ``r37_tenth_pass`` (r37)
 r37  efex_top     ECO, flat margin  +0.9 flow    0           +5.2 FF   n/a       +0      83,269 / 82.0%     ``r37_tenth_pass`` (12_eco)
 r37  efex_top     sign-off, final   +0.9         0           +5.2 FF   n/a       503     83,269 / 82.0%     ``r37_tenth_pass`` (r37b)
+r38  efex_scorer  clean rebuild     +9.0         0           +5.2 FF   0         0       same as r23        ``r38_clock_report`` (clone)
+r38  efex_scorer  sign-off, again   +9.0         0           +5.2 FF   0         0       same as r23        ``r38_clock_report`` (record)
+r38  efex_top     own clock report  n/a          n/a         n/a       n/a       n/a     skew 215.2 ps      ``r38_clock_report``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -150,3 +153,7 @@ column counts the markers that their routes left, on top of the 422 that the hel
 The sign-off rows are the runs on 11_eco (r37, commit ``9bf50b1``) and 12_eco (r37b, commit
 ``183855c``, the top's final run), whose DRC column is sign-off's routing rule markers and
 whose WNS is the register setup at SS (every scan output meets its budget).
+r38's rows are the partition built again from a clean clone of commit ``cfc9f1f`` with an
+empty build folder, whose every netlist, DEF and view equals r23's byte for byte, and its
+sign-off there and in the main checkout (with ``--record``); and the project's clock report on
+the top's final database with the partitions' internal latency counted.

@@ -64,3 +64,34 @@ partition setup skew  165.2 ps             165.2 ps
 Both reports still fail their limit of 47.1 ps, and their pending rows give the new figures.
 The report was not given a pair that the limit would pass, so no failing input was needed to
 see it fail; it fails on the real databases at both levels.
+
+A clean rebuild
+---------------
+
+The release run has to start from a clean checkout with an empty build folder. Its first part
+ran in this record: a clone of commit ``cfc9f1f`` with ``build`` linked to an empty folder and an
+empty ``HOME``, ``make signoff-scorer`` and then ``make top-final``, at the flow's thread counts
+(four for the partition, eight for the top's route).
+
+``make signoff-scorer`` took about 2 h 8 min, the partition's route 59 min and its rerouting ECO
+(8_eco) 36 min of it. Every partition stage's netlist, DEF, LEF and Liberty view equals, byte for
+byte, the one that ``r23``'s sign-off and the top read (``1_synth.v``, ``4_place.def``,
+``6_final.v``, ``6_final.def``, ``7_eco.v``, ``8_eco.v``, ``8_eco.def``,
+``8_eco_efex_scorer.lef``, ``8_eco_efex_scorer_ss.lib`` and ``_ff.lib``). The GDS has the same
+size and differs only in 1,032 bytes of the date fields of its library and structure headers.
+The sign-off command's verdict::
+
+    SIGNOFF PASS efex_scorer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone, which has no locked limits beside it to compare. The
+main checkout's run of the same databases with ``--record`` (``r38``, 28 passed, ``lock`` among
+them, ``record`` not applicable since it writes the figures) gives ``SIGNOFF PASS`` as well. Its figures equal those of the main
+checkout's partition sign-off: setup +8.96 ps, hold +5.25 ps, 17,125 synthesized cells,
+8,710.8 um2. The partition's row in ``runs/signoff.csv`` still held the figures of an older
+partition layout (17,310 cells, 8,735.4 um2), so the main checkout's run was recorded again
+(``--record``).
+
+The top then ran from the same clone. Its synthesis, floorplan, grid, placement (404 s) and
+clock tree (892 s) give the same ``1_synth.v`` and ``4_place.def``, and the same reports of the
+clock tree, its repair and the global route, as the databases that the first ECO (``r33``) ran
+on.

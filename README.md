@@ -12,7 +12,8 @@ switched VDD_SC.
 
 **The partition `efex_scorer` is signed off (SIGNOFF PASS, 29 checks) on its fourth-pass layout
 (r23 with its rerouting ECO), again at commit `d346062` after the top RTL that its bench reads
-changed. The top `efex_top` is not signed off**: its sign-off on its final database, the sixth ECO
+changed, and once more from a clean checkout of commit `cfc9f1f` with an empty build folder
+(r38), where every stage gave the same netlists, DEF and views byte for byte. The top `efex_top` is not signed off**: its sign-off on its final database, the sixth ECO
 (run r37b, commit `183855c`), passes 26 checks, `slack`, `clocks` and `electrical` among them,
 so every timing, clock and slew item is met in every mode and corner; routing, drc and lvs stay
 open, from the first ECO's route at the channel mouth below the spine and the held-wire rounds'
@@ -48,7 +49,7 @@ view, so every timing figure that crosses them is an estimate.
 | last window tower to TOB, no contention | at most 100 cycles | 79 cycles | bench `latency`, commit `e0f1285` |
 | partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size` |
 | partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23, 8_eco |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift` | r23, 8_eco, commit `d346062` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift`; again from a clean checkout (28 checks, `lock` not applicable there) | r23, 8_eco, commit `d346062`; r38 clean rebuild, commit `cfc9f1f` |
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
 | partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps) | `make clock-report` r38 on r23's 8_eco |
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs | `make handoff-check`, r23 8_eco |
