@@ -91,7 +91,13 @@ checkout's partition sign-off: setup +8.96 ps, hold +5.25 ps, 17,125 synthesized
 partition layout (17,310 cells, 8,735.4 um2), so the main checkout's run was recorded again
 (``--record``).
 
-The top then ran from the same clone. Its synthesis, floorplan, grid, placement (404 s) and
-clock tree (892 s) give the same ``1_synth.v`` and ``4_place.def``, and the same reports of the
-clock tree, its repair and the global route, as the databases that the first ECO (``r33``) ran
-on.
+The top then ran from the same clone (``make top-final``, 2 h 3 min). Its synthesis (58 s),
+floorplan, grid, placement (404 s), clock tree (892 s), route (5,662 s, 1,073 router markers)
+and finish stage (201 s) give the same ``1_synth.v``, ``4_place.def``, ``6_final.v`` and
+``6_final.def``, byte for byte, and the same reports of the clock tree, the global route, the
+route and the finish stage, as the finish stage that the first ECO ran on (``r33``). So the
+committed scripts rebuild the top's finish stage exactly.
+
+Not run here: the top's six ECO stages (the first about four hours, the other five about 1 h 15
+min) and the top's sign-off, which would not have finished before this record closed. They are
+what is left of the release run, and they start from this clone's finish stage.

@@ -171,10 +171,12 @@ Open:
   at the north end of the west strip hang on one long branch from the spine and arrive up to
   175 ps after the mean. In the partition the worst pair is a flop and the clock pin of the
   clock gate that it enables, and the flops arrive within 50.7 ps of each other.
-* The first ECO takes about four hours (3 h 50 min in its router), and the held rounds after it
-  about 1 h 15 min, so the release run (`make -j2 signoff` from a clean checkout: partition, top
-  to its finish stage, the six ECOs and both sign-offs) takes longer than a working session and
-  has not been run; release 1.0 is not made.
+* Release 1.0 is not made. The release run (`make -j2 signoff` from a clean checkout) has run
+  its first part (r38, a clean clone of `cfc9f1f` with an empty build folder): the partition to
+  its SIGNOFF PASS (2 h 8 min) and the top to its finish stage (2 h 3 min), each stage equal byte
+  for byte to the databases that the figures above come from. The top's six ECO stages (the
+  first about four hours, 3 h 50 min in its router, the others about 1 h 15 min) and the top's
+  sign-off have not run from the clean checkout.
 
 ## Using the repository
 
