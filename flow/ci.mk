@@ -11,7 +11,8 @@ ci: ci-model ci-function ci-flow ci-early
 	@echo "ci: every check passed"
 
 ci-model:
-	python3 -m unittest model/test_model.py tests/test_mend_guides.py tests/test_held_wires.py tests/test_scan_stages.py
+	python3 -m unittest model/test_model.py tests/test_mend_guides.py tests/test_held_wires.py tests/test_scan_stages.py \
+	  tests/test_handoff_view_check.py
 
 ci-function:
 	signoff run signoff/efex_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function

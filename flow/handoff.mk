@@ -62,7 +62,9 @@ $(HANDOFF_WORK)/scripts.stamp: FORCE
 	@$(STAMP) $@ $(HANDOFF_SCRIPTS)
 
 # LAYOUT, NETLISTS, UPF AND PARASITICS
-# The top streams the partition's hand-off GDS into its own.
+# The top streams the partition's hand-off GDS into its own. Each view is read back whole
+# (scripts/handoff_view_check.py); one that is not is removed with its session's mark, so that
+# the session runs again.
 handoff_layout = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .upf $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 
 $(HANDOFF_WORK)/efex_scorer/layout.done: $(HANDOFF_WORK)/efex_scorer/database.stamp $(HANDOFF_WORK)/scripts.stamp
@@ -76,13 +78,15 @@ $(HANDOFF_WORK)/efex_top/layout.done: $(HANDOFF_WORK)/efex_top/database.stamp $(
 
 $(call handoff_layout,efex_scorer): $(HANDOFF_WORK)/efex_scorer/layout.done
 	@test -f $@ || { echo "handoff: the layout session left no $@"; exit 1; }
+	@$(PYTHON) scripts/handoff_view_check.py $@ || { rm -f $@ $(HANDOFF_WORK)/efex_scorer/layout.done; exit 1; }
 
 $(call handoff_layout,efex_top): $(HANDOFF_WORK)/efex_top/layout.done
 	@test -f $@ || { echo "handoff: the layout session left no $@"; exit 1; }
+	@$(PYTHON) scripts/handoff_view_check.py $@ || { rm -f $@ $(HANDOFF_WORK)/efex_top/layout.done; exit 1; }
 
 # LIBERTY
 # A session that runs out of disk space can exit 0 with its view cut off, so each Liberty and SDC
-# view is read back whole (scripts/handoff_view_check.py) and removed if it is not.
+# view is read back whole as well, and removed if it is not.
 # One session a corner. The top's model reads the partition's model at the same corner.
 $(HANDOFF_DIR)/%.lib: $(HANDOFF_WORK)/$$(call handoff_level,$$*)/layout.done $(HANDOFF_WORK)/scripts.stamp \
     $$(if $$(filter efex_top,$$(call handoff_level,$$*)),$(HANDOFF_DIR)/efex_scorer/efex_scorer_$$(call handoff_corner,$$*).lib)

@@ -180,9 +180,11 @@ Open:
   clock gate that it enables, and the flops arrive within 50.7 ps of each other.
 * A hand-off session that cannot write its view exits 0: with the disk full, the release clone's
   top views came out with an FF Liberty view cut off at 12 KB and seven empty SDC files, and
-  make reported success (r40). Each Liberty and SDC view is now read back whole and removed if it
-  is not (`scripts/handoff_view_check.py`, seen to fail on those files); the GDS, LEF, netlists
-  and SPEF are not read back.
+  make reported success (r40). Every view is now read back whole and removed if it is not
+  (`scripts/handoff_view_check.py`, seen to fail on those files, on copies of the partition's
+  GDS, netlist, SPEF and LEF cut off in the middle, and in its unit test on every cut of small
+  cases). It checks completeness, not content, and a SPEF cut off just after one net's end reads
+  as whole, since the format has no closing record.
 * Release 1.0 is not made. The release run (`make -j2 signoff` from a clean checkout, records
   `r38_clock_report` and `r40_release`) runs in parts in one clone whose build folder is kept:
   from commit `cfc9f1f` the partition to its SIGNOFF PASS and the top to its finish stage, each
