@@ -21,3 +21,24 @@ clock-rebalance-trial: $(BUILD)/efex_top/5_cts_tree.odb
 	  || { tail -20 $(TRIAL_DIR)/clock_rebalance/repair.log; exit 1; }
 	grep -E "^FLOPS|setup skew$$" $(TRIAL_DIR)/clock_rebalance/rebalance.log
 	cat $(TRIAL_DIR)/clock_rebalance/repair/5_cts.rpt
+
+# The top's first global route from its clock tree stage in three forms (flow/trials/
+# global_route_probe.tcl): as the route stage, with the partitions' M2 to M6 capacity taken
+# away, and with M8 open to signals, which the requirements keep for power (r42). Each form's
+# congestion report is summed by floorplan region (flow/trials/congestion_regions.py), and the
+# nets whose guides cross each memory column of the spine are counted (flow/trials/
+# bank_crossings.py).
+GLOBAL_ROUTE_PROBE_FORMS := flow partitions_blocked m8_signals
+.PHONY: global-route-probe
+global-route-probe: $(BUILD)/efex_top/5_cts.odb
+	@for form in $(GLOBAL_ROUTE_PROBE_FORMS); do \
+	  dir=$(TRIAL_DIR)/global_route_probe/$$form; mkdir -p $$dir; \
+	  LEVEL=efex_top SIGNOFF_MODE=flow SDC_FILE=$(SDC_efex_top) FLOW_THREADS=4 OUT_DIR=$(abspath $(TRIAL_DIR))/global_route_probe/$$form \
+	    CTS_ODB=$(abspath $<) PROBE_FORM=$$form $(OPENROAD) flow/trials/global_route_probe.tcl > $$dir/probe.log 2>&1 \
+	    || { tail -20 $$dir/probe.log; exit 1; }; \
+	  grep -q "GLOBAL ROUTE PROBE DONE" $$dir/probe.log || { echo "global-route-probe: $$form did not finish"; exit 1; }; \
+	  echo "== $$form"; grep -A12 "Final congestion report" $$dir/probe.log; \
+	  $(PYTHON) flow/trials/congestion_regions.py $$dir/congestion.rpt $$dir/probe.log || exit 1; \
+	  $(PYTHON) flow/trials/bank_crossings.py $(BUILD)/efex_top/4_place.def \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef fakeram_256x128 $$dir/probe.guide || exit 1; \
+	done

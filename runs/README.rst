@@ -88,6 +88,12 @@ r40  efex_scorer  sign-off (clone)  +9.0         0           +5.2 FF   0        
 r40  efex_top     ECO, whole route  -123.2       -1,520      +0.6 FF   n/a       283     83,304 / 82.0%     ``r40_release`` (7_eco)
 r40  efex_top     ECO, 6th (final)  +0.0 flow    0           +4.0 FF   n/a       +0      83,273 / 82.0%     ``r40_release`` (12_eco)
 r40  efex_top     sign-off (clone)  +2.1         0           +4.0 FF   n/a       370     83,273 / 82.0%     ``r40_release`` (release)
+r41  efex_scorer  sign-off (clone)  +9.0         0           +5.2 FF   0         0       same as r23        ``r40_release`` (third part)
+r41  efex_top     sign-off (clone)  +2.1         0           +4.0 FF   n/a       370     83,273 / 82.0%     ``r40_release`` (third part)
+r41  efex_top     own flat timing   +4.66        0           +0.87 FF  n/a       n/a     skew 214.8 ps      ``r40_release`` (own scripts)
+r42  efex_top     global rt probe   n/a          n/a         n/a       25,204    n/a     flow form          ``r42_global_route_probe``
+r42  efex_top     global rt probe   n/a          n/a         n/a       26,168    n/a     partitions off     ``r42_global_route_probe``
+r42  efex_top     global rt probe   n/a          n/a         n/a       731       n/a     M8 for signals     ``r42_global_route_probe``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -171,3 +177,9 @@ r40's rows are the release run's second part in the clean clone (commit ``b7dfa4
 partition's sign-off again, and the top's first and sixth ECO stages in their own sessions,
 whose first ECO routed from one more guide than the main build's, and the top's sign-off on the
 release's 12_eco, whose DRC column is sign-off's routing rule markers (record ``r40_release``).
+r41's rows are the release run's third part in the same clone (commit ``1a84eb3``): both
+sign-offs again on the same databases, and the project's own scripts, whose row gives flat
+timing's worst setup and hold and the top's clock report; then the hand-off views.
+r42's rows are a probe of the top's first global route from r33's tree stage, not carried into
+the flow: as the route stage, with the partitions' M2 to M6 capacity taken away, and with M8 open
+to signals, which the requirements keep for power (record ``r42_global_route_probe``).

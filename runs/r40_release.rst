@@ -144,11 +144,104 @@ clone's cut-off views it fails (``efex_top_ff.lib leaves 5 braces open (cut off)
 levels it passes. It does not read the GDS, LEF, netlists or SPEF back. The top's hand-off
 views of the release were not built again, and their timing check was not run.
 
-Not run in this record
-----------------------
+Not run in the second part
+--------------------------
 
 * The own scripts that ``make signoff`` runs after both levels (scan shift, the four-state
   simulations, flat timing, the clock report, the IR budget, the SLVT share), on the release's
   databases.
 * The top's hand-off timing check, the README's hand-off rows and the layout picture, which
-  still come from the main build's 12_eco (sign-off ``r37b``).
+  still came from the main build's 12_eco (sign-off ``r37b``). The third part below runs them.
+
+The third part (r41)
+--------------------
+
+The clone was brought to commit ``1a84eb3``. The files that changed since ``b7dfa4e`` are the
+README, the integration notes, the specification, the runs records and table,
+``signoff/pending``, the hand-off rules (``flow/handoff.mk``, which now read each Liberty and
+SDC view back), their check (``scripts/handoff_view_check.py``), and the clock tree trial
+(``flow/trials.mk``, ``flow/trials/clock_rebalance.tcl``), which no stage reads; none of them is
+an input of a stage's stamp.
+
+make once more wanted to run the top's finish stage again. Its stamp and the three files that
+the stage writes were as the second part left them (stamp 11:22, ``6_final.odb`` 14:59,
+``6_final.gds`` 15:01, all on 28 December), and ``make --debug=why`` names no prerequisite:
+``update target 'build/efex_top/6_final.odb' due to: unknown reasons``. It does so only when the
+ECO targets are asked for beside ``top-final``; asked for ``build/efex_top/6_final.gds`` alone,
+make runs nothing. The cause was not found. Since a new finish stage would have begun the whole
+ECO chain again (the first ECO alone took 3 h 18 min), the run was made with those three files
+declared old (``make -o build/efex_top/6_final.odb -o build/efex_top/6_final.gds -o
+build/efex_top/6_final.v``), which leaves every other rule as it is. A dry run of every stage
+target of both levels with ``OPENROAD=false`` under these options ran nothing but the stamps.
+During the first look, one such dry run without the options did start the finish stage with
+``OPENROAD=false``; it failed at once, and make removed ``6_final.v`` as the rule's target. That
+file was put back from the main build, whose finish stage equals the release's byte for byte
+(record ``r38``: ``6_final.odb`` and ``6_final.def`` have the same checksums in both), with its
+date.
+
+``make -j2 signoff`` (with the three files declared old) then ran from 20:57:
+
+* The partition's sign-off (20:57 to 21:08)::
+
+      SIGNOFF PASS efex_scorer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+* The top's sign-off (21:08 to 21:41), on the release's 12_eco as in the second part, with the
+  same figures (routing 370 rule markers, drc 78, lvs 26 shorts, setup +2.13 ps at SS, hold
+  +4.00 ps at FF)::
+
+      SIGNOFF OPEN efex_top (not signed off): 26 passed; open: routing, drc, lvs; not applicable:
+      lock, frozen, antenna, rebuilt, faults
+
+* The own scripts began at 21:41. A watcher of this session, which was to stop the run if a
+  stage of the flow began again, matched a line of the SLVT share's table (``efex_scorer 4 (not
+  counted)``) at 21:56 and stopped the run in the partition's clock report. ``make own-checks``
+  then ran again in full, with the same options, from 22:05 to 22:27:
+
+========================================  =============================================
+own script                                release run (r41)
+========================================  =============================================
+scan shift, partition                     PASS: 4 chains, 2,013 flops, 760 shifts
+scan shift, top                           PASS: 41 chains, 22,492 flops, 855 shifts
+reset four-state simulation               PASS at both levels (2 and 4 outputs known on
+                                          every edge after reset)
+isolation four-state simulation           PASS: 10 outputs known on every edge after reset
+isolation case (one clamp removed)        PASS: fails as it should, ``scan_out[25]`` unknown
+                                          from edge 27 without ``boundary[0].clamp[18]``
+SLVT share                                PASS: partition 1.22%, top 3.90% (2,848 of 72,937)
+clock report, partition                   FAIL: 165.2 ps against 47.1 ps (flops within 50.7)
+clock report, top                         FAIL: 214.8 ps against 47.1 ps (flops 431.9 to
+                                          634.7 ps late at SS)
+flat timing (both netlists, 6 sessions)   PASS: setup +4.66 ps, hold +0.87 ps
+IR budget (VDD_SC and VSS at the pins)    PASS: worst sum 1.95% (VSS at ``u_scorer3``)
+IR budget cases                           PASS: both over-budget cases refused
+========================================  =============================================
+
+::
+
+    own-checks: FAIL clock-report LEVEL=efex_scorer, clock-report LEVEL=efex_top
+
+Against the main build's 12_eco (r37b and r38): flat timing +4.66 ps and +0.87 ps against
++0.94 ps and +4.37 ps, the top's clock report 214.8 ps against 215.2 ps, the SLVT share 3.90%
+against 3.92%; the partition's figures are the same, since its databases are.
+
+
+The hand-off views (r41)
+------------------------
+
+The top's cut-off views of the second part were removed with their session's mark, and ``make
+handoff`` (with the same three files declared old) built the top's views again from the
+release's 12_eco, from 22:31 to 22:52; the partition's views of the second part stood. Every
+Liberty and SDC view passed the read-back that the hand-off rules of ``1a84eb3`` hold. OpenSTA on
+each level's hand-off netlist, SPEF and SDC gives sign-off's worst setup and hold slack in all 36
+mode and corner pairs, at the top in ``func`` setup +2.1 ps at SS and hold +4.0 ps at FF, as
+sign-off. The read-back of every kind of view (GDS, LEF, netlists, SPEF, UPF) came after this
+run; run by hand on the clone's 40 views, it passes.
+
+What this release is
+--------------------
+
+The release's databases are the final ones: the README's figures come from them, and its
+layout picture is the release's 12_eco (written by that stage). The release ran in three parts
+at three commits and not as one uninterrupted ``make signoff``, its third part with the top's
+finish stage declared old, and the partition's hand-off views came from the second part. The
+partition is signed off; the top is not (routing, drc, lvs), and both clock reports fail.

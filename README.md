@@ -8,73 +8,64 @@ in one of four hardened scorer partitions, and sends one 64-bit trigger object (
 It is built in ASAP7 at 1.0625 GHz (941 ps). The top is on VDD_AO and the four partitions on a
 switched VDD_SC.
 
-![Top level after its ECO route: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels, the channel between the upper partitions kept free of cells; no top wire crosses a partition except north to south on M7 (r37, 12_eco at commit 183855c: the wires of the first ECO's sixteen router iterations, r33 ECO at commit e9ab33c, with 422 router markers, the 78 nets that the second ECO routed again among them, the 21 and 6 that the third and fourth rounds routed again, and the 120 and 13 of the fifth and sixth, the scan stages)](doc/figures/efex_top_route.png)
+![Top level of release 1.0: the bank spine across the middle, two partitions above (MX) and two below (R0), logic in 12 um channels, the channel between the upper partitions kept free of cells; no top wire crosses a partition except north to south on M7 (release run, 12_eco in the clean clone: the stages of commits cfc9f1f and b7dfa4e, picture written by the stage; the first ECO's route with 283 router markers, and the nets that the second to sixth ECOs routed again among held wires)](doc/figures/efex_top_route.png)
 
-**The partition `efex_scorer` is signed off (SIGNOFF PASS, 29 checks) on its fourth-pass layout
-(r23 with its rerouting ECO), again at commit `d346062` after the top RTL that its bench reads
-changed, and once more from a clean checkout of commit `cfc9f1f` with an empty build folder
-(r38), where every stage gave the same netlists, DEF and views byte for byte. The top `efex_top` is not signed off**: its sign-off on its final database, the sixth ECO
-(run r37b, commit `183855c`), passes 26 checks, `slack`, `clocks` and `electrical` among them,
-so every timing, clock and slew item is met in every mode and corner; routing, drc and lvs stay
-open, from the first ECO's route at the channel mouth below the spine and the held-wire rounds'
-corner spacings. See the open items below.
+**Release 1.0 is the release run (records `r38_clock_report` and `r40_release`, runs r38, r40
+and r41): one `make -j2 signoff` from a clean checkout with an empty build folder, run in parts
+in one clone whose build folder was kept, at commits `cfc9f1f`, `b7dfa4e` and `1a84eb3`. The
+partition `efex_scorer` is signed off: SIGNOFF PASS (28 checks; `lock` cannot be compared in the
+clone, and passes in the main checkout's runs and in CI). The top `efex_top` is not signed
+off**: its sign-off on the release's final database (run r41, commit `1a84eb3`) is SIGNOFF OPEN
+with 26 checks passed, `slack`, `clocks` and `electrical` among them, so every timing, clock and
+slew item is met in every mode and corner; routing (370 rule markers), drc (78) and lvs (26
+shorts) stay open, from the first ECO's route at the mouth of the channel below the spine and
+the held-wire rounds' corner spacings. Of the project's own scripts on the release, the clock
+report fails at both levels and the rest pass. See the open items below.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in `runs/README.rst`). The
-top's final database is the sixth ECO (`12_eco`, record `r37_tenth_pass`, commit `183855c`),
-which adds one more scan stage and two hold cells for flat timing, on the fifth (`11_eco`,
-commit `9bf50b1`), which puts a stage flop near the mean clock arrival on eleven chains at their
-scan ports, on the fourth round (`10_eco`, record `r36_ninth_pass`, commit
-`56b5342`), which mends the one slew net that the third left, on the third (`9_eco`, commit
-`f7aac14`), which judges the port budgets as sign-off counts them, swaps 152 cells' flavours,
-moves one flop off a trunk net of the clock tree, adds six split buffers and routes its 21
-changed nets with every other wire held, on the second ECO (`8_eco`, record `r35_eighth_pass`, commit `596ad1e`),
-which swaps 544 cells' flavours, takes off 78 hold buffers and routes their 78 merged nets with
-every other wire held, on the first ECO (`7_eco`, record
-`r34_seventh_pass`) of the sixth pass's finish stage (r33, record `r32_sixth_pass`: r31's placement and clock tree from commit `d346062`, RTL of
-`3695140`, rerouted with the guide mender of `b1ad545`). The ECO ran from commit `e9ab33c`; the flow's
-changes after it leave r33's stages as they ran (the guide mender's fix of `68ad4fc` gives r33's
-guides again byte for byte), but not the ECO's own: run again from a clean checkout, the mender
-gives the ECO's route one more M5 guide, and that route ends with 283 router markers instead of
-422 (release run, record `r40_release`). The second
-ECO ran from the main checkout at commit `596ad1e`, the third at `f7aac14`, the fourth at
-`56b5342`, the fifth at `9bf50b1`, and the sixth at `183855c`, where its whole sign-off ran
-(run r37b, 33 minutes); the fifth's commit adds a hook to the repairs that the earlier rounds
-share, which they leave unset, and content stamps to every ECO stage. The partition
-is the fourth pass's (r23, record `r23_fourth_pass`). The memories have a typical-only timing
-view, so every timing figure that crosses them is an estimate.
+final databases are the release run's, in the clean clone: the partition's rerouting ECO
+(`8_eco`), equal byte for byte to the fourth pass's (r23, record `r23_fourth_pass`), and the
+top's sixth ECO (`12_eco`). The top's stages are those of the main build's chain (finish stage
+r33, record `r32_sixth_pass`; first ECO, record `r34_seventh_pass`; second to sixth ECO, records
+`r35_eighth_pass` to `r37_tenth_pass`), and its finish stage equals r33's byte for byte; but its
+first ECO routed from one more mended guide than the main build's had (the guide mender's fix of
+`68ad4fc` came after that ECO ran), ended with 283 router markers instead of 422, and so every
+later stage of the release is a database of its own (record `r40_release`). Rows marked *main
+build* come from the main build's chain (sign-off run r37b, commit `183855c`), where the release
+ran no such figure. The memories have a typical-only timing view, so every timing figure that
+crosses them is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| seed interval, sustained workload | at most 9.0 cycles | 8.01 cycles | bench `workload` (b05), commit `e0f1285`; top bench passes again at `3695140` |
-| last window tower to TOB, no contention | at most 100 cycles | 79 cycles | bench `latency`, commit `e0f1285` |
+| seed interval, sustained workload | at most 9.0 cycles | 8.01 cycles | bench `workload` (b05), commit `e0f1285`; top bench passes again in r41 (sign-off `bench`) |
+| last window tower to TOB, no contention | at most 100 cycles | 79 cycles | bench `latency`, commit `e0f1285`; again in r41 |
 | partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size` |
-| partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23, 8_eco |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift`; again from a clean checkout (28 checks, `lock` not applicable there) | r23, 8_eco, commit `d346062`; r38 clean rebuild, commit `cfc9f1f` |
+| partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco; the same in r41 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in `func`, `iso` and `shift` (`lock` not applicable in the clone; 29 with `lock` in the main checkout) | r41, commit `1a84eb3`; r23 8_eco at commit `d346062` |
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
-| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps) | `make clock-report` r38 on r23's 8_eco |
-| partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs | `make handoff-check`, r23 8_eco |
-| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +0.9 ps at SS, hold +5.2 ps at FF in `func`, as sign-off) | `make handoff-check`, r37 12_eco, commit `bd1c5d1` |
-| top flops (own logic, synthesized) | | 14,431 | r31 (= r33) |
-| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33) |
-| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33) |
-| top global route | 0 overflow | 25,204; after the mender no net has a guide on M1 to M6 over a partition (58 at r31) | r33 |
-| top routing | 0 markers | 422 router markers after sixteen iterations of the first ECO's route (1,073 at the finish stage), 373 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 503 rule markers, 78 of them corner spacings at the nets that the second to sixth ECOs routed again among held wires | r33 ECO and r37 12_eco, sign-off `routing` (r37b) |
-| top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +0.94 ps at SS, scan outputs +15.6 ps (`scan_out[37]`; `scan_out[39]` was -26.0 ps at r36c), hold +5.15 ps at FF (-114.8 ps on 135 setup endpoints on the first ECO); flat timing (own script) setup +0.94 ps and hold +4.37 ps | r37 12_eco, sign-off `slack` (r37b), `make flat-timing` |
-| top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -112.6 ps (TNS -1.59 ns, -11.38 at the finish stage) and -3.3 ps (TNS -6.8 ps) | r33 ECO, `7_eco`, 4 h 3 min |
-| top second ECO (flavours, hold buffers off) | 0 ps | 544 cells swapped and 78 hold buffers off, their merged nets routed among held wires with no router marker: setup -46.6 ps (TNS -0.07 ns), hold -8.8 ps in its own session after extraction; two forms with added buffers read -214.5 and -197.9 ps | r35, `8_eco`, 7 min 56 s |
-| top third ECO (sign-off's port budgets, mends) | 0 ps | port budgets read as sign-off counts them (+19.1 ps at SS, +18.6 ps at FF against the flow's), 30 cells of 28 input paths to SLVT, 118 cells one flavour slower on hold paths, one flop off a trunk net, 4 SLVT drivers and 6 split buffers on slew nets; 21 nets routed among held wires, no router marker after the second route; a fourth round, the same stage on its result, mends the one slew net that its second route lengthened | r36, `9_eco` 26 min 36 s, `10_eco` 18 min 32 s |
-| top fifth and sixth ECOs (scan stages, hold cells) | 0 ps | a stage flop near the mean clock arrival on 12 chains at their scan ports (`scan_in[0..7]`, `[20]` with HB4xp67 hold cells; `scan_out[38..40]`) and two BUFx2 to HB2xp67 swaps on partition paths; 120 and 13 nets routed among held wires with no router marker; a rule check of the rerouted nets counts 49 and 2 corner-spacing and end-of-line markers that the held route's router does not see | r37, `11_eco` 21 min, `12_eco` 12 min |
-| top slew at SS | 0.32 ns | no pin over (37 at r35f, 124 at the finish stage) | r37 12_eco, sign-off `electrical` (r37b) |
-| top clock skew (own script) | 47.1 ps | 215.2 ps (north strip's sum registers; 323.5 ps at r37 without the partitions' internal latency); 129.8 ps on the bare tree rebalanced as a trial (192.8 ps before), not in the flow | `make clock-report` r38 on 12_eco; r39 trial on r33's bare tree |
-| top port-register skew | 47.1 ps | 45.6 ps at SS, 0 of 910 port registers over (66.5 ps, 8 of 907 at r36c; 91.5 ps at the finish stage); the clock slew limit is met (36.0 ps at TT) | r37 12_eco, sign-off `clocks` (r37b) |
-| top LVS | clean | 25 shorts (88 at the finish stage) | r37 12_eco, sign-off `lvs` (r37b) |
-| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r37 12_eco, sign-off `ir` (r37b) and `make ir-budget`; pictures in `doc/figures` |
-| top deck (DRC) | no class beyond a stock block's | 71 markers in 6 rules on the deck's sampled windows: the first ECO's 19 in 4 (107 in 11 at the finish stage), most at the channel mouth below the spine, and 52 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again | r37 12_eco, sign-off `drc` (r37b) |
-| top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `lock`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir` and `gatesim` among them; routing, drc and lvs are open; the run recorded the top's figures in `runs/signoff.csv` | r37b, commit `183855c` |
-| SLVT share | at most 32% | partition 1.22%, top 3.92% | r23 8_eco, r37 12_eco, `make slvt-share` |
-| RTL coverage (top bench) | 90% lines and branches | passes | sign-off `coverage`, commit `3695140`; again in r37b |
+| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps) | `make clock-report`, r41 |
+| partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41 (views from r40, equal to r23's but for dates and the order of two derate lines) |
+| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41 |
+| top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release) |
+| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33 and the release) |
+| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33 and the release) |
+| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe) | r33; r42 probe `make global-route-probe` |
+| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers) | r40 7_eco; r41 sign-off `routing` |
+| top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing` |
+| top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min |
+| top second to fourth ECOs (flavours, hold buffers off, sign-off's port budgets, mends) | 0 ps | *main build*: 544 cells swapped and 78 hold buffers off (second), port budgets read as sign-off counts them (+19.1 ps at SS against the flow's), SLVT on 28 input paths, slower flavours on hold paths, one flop off a trunk net, slew drivers and six split buffers (third and fourth); their nets routed among held wires with no router marker. The release's own sessions: setup -45.0 ps, hold -8.2 ps after each of them (main build -46.6 and -8.7 ps) | r35 and r36; r40 `8_eco` to `10_eco` |
+| top fifth and sixth ECOs (scan stages, hold cells) | 0 ps | a stage flop near the mean clock arrival on the chains that failed at their scan ports, and hold cells on partition paths; release: 123 and 21 nets routed among held wires with no router marker, setup 0.0 ps and hold +4.0 ps in the sixth's own session | r37; r40 `11_eco` and `12_eco` |
+| top slew at SS | 0.32 ns | no pin over (worst 0.300 ns at SS; 124 pins over at the finish stage) | r41 sign-off `electrical` |
+| top clock skew (own script) | 47.1 ps | 214.8 ps (the north end of the west strip's sum registers, flops 431.9 to 634.7 ps at SS); 129.8 ps on the bare tree rebalanced as a trial (192.8 ps before), not in the flow | `make clock-report`, r41; r39 trial on r33's bare tree |
+| top port-register skew | 47.1 ps | 45.0 ps at SS, 0 of 910 port registers over (91.5 ps at the finish stage); the clock slew limit is met (34.2 ps at TT) | r41 sign-off `clocks` |
+| top LVS | clean | 26 shorts, VDD_SC to VSS among them (88 at the finish stage; main build 25) | r41 sign-off `lvs` |
+| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r41 sign-off `ir` and `make ir-budget`; pictures in `doc/figures` |
+| top deck (DRC) | no class beyond a stock block's | 78 markers in 7 rules on the deck's sampled windows: 62 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again, and 16 of the first ECO's route (M4 spacing 6 and 4, M4 width 4, one V4 spacing, one M7 bend), most at the channel mouth below the spine (main build 71) | r41 sign-off `drc` |
+| top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir`, `gatesim` and `record` among them; routing, drc and lvs are open; `lock` is not applicable in the clone and passes in the main checkout (r37b) and in CI | r41, commit `1a84eb3` |
+| SLVT share | at most 32% | partition 1.22%, top 3.90% | `make slvt-share`, r41 |
+| RTL coverage (top bench) | 90% lines and branches | passes (99.0% lines, 98.6% branches) | sign-off `coverage`, r41 |
 
 ## Closed and open
 
@@ -136,16 +127,18 @@ Closed:
   check of its own (`flow/scripts/eco_held_check.tcl`), which finds the corner spacings that the
   held route's router does not see; on 10_eco it found the 35 of r36c. Every ECO stage is now
   redone on a change of its inputs' content, not their dates.
-* Sign-off passes 26 checks at the top (r37b), `slack`, `clocks`, `electrical`, `lock`, `rtl`,
-  `macros`, `ir`, `gatesim`, `equiv`, `goals` and `levels` among them, with the project's scan
-  shift through all 41 chains (22,491 flops with the stages), both four-state simulations and
-  the isolation case, flat timing of both netlists (setup +0.94 ps, hold +4.37 ps), the IR
-  budget (worst sum 1.95%) and the SLVT share on the final database. The run recorded the top's
-  figures in `runs/signoff.csv`.
-* The hand-off views of both levels are built from their final databases (`make handoff`,
-  commit `bd1c5d1`, 23 minutes): OpenSTA on each level's hand-off netlist, SPEF and SDC gives
-  sign-off's worst setup and hold slack in all 36 mode and corner pairs (the top's from 12_eco,
-  run r37b).
+* Sign-off passes 26 checks at the top, in the main build (r37b: `lock` among them) and on the
+  release (r41: `record` in place of `lock`, which the clone cannot compare): `slack`, `clocks`,
+  `electrical`, `rtl`, `macros`, `ir`, `gatesim`, `equiv`, `goals` and `levels` among them. On
+  the release's databases the project's scan shift runs through all 41 chains (22,492 flops
+  with the stages), both four-state simulations and the isolation case pass, flat timing of
+  both netlists gives setup +4.66 ps and hold +0.87 ps, the IR budget's worst sum is 1.95%, and
+  the SLVT share 3.90% (r41).
+* The hand-off views of both levels are built from the release's final databases (`make
+  handoff`, r41, commit `1a84eb3`, 22 minutes for the top's views): OpenSTA on each level's
+  hand-off netlist, SPEF and SDC gives sign-off's worst setup and hold slack in all 36 mode and
+  corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
+  netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO and the scan shift's
   stage lists) passed on a clean clone of commit `bd1c5d1` with an empty HOME, in 10 min 33 s
   (and before on `bd0d8b6`, `7b064bc`, `68ad4fc` and `42b6557`).
@@ -153,22 +146,30 @@ Closed:
 Open:
 
 * **The top is not signed off.** Ten passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
-  have missed routing, drc and lvs, each with its record in `runs/`; since r37b every other
-  sign-off check passes. `signoff/pending` lists every miss with its figure and cause.
-* Routing: 373 of the first ECO's 422 markers lie in the 20 um square where the channel between
-  the lower partitions meets the spine, along the partitions' inner edges just north of their
-  north edges, and give the 25 LVS shorts. Three quarters of the formatter's queue cells sit in
-  the south strip, so that their inputs run down that channel; neither a placement region, nor
-  moving the cells into a box after global placement, nor freeing the TOB registers moved them
-  (r34). The band beside the spine has to make room for them, which asks for a new placement and
-  route of the top.
+  and the release run have missed routing, drc and lvs, each with its record in `runs/`; since
+  r37b every other sign-off check passes. `signoff/pending` lists every miss with its figure and
+  cause.
+* Routing: 258 of the release's first ECO's 283 router markers (373 of 422 in the main build)
+  lie in the 20 um square where the channel between the lower partitions meets the spine, along
+  the partitions' inner edges just north of their north edges, and give the 26 LVS shorts.
+  Three quarters of the formatter's queue cells sit in the south strip, so that their inputs run
+  down that channel; neither a placement region, nor moving the cells into a box after global
+  placement, nor freeing the TOB registers moved them (r34). A global route probe (r42) shows
+  what that square sits in: outside the partitions, the global router's overflow (6,122) is
+  all in the spine band and horizontal, most of it where the two middle bank columns meet the
+  channels, since only M6 runs east to west over the banks (the design review's finding on
+  tracks over the banks); 500 to 740 nets cross each bank column there. With M8 open to signals
+  the total falls from 25,204 to 731, but the requirements keep M8 and M9 for power, so that
+  form is a measure only. What is left is fewer east-west nets across the middle of the spine,
+  or more room for them, which asks for a new placement and route of the top.
 * The held routes' router does not check the corner-to-corner rule between its new wires and
-  the held ones: 78 such routing markers (52 in the deck) came from the held-wire rounds. Freeing
-  the nets at them and routing again only moved them (49 to 78, with three new shorts, r37).
+  the held ones: 86 such routing markers (62 in the deck) came from the release's held-wire
+  rounds (78 and 52 in the main build). Freeing the nets at them and routing again only moved
+  them (49 to 78, with three new shorts, r37).
 * Slew into the partitions: the scan enable and test mode nets reach the partitions' pins at up
   to 844 ps in the flow's timing, which sign-off's check does not list; a split of them could
   not be routed at the channel mouth (r36).
-* The project's clock report gives 215.2 ps of skew at the top and 165.2 ps in the partition,
+* The project's clock report gives 214.8 ps of skew at the top (r41; 215.2 ps in the main build) and 165.2 ps in the partition,
   against 47.1 ps; sign-off's clock checks pass at both levels. At the top, the sum registers
   at the north end of the west strip hang on one long branch from the spine and arrive up to
   175 ps after the mean. A trial on the bare tree (record `r39_clock_rebalance`, `make
@@ -185,19 +186,15 @@ Open:
   GDS, netlist, SPEF and LEF cut off in the middle, and in its unit test on every cut of small
   cases). It checks completeness, not content, and a SPEF cut off just after one net's end reads
   as whole, since the format has no closing record.
-* Release 1.0 is not made. The release run (`make -j2 signoff` from a clean checkout, records
-  `r38_clock_report` and `r40_release`) runs in parts in one clone whose build folder is kept:
-  from commit `cfc9f1f` the partition to its SIGNOFF PASS and the top to its finish stage, each
-  stage equal byte for byte to the main build's; then from `b7dfa4e` the partition's sign-off
-  again (SIGNOFF PASS) and the top's six ECO stages. Its first ECO routes from one more guide
-  than the main build's first ECO had, since the guide mender's fix of `68ad4fc` came after that
-  ECO ran, and ends with 283 router markers instead of 422; its sixth ECO (12_eco) meets setup
-  and hold in its own session (0.0 ps at SS, +4.0 ps at FF). So the release's top is another
-  database than the one that the figures above come from. Its sign-off (run r40, in the clone,
-  again by its own command after the disk filled during the first attempt) is SIGNOFF OPEN with
-  26 checks passed, as r37b: routing 370 rule markers, drc 78, lvs 26 shorts; setup +2.13 ps,
-  hold +4.00 ps. The own scripts and the top's hand-off check did not run on the release's
-  databases.
+* Release 1.0 ran in parts, not as one uninterrupted `make -j2 signoff`: from commit `cfc9f1f`
+  the partition to its SIGNOFF PASS and the top to its finish stage (r38), from `b7dfa4e` the
+  top's six ECO stages and the first sign-offs (r40), and from `1a84eb3` both sign-offs, the own
+  scripts and the hand-off (r41). In the third part make wanted to run the top's finish stage
+  again for reasons that its debug output gives as unknown, with every input stamp unchanged; it
+  ran with that stage's three files declared old (`make -o`), and why make took them as out of
+  date was not found. A watcher of the run stopped the first pass of the own scripts on a false
+  match, and they ran again in full (record `r40_release`). The top's figures in this README come
+  from the release's databases, which differ from the main build's from the first ECO on.
 
 ## Using the repository
 
@@ -208,7 +205,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the unit tests of the reference model, the guide mender, the held-wire ECO and the scan shift's stage lists, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: the unit tests of the reference model, the guide mender, the held-wire ECO, the scan shift's stage lists and the hand-off views' read-back, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
@@ -218,6 +215,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make top-eco-mend-again` | the same repairs once more on the third ECO's database (`10_eco`, 19 minutes) |
 | `make top-eco-scan-stages` | the top's fifth ECO: a stage flop near the mean clock arrival on each chain that fails at its scan port, the changed nets routed with every other wire held, and a rule check of the rerouted nets (`11_eco`, 21 minutes) |
 | `make top-eco-flat-margins` | the sixth: scan stages where a scan port has under 15 ps of setup, and hold cells on partition paths under 5 ps of hold (`12_eco`, 12 minutes), the top's final database |
+| `make global-route-probe` | a probe, not a stage: the top's first global route from its tree stage as the route stage runs it, with the partitions' M2 to M6 capacity taken away, and with M8 open to signals, each congestion report summed by floorplan region, in `build/trials` (about 40 minutes) |
 | `make clock-rebalance-trial` | a trial, not a stage: the top's bare clock tree with its late leaf groups hung from earlier tree nets, then the tree stage's repairs on it, in `build/trials` (about 35 minutes) |
 | `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
