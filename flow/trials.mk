@@ -42,3 +42,18 @@ global-route-probe: $(BUILD)/efex_top/5_cts.odb
 	  $(PYTHON) flow/trials/bank_crossings.py $(BUILD)/efex_top/4_place.def \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef fakeram_256x128 $$dir/probe.guide || exit 1; \
 	done
+
+# The nets whose guides cross the two middle memory columns in the probe's first form, traced
+# to the registers at both ends and summed by unit (flow/trials/middle_traffic.tcl and .py, r42).
+.PHONY: middle-traffic-probe
+middle-traffic-probe: $(BUILD)/efex_top/5_cts.odb
+	@test -f $(TRIAL_DIR)/global_route_probe/flow/probe.guide || { echo "middle-traffic-probe: run make global-route-probe first"; exit 1; }
+	$(PYTHON) flow/trials/bank_crossings.py $(BUILD)/efex_top/4_place.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef fakeram_256x128 \
+	  $(TRIAL_DIR)/global_route_probe/flow/probe.guide $(TRIAL_DIR)/global_route_probe/middle_nets.txt 3,4
+	LEVEL=efex_top SIGNOFF_MODE=flow SDC_FILE=$(SDC_efex_top) FLOW_THREADS=4 OUT_DIR=$(abspath $(TRIAL_DIR))/global_route_probe \
+	  CTS_ODB=$(abspath $<) NETS=$(abspath $(TRIAL_DIR))/global_route_probe/middle_nets.txt \
+	  TRACE_OUT=$(abspath $(TRIAL_DIR))/global_route_probe/middle_trace.txt \
+	  $(OPENROAD) flow/trials/middle_traffic.tcl > $(TRIAL_DIR)/global_route_probe/middle_traffic.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/global_route_probe/middle_traffic.log; exit 1; }
+	$(PYTHON) flow/trials/middle_traffic.py $(TRIAL_DIR)/global_route_probe/middle_trace.txt

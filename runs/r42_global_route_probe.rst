@@ -100,11 +100,46 @@ Reading
   below the middle of the spine is where the lower channel's north-south traffic enters that
   band.
 
+Traffic across the middle of the spine
+--------------------------------------
+
+``make middle-traffic-probe`` takes the 893 nets whose guides cross the two middle bank columns
+in the first form (``bank_crossings.py`` with the columns 3 and 4, counted from the west) and
+traces each in OpenSTA on the tree stage to the registers at the start of its driver's fan-in
+and at the end of its loads' fan-out (``flow/trials/middle_traffic.tcl``), then sums them by
+unit (``flow/trials/middle_traffic.py``, which fails on an empty or unreadable trace, seen on
+both). A net counts once for each unit at either end::
+
+    893 nets
+    units at the start of their fan-in: u_ingest.g_bank[k] 405, bank[k] 237, u_ingest 235,
+      u_control 26, u_formatter.queue[k] 19, u_gather.engine[k] 9, port scan_in 5, port clk 4
+    units at the end of their fan-out: u_ingest.g_bank[k] 514, bank[k] 491, u_gather.engine[k] 235,
+      u_ingest.u_halo_tx 161, u_ingest 26, u_formatter.queue[k] 22, port wt_data_q 22, u_ingest.u_sums 22
+
+Read with the placement (``4_place.def``, the registers' mean and extreme x):
+
+* The write path. The link registers (``u_ingest``) and the write queues (``u_ingest.g_bank[k].
+  u_queue``) feed the banks, and the queues of lanes 0 to 3 are spread over the whole width of
+  the spine (x from about 4 to 218 um), so that each lane's words cross the middle on their way
+  from the link ports to the banks that a tower row maps to (``g_bank[0]`` writes banks 2 and 6,
+  in the third and fourth columns). The design review's fix, each lane to its own bank pair,
+  was planned against exactly this.
+* The read path. Each bank's read word goes to all four gather engines (``bank[7] -> engine[0]
+  + ... + engine[3]``), and the engines sit across the spine: engines 1 to 3 in the spine band
+  (mean x 178, 84 and 141 um), and engine 0 in the lower channel below the middle of the spine
+  (mean x 110 um, y 95 um, 428 registers), so the read words of all eight banks for engine 0
+  run into the channel mouth where the detailed router's markers are.
+* The halo transmitter (1,036 registers at the east edge, x 209 to 218 um) ends 161 of the
+  nets: towers from the western banks cross the whole spine to reach it. The design review had
+  it select its towers at the west end.
+
 What follows for the top
 ------------------------
 
 M8 is the requirements' power layer, so the flow does not use it. Within M1 to M7 the
-remaining ways are fewer east-west nets across the middle of the spine (the units that sit
-beside the middle bank columns and talk across them), or more room for them beside the banks;
-either asks for a new placement and route of the top, and the whole ECO chain after it. This
-probe ran no detailed route and changed no stage.
+remaining ways are fewer east-west nets across the middle of the spine: gather engine 0 placed
+in the spine band and not in the lower channel, the write queues kept beside the banks that
+their lanes write, and the halo transmitter's selection at the banks; the first is a
+placement change, the others are the design review's architecture fixes. Each asks for a new
+placement and route of the top and the whole ECO chain after it (about nine hours of runs),
+which did not fit in this session. This probe ran no detailed route and changed no stage.

@@ -4,8 +4,9 @@
 Reads the memories' places from a DEF of the top (components whose master is given) and their
 size from the macro's LEF, then the guides: a net crosses a column when one of its guides on a
 horizontal layer (M2, M4, M6, M8) spans the column's full width within its height. Prints each
-column with its count and the guides' layers. Fails when it finds no memory or no guide, since
-then it read nothing.
+column with its count and the guides' layers; with NETS_OUT and COLUMNS (numbers counted from
+the west, such as 3,4), writes the names of the nets that cross any of those columns. Fails
+when it finds no memory or no guide, since then it read nothing.
 """
 import collections
 import re
@@ -33,7 +34,7 @@ def memory_boxes(def_file, master, size):
     return sorted(boxes)
 
 
-def main(def_file, lef, master, guide):
+def main(def_file, lef, master, guide, nets_out=None, wanted=None):
     boxes = memory_boxes(def_file, master, macro_size(lef, master))
     if not boxes:
         print(f'bank-crossings: FAIL no {master} in {def_file}')
@@ -68,11 +69,19 @@ def main(def_file, lef, master, guide):
     for column in columns:
         split = ', '.join(f'{layer} {count}' for layer, count in sorted(layers[column].items()))
         print(f'  column x {column[0]:6.1f} to {column[1]:6.1f} um: {len(crossing[column]):4d} nets ({split})')
+    if nets_out:
+        chosen = set()
+        for index in wanted:
+            chosen |= crossing[columns[index]]
+        with open(nets_out, 'w') as handle:
+            handle.write(''.join(f'{name}\n' for name in sorted(chosen)))
+        print(f'{len(chosen)} nets crossing columns {",".join(str(i) for i in wanted)} written to {nets_out}')
     return 0
 
 
 if __name__ == '__main__':
-    if len(sys.argv) != 5:
-        print('usage: bank_crossings.py DEF MACRO_LEF MASTER GUIDES')
+    if len(sys.argv) not in (5, 7):
+        print('usage: bank_crossings.py DEF MACRO_LEF MASTER GUIDES [NETS_OUT COLUMNS]')
         sys.exit(1)
-    sys.exit(main(*sys.argv[1:]))
+    extra = sys.argv[5:]
+    sys.exit(main(*sys.argv[1:5], *(extra[:1] + [[int(i) for i in extra[1].split(',')]] if extra else [])))

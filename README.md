@@ -158,10 +158,14 @@ Open:
   what that square sits in: outside the partitions, the global router's overflow (6,122) is
   all in the spine band and horizontal, most of it where the two middle bank columns meet the
   channels, since only M6 runs east to west over the banks (the design review's finding on
-  tracks over the banks); 500 to 740 nets cross each bank column there. With M8 open to signals
+  tracks over the banks); 328 to 741 nets cross each bank column there. With M8 open to signals
   the total falls from 25,204 to 731, but the requirements keep M8 and M9 for power, so that
-  form is a measure only. What is left is fewer east-west nets across the middle of the spine,
-  or more room for them, which asks for a new placement and route of the top.
+  form is a measure only. Traced to their registers, the 893 nets across the two middle columns
+  are the link lanes' writes from queues spread over the whole spine, every bank's read word to
+  all four gather engines (engine 0 sits in the lower channel itself, so all eight banks' words
+  for it run into the mouth), and the halo transmitter at the east edge. What is left is fewer
+  east-west nets across the middle (engine 0 into the spine band, the queues beside their banks,
+  the halo selection at the banks), which asks for a new placement and route of the top.
 * The held routes' router does not check the corner-to-corner rule between its new wires and
   the held ones: 86 such routing markers (62 in the deck) came from the release's held-wire
   rounds (78 and 52 in the main build). Freeing the nets at them and routing again only moved
@@ -216,6 +220,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make top-eco-scan-stages` | the top's fifth ECO: a stage flop near the mean clock arrival on each chain that fails at its scan port, the changed nets routed with every other wire held, and a rule check of the rerouted nets (`11_eco`, 21 minutes) |
 | `make top-eco-flat-margins` | the sixth: scan stages where a scan port has under 15 ps of setup, and hold cells on partition paths under 5 ps of hold (`12_eco`, 12 minutes), the top's final database |
 | `make global-route-probe` | a probe, not a stage: the top's first global route from its tree stage as the route stage runs it, with the partitions' M2 to M6 capacity taken away, and with M8 open to signals, each congestion report summed by floorplan region, in `build/trials` (about 40 minutes) |
+| `make middle-traffic-probe` | after the global route probe: the nets across the two middle bank columns traced to the registers at both ends and summed by unit (a few minutes) |
 | `make clock-rebalance-trial` | a trial, not a stage: the top's bare clock tree with its late leaf groups hung from earlier tree nets, then the tree stage's repairs on it, in `build/trials` (about 35 minutes) |
 | `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
