@@ -57,3 +57,30 @@ middle-traffic-probe: $(BUILD)/efex_top/5_cts.odb
 	  $(OPENROAD) flow/trials/middle_traffic.tcl > $(TRIAL_DIR)/global_route_probe/middle_traffic.log 2>&1 \
 	  || { tail -20 $(TRIAL_DIR)/global_route_probe/middle_traffic.log; exit 1; }
 	$(PYTHON) flow/trials/middle_traffic.py $(TRIAL_DIR)/global_route_probe/middle_trace.txt
+
+# The top placed and its clock tree built with the channel between the lower partitions kept
+# free of cells (flow/trials/lower_channel_free.tcl), then the global route probe's first form
+# on it, summed by region (r43). Placement and tree run as the flow's stages, in their own
+# folder, at four threads.
+# KEEPOUT_SOUTH=60 keeps only the channel's part north of y = 60 um free (r43, second form).
+KEEPOUT_SOUTH ?=
+LOWER_FREE_DIR := $(TRIAL_DIR)/lower_channel_free$(if $(KEEPOUT_SOUTH),_from_$(KEEPOUT_SOUTH))
+.PHONY: lower-channel-free-trial
+lower-channel-free-trial: $(BUILD)/efex_top/3_pdn.odb
+	@mkdir -p $(LOWER_FREE_DIR)/probe
+	LEVEL=efex_top SDC_FILE=$(SDC_efex_top) FLOW_THREADS=4 OUT_DIR=$(abspath $(LOWER_FREE_DIR)) PDN_ODB=$(abspath $<) KEEPOUT_SOUTH=$(KEEPOUT_SOUTH) \
+	  $(OPENROAD) flow/trials/lower_channel_free.tcl > $(LOWER_FREE_DIR)/keepout.log 2>&1 \
+	  || { tail -20 $(LOWER_FREE_DIR)/keepout.log; exit 1; }
+	LEVEL=efex_top SDC_FILE=$(SDC_efex_top) FLOW_THREADS=4 OUT_DIR=$(abspath $(LOWER_FREE_DIR)) \
+	  $(OPENROAD) flow/scripts/place.tcl > $(LOWER_FREE_DIR)/4_place.log 2>&1 \
+	  || { tail -20 $(LOWER_FREE_DIR)/4_place.log; exit 1; }
+	LEVEL=efex_top SDC_FILE=$(SDC_efex_top) FLOW_THREADS=4 OUT_DIR=$(abspath $(LOWER_FREE_DIR)) \
+	  $(OPENROAD) flow/scripts/cts.tcl > $(LOWER_FREE_DIR)/5_cts.log 2>&1 \
+	  || { tail -20 $(LOWER_FREE_DIR)/5_cts.log; exit 1; }
+	LEVEL=efex_top SIGNOFF_MODE=flow SDC_FILE=$(SDC_efex_top) FLOW_THREADS=4 OUT_DIR=$(abspath $(LOWER_FREE_DIR))/probe \
+	  CTS_ODB=$(abspath $(LOWER_FREE_DIR))/5_cts.odb PROBE_FORM=flow $(OPENROAD) flow/trials/global_route_probe.tcl \
+	  > $(LOWER_FREE_DIR)/probe/probe.log 2>&1 || { tail -20 $(LOWER_FREE_DIR)/probe/probe.log; exit 1; }
+	grep -A12 "Final congestion report" $(LOWER_FREE_DIR)/probe/probe.log
+	$(PYTHON) flow/trials/congestion_regions.py $(LOWER_FREE_DIR)/probe/congestion.rpt $(LOWER_FREE_DIR)/probe/probe.log
+	$(PYTHON) flow/trials/bank_crossings.py $(LOWER_FREE_DIR)/4_place.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef fakeram_256x128 $(LOWER_FREE_DIR)/probe/probe.guide

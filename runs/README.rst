@@ -94,6 +94,10 @@ r41  efex_top     own flat timing   +4.66        0           +0.87 FF  n/a      
 r42  efex_top     global rt probe   n/a          n/a         n/a       25,204    n/a     flow form          ``r42_global_route_probe``
 r42  efex_top     global rt probe   n/a          n/a         n/a       26,168    n/a     partitions off     ``r42_global_route_probe``
 r42  efex_top     global rt probe   n/a          n/a         n/a       731       n/a     M8 for signals     ``r42_global_route_probe``
+r43  efex_top     place (trial)     -357.3 flow  -8,794      n/a       n/a       n/a     DPL-0036, 39       ``r43_lower_channel_free`` (channel free)
+r43  efex_top     placement         -296.8 flow  -11,915     n/a       n/a       n/a     77,425             ``r43_lower_channel_free`` (north part)
+r43  efex_top     clock tree        -259.3 flow  -1,090      +9.8 FF   n/a       n/a     84,128             ``r43_lower_channel_free`` (north part)
+r43  efex_top     global rt probe   n/a          n/a         n/a       80,725    n/a     84,128             ``r43_lower_channel_free`` (north part)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -183,3 +187,6 @@ timing's worst setup and hold and the top's clock report; then the hand-off view
 r42's rows are a probe of the top's first global route from r33's tree stage, not carried into
 the flow: as the route stage, with the partitions' M2 to M6 capacity taken away, and with M8 open
 to signals, which the requirements keep for power (record ``r42_global_route_probe``).
+r43's rows are trials of the top's placement with the channel between the lower partitions kept
+free of cells, whole (stopped at legalization; WNS and TNS are the repairs' end) and its north
+part only, through the tree to the global route probe, not kept (record ``r43_lower_channel_free``).

@@ -139,9 +139,10 @@ Closed:
   hand-off netlist, SPEF and SDC gives sign-off's worst setup and hold slack in all 36 mode and
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
-* CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO and the scan shift's
-  stage lists) passed on a clean clone of commit `bd1c5d1` with an empty HOME, in 10 min 33 s
-  (and before on `bd0d8b6`, `7b064bc`, `68ad4fc` and `42b6557`).
+* CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's
+  stage lists and the hand-off views' read-back) passed on a clean clone of commit `e49d494`
+  with an empty HOME, in 7 min 54 s (and before on `1a84eb3`, `841e262`, `bd1c5d1` and
+  earlier commits).
 
 Open:
 
@@ -165,7 +166,11 @@ Open:
   all four gather engines (engine 0 sits in the lower channel itself, so all eight banks' words
   for it run into the mouth), and the halo transmitter at the east edge. What is left is fewer
   east-west nets across the middle (engine 0 into the spine band, the queues beside their banks,
-  the halo selection at the banks), which asks for a new placement and route of the top.
+  the halo selection at the banks), which asks for a new placement and route of the top. Keeping
+  the lower channel free of cells does not do it (r43): kept free whole, 39 cells found no legal
+  site; with only its north part kept free, engine 0 went into the spine band and the mouth's
+  global overflow fell from 398 to 96, but the displaced logic went to the south strip and its
+  wires over the partitions, and the total rose from 25,204 to 80,725.
 * The held routes' router does not check the corner-to-corner rule between its new wires and
   the held ones: 86 such routing markers (62 in the deck) came from the release's held-wire
   rounds (78 and 52 in the main build). Freeing the nets at them and routing again only moved
@@ -221,6 +226,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make top-eco-flat-margins` | the sixth: scan stages where a scan port has under 15 ps of setup, and hold cells on partition paths under 5 ps of hold (`12_eco`, 12 minutes), the top's final database |
 | `make global-route-probe` | a probe, not a stage: the top's first global route from its tree stage as the route stage runs it, with the partitions' M2 to M6 capacity taken away, and with M8 open to signals, each congestion report summed by floorplan region, in `build/trials` (about 40 minutes) |
 | `make middle-traffic-probe` | after the global route probe: the nets across the two middle bank columns traced to the registers at both ends and summed by unit (a few minutes) |
+| `make lower-channel-free-trial` | a trial, not a stage: the top placed with the channel between the lower partitions kept free of cells (`KEEPOUT_SOUTH=60`: only its north part), then its tree and the global route probe's first form, in `build/trials` (about 45 minutes) |
 | `make clock-rebalance-trial` | a trial, not a stage: the top's bare clock tree with its late leaf groups hung from earlier tree nets, then the tree stage's repairs on it, in `build/trials` (about 35 minutes) |
 | `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
