@@ -14,7 +14,7 @@ switched VDD_SC.
 and r41): one `make -j2 signoff` from a clean checkout with an empty build folder, run in parts
 in one clone whose build folder was kept, at commits `cfc9f1f`, `b7dfa4e` and `1a84eb3`. The
 partition `efex_scorer` is signed off: SIGNOFF PASS (28 checks; `lock` cannot be compared in the
-clone, and passes in the main checkout's runs and in CI). The top `efex_top` is not signed
+clone, and passed in the main checkout's sign-off runs, r23 and r37b). The top `efex_top` is not signed
 off**: its sign-off on the release's final database (run r41, commit `1a84eb3`) is SIGNOFF OPEN
 with 26 checks passed, `slack`, `clocks` and `electrical` among them, so every timing, clock and
 slew item is met in every mode and corner; routing (370 rule markers), drc (78) and lvs (26
@@ -63,7 +63,7 @@ crosses them is an estimate.
 | top LVS | clean | 26 shorts, VDD_SC to VSS among them (88 at the finish stage; main build 25) | r41 sign-off `lvs` |
 | top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r41 sign-off `ir` and `make ir-budget`; pictures in `doc/figures` |
 | top deck (DRC) | no class beyond a stock block's | 78 markers in 7 rules on the deck's sampled windows: 62 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again, and 16 of the first ECO's route (M4 spacing 6 and 4, M4 width 4, one V4 spacing, one M7 bend), most at the channel mouth below the spine (main build 71) | r41 sign-off `drc` |
-| top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir`, `gatesim` and `record` among them; routing, drc and lvs are open; `lock` is not applicable in the clone and passes in the main checkout (r37b) and in CI | r41, commit `1a84eb3` |
+| top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir`, `gatesim` and `record` among them; routing, drc and lvs are open; `lock` is not applicable in the clone and passed in the main checkout (r37b); a clone outside the working folder, as in CI, has no locked limits beside it to compare | r41, commit `1a84eb3` |
 | SLVT share | at most 32% | partition 1.22%, top 3.90% | `make slvt-share`, r41 |
 | RTL coverage (top bench) | 90% lines and branches | passes (99.0% lines, 98.6% branches) | sign-off `coverage`, r41 |
 
@@ -140,9 +140,9 @@ Closed:
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's
-  stage lists and the hand-off views' read-back) passed on a clean clone of commit `e49d494`
-  with an empty HOME, in 7 min 54 s (and before on `1a84eb3`, `841e262`, `bd1c5d1` and
-  earlier commits).
+  stage lists and the hand-off views' read-back) passed on a clean clone of commit `5ac77de`
+  with an empty HOME, in 9 min 23 s (the commit after it changes only this README), and before
+  on `e49d494`, `1a84eb3`, `841e262`, `bd1c5d1` and earlier commits.
 
 Open:
 
