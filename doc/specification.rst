@@ -671,7 +671,13 @@ partitions to a single repeater in the north strip (89.0, 314.8 um), 60.7 ps at 
 up to 175 ps after the mean. In the partition the
 flops arrive within 50.7 ps of each other (248.9 to 299.6 ps at SS, ``r23``), gated and ungated
 alike, and the report's worst pair (165.2 ps) is a flop and the clock pin of the clock gate whose
-enable it drives, which stands ahead of its gated subtree.
+enable it drives, which stands ahead of its gated subtree. A trial on the partition's tree stage
+(``r44``) shows how near this plan's gates can come. With each gate moved to the leaves of its
+subtree, so that a gate drives 4 to 12 registers, the measure falls from 170.4 to 85.1 ps with
+placement parasitics, for the same setup and hold after the tree stage's repairs. It stays over
+the limit for two reasons: a gate's clock pin leads its own registers by the gate's delay, 27 to
+36 ps at SS with the kit's largest gates, and the pairs into the gates add the registers' spread
+of about 50 ps. The next pass of the partition should take the gates at the leaves.
 
 A trial on the top's bare tree (``r39``) shows where the late flops come from and how far this
 plan can bring them in. The tree builder puts every branch point in the spine, so the leaves at

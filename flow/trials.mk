@@ -84,3 +84,55 @@ lower-channel-free-trial: $(BUILD)/efex_top/3_pdn.odb
 	$(PYTHON) flow/trials/congestion_regions.py $(LOWER_FREE_DIR)/probe/congestion.rpt $(LOWER_FREE_DIR)/probe/probe.log
 	$(PYTHON) flow/trials/bank_crossings.py $(LOWER_FREE_DIR)/4_place.def \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef fakeram_256x128 $(LOWER_FREE_DIR)/probe/probe.guide
+
+# The partition's clock gates moved (r44). CLOCK_GATE_FORM picks the form:
+#   leaves    each gate goes down to the leaf buffers of its subtree on the bare tree
+#             (flow/trials/clock_gate_leaves.tcl), with GATE_CELL for the gates' cell
+#             (default ICGx3 in the tree's flavour), then the tree stage's repairs
+#   level2    the same, one level higher: onto the buffers that drive the leaf buffers
+#   rebalance the leaves form, then its late leaf drivers (buffers and gates) hung earlier in
+#             the tree (flow/trials/clock_gate_rebalance.tcl), then the tree stage's repairs
+#   clusters  each gate split into copies for groups of at most 12 registers within 20 um on
+#             the placed partition (flow/trials/clock_gate_clusters.tcl), then the tree stage
+#   base      the flow's own tree stage, reported the same way
+# Each form ends with its tree reported as the trial reports it (GATE, FLOPS and the skew of
+# report_clock_skew at SS with placement parasitics). At four threads (two in r44 for the
+# ICGx4DC, ICGx8DC and level2 forms, which change nothing in their results' figures).
+CLOCK_GATE_FORM ?= leaves
+GATE_CELL ?=
+CLOCK_GATE_DIR := $(TRIAL_DIR)/clock_gates_$(CLOCK_GATE_FORM)$(if $(GATE_CELL),_$(GATE_CELL))
+CLOCK_GATE_ENV = LEVEL=efex_scorer SDC_FILE=$(SDC_efex_scorer) MAC_LANES=$(MAC_LANES) FLOW_THREADS=4
+.PHONY: clock-gate-trial
+clock-gate-trial: $(BUILD)/efex_scorer/5_cts.odb
+	@mkdir -p $(CLOCK_GATE_DIR)/report
+ifeq ($(CLOCK_GATE_FORM),clusters)
+	$(CLOCK_GATE_ENV) SIGNOFF_MODE=flow OUT_DIR=$(abspath $(CLOCK_GATE_DIR)) PLACE_ODB=$(abspath $(BUILD)/efex_scorer/4_place.odb) \
+	  $(OPENROAD) flow/trials/clock_gate_clusters.tcl > $(CLOCK_GATE_DIR)/clusters.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATE_DIR)/clusters.log; exit 1; }
+	$(CLOCK_GATE_ENV) SIGNOFF_MODE=flow OUT_DIR=$(abspath $(CLOCK_GATE_DIR)) \
+	  $(OPENROAD) flow/scripts/cts.tcl > $(CLOCK_GATE_DIR)/5_cts.log 2>&1 || { tail -20 $(CLOCK_GATE_DIR)/5_cts.log; exit 1; }
+else ifeq ($(CLOCK_GATE_FORM),base)
+	cp $(BUILD)/efex_scorer/5_cts.odb $(BUILD)/efex_scorer/5_cts.rpt $(CLOCK_GATE_DIR)/
+else
+	$(CLOCK_GATE_ENV) SIGNOFF_MODE=func OUT_DIR=$(abspath $(CLOCK_GATE_DIR)) TREE_ODB=$(abspath $(BUILD)/efex_scorer/5_cts_tree.odb) \
+	  OUT_ODB=$(abspath $(CLOCK_GATE_DIR))/5_cts_tree.odb $(if $(filter level2,$(CLOCK_GATE_FORM)),LEVELS=2) \
+	  $(if $(GATE_CELL),GATE_CELL=$(GATE_CELL)) $(OPENROAD) flow/trials/clock_gate_leaves.tcl > $(CLOCK_GATE_DIR)/gates.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATE_DIR)/gates.log; exit 1; }
+	grep -q "CLOCK GATE LEAVES DONE" $(CLOCK_GATE_DIR)/gates.log
+ifeq ($(CLOCK_GATE_FORM),rebalance)
+	mv $(CLOCK_GATE_DIR)/5_cts_tree.odb $(CLOCK_GATE_DIR)/5_cts_tree_leaves.odb
+	$(CLOCK_GATE_ENV) SIGNOFF_MODE=func OUT_DIR=$(abspath $(CLOCK_GATE_DIR)) TREE_ODB=$(abspath $(CLOCK_GATE_DIR))/5_cts_tree_leaves.odb \
+	  OUT_ODB=$(abspath $(CLOCK_GATE_DIR))/5_cts_tree.odb $(OPENROAD) flow/trials/clock_gate_rebalance.tcl > $(CLOCK_GATE_DIR)/rebalance.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATE_DIR)/rebalance.log; exit 1; }
+	grep -q "CLOCK GATE REBALANCE DONE" $(CLOCK_GATE_DIR)/rebalance.log
+	grep -E "^MOVE|^FLOPS|setup skew$$" $(CLOCK_GATE_DIR)/rebalance.log
+endif
+	$(CLOCK_GATE_ENV) OUT_DIR=$(abspath $(CLOCK_GATE_DIR)) \
+	  $(OPENROAD) flow/scripts/cts_repair.tcl > $(CLOCK_GATE_DIR)/repair.log 2>&1 || { tail -20 $(CLOCK_GATE_DIR)/repair.log; exit 1; }
+endif
+	$(CLOCK_GATE_ENV) SIGNOFF_MODE=func OUT_DIR=$(abspath $(CLOCK_GATE_DIR))/report TREE_ODB=$(abspath $(CLOCK_GATE_DIR))/5_cts.odb \
+	  REPORT_ONLY=1 $(OPENROAD) flow/trials/clock_gate_leaves.tcl > $(CLOCK_GATE_DIR)/report/report.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATE_DIR)/report/report.log; exit 1; }
+	grep -q "CLOCK GATE LEAVES DONE (report only)" $(CLOCK_GATE_DIR)/report/report.log
+	grep -E "^FLOPS|setup skew$$|^GATE" $(CLOCK_GATE_DIR)/report/report.log | head -40
+	cat $(CLOCK_GATE_DIR)/5_cts.rpt

@@ -98,6 +98,12 @@ r43  efex_top     place (trial)     -357.3 flow  -8,794      n/a       n/a      
 r43  efex_top     placement         -296.8 flow  -11,915     n/a       n/a       n/a     77,425             ``r43_lower_channel_free`` (north part)
 r43  efex_top     clock tree        -259.3 flow  -1,090      +9.8 FF   n/a       n/a     84,128             ``r43_lower_channel_free`` (north part)
 r43  efex_top     global rt probe   n/a          n/a         n/a       80,725    n/a     84,128             ``r43_lower_channel_free`` (north part)
+r44  efex_scorer  tree (trial)      -1.0 flow    -1.1        +14.9 FF  n/a       n/a     skew 170.4 ps      ``r44_clock_gate_trial`` (base)
+r44  efex_scorer  tree (trial)      +0.4 flow    0.0         +14.7 FF  n/a       n/a     skew 90.3 ps       ``r44_clock_gate_trial`` (leaves)
+r44  efex_scorer  tree (trial)      -0.2 flow    -0.2        +15.0 FF  n/a       n/a     skew 85.1 ps       ``r44_clock_gate_trial`` (ICGx4DC)
+r44  efex_scorer  tree (trial)      0.0 flow     0.0         +14.7 FF  n/a       n/a     skew 115.6 ps      ``r44_clock_gate_trial`` (level2)
+r44  efex_scorer  tree (trial)      0.0 flow     0.0         +14.7 FF  n/a       n/a     skew 103.4 ps      ``r44_clock_gate_trial`` (rebalance)
+r44  efex_scorer  tree (trial)      -1.4 flow    -3.4        +14.4 FF  n/a       n/a     skew 133.8 ps      ``r44_clock_gate_trial`` (clusters)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -190,3 +196,8 @@ to signals, which the requirements keep for power (record ``r42_global_route_pro
 r43's rows are trials of the top's placement with the channel between the lower partitions kept
 free of cells, whole (stopped at legalization; WNS and TNS are the repairs' end) and its north
 part only, through the tree to the global route probe, not kept (record ``r43_lower_channel_free``).
+r44's rows are trials on the partition's tree stage, not carried into the flow: the flow's own
+tree, its clock gates moved to the leaves of their subtrees (in ICGx3 and ICGx4DC), one level
+higher, to the leaves with the late leaves hung earlier, and split before the tree; each row
+after the tree stage's repairs in flow mode, with the skew as the clock report measures it on
+placement parasitics (record ``r44_clock_gate_trial``).

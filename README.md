@@ -45,7 +45,7 @@ crosses them is an estimate.
 | partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco; the same in r41 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in `func`, `iso` and `shift` (`lock` not applicable in the clone; 29 with `lock` in the main checkout) | r41, commit `1a84eb3`; r23 8_eco at commit `d346062` |
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
-| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps) | `make clock-report`, r41 |
+| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps); 85.1 ps with the gates at the leaves of their subtrees, a trial on the tree stage not in the flow (placement parasitics, 170.4 ps on the flow's tree read the same way) | `make clock-report`, r41; trial r44 (`make clock-gate-trial`) |
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41 (views from r40, equal to r23's but for dates and the order of two derate lines) |
 | top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41 |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release) |
@@ -187,7 +187,13 @@ Open:
   hold repair. It is not in the flow, since it rebuilds the top from its tree stage, and even so
   the banks' planned 60 ps lead and the partition view's internal latency spread keep 47.1 ps
   out of reach. In the partition the worst pair is a flop and the clock pin of the
-  clock gate that it enables, and the flops arrive within 50.7 ps of each other.
+  clock gate that it enables, and the flops arrive within 50.7 ps of each other. A trial on the
+  partition's tree stage (record `r44_clock_gate_trial`, `make clock-gate-trial`) moves each
+  gate to the leaves of its subtree: 85.1 ps against 170.4 ps on the flow's tree (placement
+  parasitics), the same setup and hold after the repairs. No form of it reaches 47.1 ps, since a
+  gate's clock pin leads its own registers by 27 to 36 ps at SS and the pairs into the gates add
+  the registers' spread of about 50 ps; it is not in the flow, since it changes the partition's
+  tree stage and with it every later stage of both levels.
 * A hand-off session that cannot write its view exits 0: with the disk full, the release clone's
   top views came out with an FF Liberty view cut off at 12 KB and seven empty SDC files, and
   make reported success (r40). Every view is now read back whole and removed if it is not
