@@ -39,33 +39,33 @@ crosses them is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| seed interval, sustained workload | at most 9.0 cycles | 8.01 cycles | bench `workload` (b05), commit `e0f1285`; top bench passes again in r41 (sign-off `bench`) |
-| last window tower to TOB, no contention | at most 100 cycles | 79 cycles | bench `latency`, commit `e0f1285`; again in r41 |
-| partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size` |
-| partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco; the same in r41 |
+| seed interval, sustained workload | at most 9.0 cycles | 8.01 cycles | bench `workload` (b05), commit `e0f1285`; top bench passes again in r41 (sign-off `bench`), commit `1a84eb3` |
+| last window tower to TOB, no contention | at most 100 cycles | 79 cycles | bench `latency`, commit `e0f1285`; again in r41, commit `1a84eb3` |
+| partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size`, commit `d346062` |
+| partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco, commit `d346062`; the same in r41, commit `1a84eb3` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in `func`, `iso` and `shift` (`lock` not applicable in the clone; 29 with `lock` in the main checkout) | r41, commit `1a84eb3`; r23 8_eco at commit `d346062` |
-| partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23 |
-| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps); 85.1 ps with the gates at the leaves of their subtrees, a trial on the tree stage not in the flow (placement parasitics, 170.4 ps on the flow's tree read the same way) | `make clock-report`, r41; trial r44 (`make clock-gate-trial`) |
-| partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41 (views from r40, equal to r23's but for dates and the order of two derate lines) |
-| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41 |
-| top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release) |
-| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33 and the release) |
-| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33 and the release) |
-| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe) | r33; r42 probe `make global-route-probe` |
-| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers) | r40 7_eco; r41 sign-off `routing` |
-| top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing` |
-| top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min |
-| top second to fourth ECOs (flavours, hold buffers off, sign-off's port budgets, mends) | 0 ps | *main build*: 544 cells swapped and 78 hold buffers off (second), port budgets read as sign-off counts them (+19.1 ps at SS against the flow's), SLVT on 28 input paths, slower flavours on hold paths, one flop off a trunk net, slew drivers and six split buffers (third and fourth); their nets routed among held wires with no router marker. The release's own sessions: setup -45.0 ps, hold -8.2 ps after each of them (main build -46.6 and -8.7 ps) | r35 and r36; r40 `8_eco` to `10_eco` |
-| top fifth and sixth ECOs (scan stages, hold cells) | 0 ps | a stage flop near the mean clock arrival on the chains that failed at their scan ports, and hold cells on partition paths; release: 123 and 21 nets routed among held wires with no router marker, setup 0.0 ps and hold +4.0 ps in the sixth's own session | r37; r40 `11_eco` and `12_eco` |
-| top slew at SS | 0.32 ns | no pin over (worst 0.300 ns at SS; 124 pins over at the finish stage) | r41 sign-off `electrical` |
-| top clock skew (own script) | 47.1 ps | 214.8 ps (the north end of the west strip's sum registers, flops 431.9 to 634.7 ps at SS); 129.8 ps on the bare tree rebalanced as a trial (192.8 ps before), not in the flow | `make clock-report`, r41; r39 trial on r33's bare tree |
-| top port-register skew | 47.1 ps | 45.0 ps at SS, 0 of 910 port registers over (91.5 ps at the finish stage); the clock slew limit is met (34.2 ps at TT) | r41 sign-off `clocks` |
-| top LVS | clean | 26 shorts, VDD_SC to VSS among them (88 at the finish stage; main build 25) | r41 sign-off `lvs` |
-| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r41 sign-off `ir` and `make ir-budget`; pictures in `doc/figures` |
-| top deck (DRC) | no class beyond a stock block's | 78 markers in 7 rules on the deck's sampled windows: 62 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again, and 16 of the first ECO's route (M4 spacing 6 and 4, M4 width 4, one V4 spacing, one M7 bend), most at the channel mouth below the spine (main build 71) | r41 sign-off `drc` |
+| partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23, commit `d346062` |
+| partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps); 85.1 ps with the gates at the leaves of their subtrees, a trial on the tree stage not in the flow (placement parasitics, 170.4 ps on the flow's tree read the same way) | `make clock-report`, r41, commit `1a84eb3`; trial r44 (`make clock-gate-trial`), commit `f68c43d` |
+| partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41, commit `1a84eb3` (views from r40, commit `b7dfa4e`, equal to r23's but for dates and the order of two derate lines) |
+| top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41, commit `1a84eb3` |
+| top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38) |
+| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38) |
+| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38) |
+| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe) | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494` |
+| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers) | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3` |
+| top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing`, commit `1a84eb3` |
+| top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min, commit `b7dfa4e` |
+| top second to fourth ECOs (flavours, hold buffers off, sign-off's port budgets, mends) | 0 ps | *main build*: 544 cells swapped and 78 hold buffers off (second), port budgets read as sign-off counts them (+19.1 ps at SS against the flow's), SLVT on 28 input paths, slower flavours on hold paths, one flop off a trunk net, slew drivers and six split buffers (third and fourth); their nets routed among held wires with no router marker. The release's own sessions: setup -45.0 ps, hold -8.2 ps after each of them (main build -46.6 and -8.7 ps) | r35 (commit `c11b678`) and r36 (commits `588eb6f`, `f7aac14`); r40 `8_eco` to `10_eco`, commit `b7dfa4e` |
+| top fifth and sixth ECOs (scan stages, hold cells) | 0 ps | a stage flop near the mean clock arrival on the chains that failed at their scan ports, and hold cells on partition paths; release: 123 and 21 nets routed among held wires with no router marker, setup 0.0 ps and hold +4.0 ps in the sixth's own session | r37 (commits `9bf50b1` and, for 12_eco, `183855c`); r40 `11_eco` and `12_eco`, commit `b7dfa4e` |
+| top slew at SS | 0.32 ns | no pin over (worst 0.300 ns at SS; 124 pins over at the finish stage) | r41 sign-off `electrical`, commit `1a84eb3` |
+| top clock skew (own script) | 47.1 ps | 214.8 ps (the north end of the west strip's sum registers, flops 431.9 to 634.7 ps at SS); 129.8 ps on the bare tree rebalanced as a trial (192.8 ps before), not in the flow | `make clock-report`, r41, commit `1a84eb3`; r39 trial on r33's bare tree, commit `841e262` |
+| top port-register skew | 47.1 ps | 45.0 ps at SS, 0 of 910 port registers over (91.5 ps at the finish stage); the clock slew limit is met (34.2 ps at TT) | r41 sign-off `clocks`, commit `1a84eb3` |
+| top LVS | clean | 26 shorts, VDD_SC to VSS among them (88 at the finish stage; main build 25) | r41 sign-off `lvs`, commit `1a84eb3` |
+| top static IR drop | 2.4% | VDD_AO 1.33%, VDD_SC 1.36%, VSS 1.75%; with each partition's own drop, worst sum 1.95% (VSS at `u_scorer3`) | r41 sign-off `ir` and `make ir-budget`, commit `1a84eb3`; pictures in `doc/figures` |
+| top deck (DRC) | no class beyond a stock block's | 78 markers in 7 rules on the deck's sampled windows: 62 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again, and 16 of the first ECO's route (M4 spacing 6 and 4, M4 width 4, one V4 spacing, one M7 bend), most at the channel mouth below the spine (main build 71) | r41 sign-off `drc`, commit `1a84eb3` |
 | top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir`, `gatesim` and `record` among them; routing, drc and lvs are open; `lock` is not applicable in the clone and passed in the main checkout (r37b); a clone outside the working folder, as in CI, has no locked limits beside it to compare | r41, commit `1a84eb3` |
-| SLVT share | at most 32% | partition 1.22%, top 3.90% | `make slvt-share`, r41 |
-| RTL coverage (top bench) | 90% lines and branches | passes (99.0% lines, 98.6% branches) | sign-off `coverage`, r41 |
+| SLVT share | at most 32% | partition 1.22%, top 3.90% | `make slvt-share`, r41, commit `1a84eb3` |
+| RTL coverage (top bench) | 90% lines and branches | passes (99.0% lines, 98.6% branches) | sign-off `coverage`, r41, commit `1a84eb3` |
 
 ## Closed and open
 
