@@ -136,3 +136,8 @@ endif
 	grep -q "CLOCK GATE LEAVES DONE (report only)" $(CLOCK_GATE_DIR)/report/report.log
 	grep -E "^FLOPS|setup skew$$|^GATE" $(CLOCK_GATE_DIR)/report/report.log | head -40
 	cat $(CLOCK_GATE_DIR)/5_cts.rpt
+
+# Where each bank's write queue lies along the spine on the top's placement (r45).
+.PHONY: queue-spread-probe
+queue-spread-probe: $(BUILD)/efex_top/4_place.odb
+	$(PYTHON) flow/trials/queue_spread.py $(BUILD)/efex_top/4_place.def

@@ -104,6 +104,7 @@ r44  efex_scorer  tree (trial)      -0.2 flow    -0.2        +15.0 FF  n/a      
 r44  efex_scorer  tree (trial)      0.0 flow     0.0         +14.7 FF  n/a       n/a     skew 115.6 ps      ``r44_clock_gate_trial`` (level2)
 r44  efex_scorer  tree (trial)      0.0 flow     0.0         +14.7 FF  n/a       n/a     skew 103.4 ps      ``r44_clock_gate_trial`` (rebalance)
 r44  efex_scorer  tree (trial)      -1.4 flow    -3.4        +14.4 FF  n/a       n/a     skew 133.8 ps      ``r44_clock_gate_trial`` (clusters)
+r45  efex_top     placement probe   n/a          n/a         n/a       n/a       n/a     queues by bank     ``r45_queue_spread``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -201,3 +202,5 @@ tree, its clock gates moved to the leaves of their subtrees (in ICGx3 and ICGx4D
 higher, to the leaves with the late leaves hung earlier, and split before the tree; each row
 after the tree stage's repairs in flow mode, with the skew as the clock report measures it on
 placement parasitics (record ``r44_clock_gate_trial``).
+r45's row is a probe of where each bank's write queue lies on the top's placement of r33, the
+release's (record ``r45_queue_spread``).

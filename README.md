@@ -162,11 +162,13 @@ Open:
   tracks over the banks); 328 to 741 nets cross each bank column there. With M8 open to signals
   the total falls from 25,204 to 731, but the requirements keep M8 and M9 for power, so that
   form is a measure only. Traced to their registers, the 893 nets across the two middle columns
-  are the link lanes' writes from queues spread over the whole spine, every bank's read word to
+  are the link lanes' writes to the banks (read one queue at a time, six of the eight write
+  queues lie beside their own bank, and banks 0 and 1's queues have tails at the far end of the
+  spine: 114 of bank 1's 482 cells east of x = 140 um, probe r45), every bank's read word to
   all four gather engines (engine 0 sits in the lower channel itself, so all eight banks' words
   for it run into the mouth), and the halo transmitter at the east edge. What is left is fewer
-  east-west nets across the middle (engine 0 into the spine band, the queues beside their banks,
-  the halo selection at the banks), which asks for a new placement and route of the top. Keeping
+  east-west nets across the middle (engine 0 into the spine band, the two queue tails beside
+  their banks, the halo selection at the banks), which asks for a new placement and route of the top. Keeping
   the lower channel free of cells does not do it (r43): kept free whole, 39 cells found no legal
   site; with only its north part kept free, engine 0 went into the spine band and the mouth's
   global overflow fell from 398 to 96, but the displaced logic went to the south strip and its
