@@ -141,3 +141,19 @@ endif
 .PHONY: queue-spread-probe
 queue-spread-probe: $(BUILD)/efex_top/4_place.odb
 	$(PYTHON) flow/trials/queue_spread.py $(BUILD)/efex_top/4_place.def
+
+# The top's route stage with the global router's M6 adjustment at M6_ADJUSTMENT (default 0.0),
+# and with CUT_BANK_M6=1 the grid's M6 straps over the banks cut away too, in its own folder from
+# the tree stage, at the flow's eight threads (r46).
+M6_ADJUSTMENT ?= 0.0
+CUT_BANK_M6 ?=
+ROUTE_M6_DIR := $(TRIAL_DIR)/route_m6_full$(if $(CUT_BANK_M6),_banks_free)
+.PHONY: route-m6-full-trial
+route-m6-full-trial: $(BUILD)/efex_top/5_cts.odb
+	@mkdir -p $(ROUTE_M6_DIR)
+	cp $< $(ROUTE_M6_DIR)/5_cts.odb
+	LEVEL=efex_top SDC_FILE=$(SDC_efex_top) MAC_LANES=$(MAC_LANES) SIGNOFF_MODE=flow FLOW_THREADS=8 \
+	  OUT_DIR=$(abspath $(ROUTE_M6_DIR)) M6_ADJUSTMENT=$(M6_ADJUSTMENT) CUT_BANK_M6=$(CUT_BANK_M6) \
+	  $(OPENROAD) flow/trials/route_m6_full.tcl > $(ROUTE_M6_DIR)/route.log 2>&1 \
+	  || { tail -20 $(ROUTE_M6_DIR)/route.log; exit 1; }
+	grep -E "ROUTE TRIAL|Number of violations|detailed route leaves" $(ROUTE_M6_DIR)/route.log

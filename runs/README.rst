@@ -105,6 +105,10 @@ r44  efex_scorer  tree (trial)      0.0 flow     0.0         +14.7 FF  n/a      
 r44  efex_scorer  tree (trial)      0.0 flow     0.0         +14.7 FF  n/a       n/a     skew 103.4 ps      ``r44_clock_gate_trial`` (rebalance)
 r44  efex_scorer  tree (trial)      -1.4 flow    -3.4        +14.4 FF  n/a       n/a     skew 133.8 ps      ``r44_clock_gate_trial`` (clusters)
 r45  efex_top     placement probe   n/a          n/a         n/a       n/a       n/a     queues by bank     ``r45_queue_spread``
+r46  efex_top     global rt probe   n/a          n/a         n/a       20,252    n/a     banks' M6 free     ``r46_m6_capacity``
+r46  efex_top     global rt probe   n/a          n/a         n/a       18,197    n/a     M6 at full         ``r46_m6_capacity``
+r46  efex_top     global rt probe   n/a          n/a         n/a       18,083    n/a     both               ``r46_m6_capacity``
+r46  efex_top     route (trial)     n/a          n/a         n/a       18,197    1,149   M6 at full         ``r46_m6_capacity`` (route stage)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -204,3 +208,7 @@ after the tree stage's repairs in flow mode, with the skew as the clock report m
 placement parasitics (record ``r44_clock_gate_trial``).
 r45's row is a probe of where each bank's write queue lies on the top's placement of r33, the
 release's (record ``r45_queue_spread``).
+r46's rows are probes of the top's first global route from r33's tree stage with M6's
+margin taken off, with the grid's M6 straps cut over the banks, and with both, and the route
+stage with M6's margin taken off, whose DRC column is the router's markers after its iteration
+3 (1,073 in r33); none is carried into the flow (record ``r46_m6_capacity``).

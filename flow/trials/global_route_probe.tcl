@@ -8,11 +8,17 @@
 #   it thought it had there;
 # - m8_signals: M8 open to signal wires as well. The requirements keep M8 and M9 for power, so
 #   this form only measures how much east-west capacity the top lacks; no stage uses it.
+# - m6_full: M6 without the 20% of its capacity that the route stage holds back, since over the
+#   banks it is the only east-west layer (r46);
+# - banks_m6_free: the power grid's M6 straps cut away over the banks, with the vias to them, in
+#   this session only, so that M6 over a bank carries signals alone (r46). Over a bank the grid
+#   then reaches M7 from the M5 straps only in the channels beside it; its IR is not read here;
+# - both_m6: the two forms above together (r46).
 # It writes the congestion report and the guides to OUT_DIR and ends there.
 source [file dirname [info script]]/../scripts/common.tcl
 source $flow_dir/scripts/backend.tcl
 set form $::env(PROBE_FORM)
-if {$form ni {flow partitions_blocked m8_signals}} {
+if {$form ni {flow partitions_blocked m8_signals m6_full banks_m6_free both_m6}} {
   utl::error FLW 901 "unknown PROBE_FORM $form"
 }
 read_db $::env(CTS_ODB)
@@ -30,6 +36,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.2
+if {$form in {m6_full both_m6}} {
+  set_global_routing_layer_adjustment M6 0.0
+}
+if {$form in {banks_m6_free both_m6}} {
+  source [file dirname [info script]]/bank_m6_straps.tcl
+  lassign [cut_bank_m6_straps $block] cut vias
+  puts "GLOBAL ROUTE PROBE $form: $cut M6 straps cut over the banks, $vias vias to M6 removed"
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "efex_scorer"} continue
   set box [$inst getBBox]

@@ -172,7 +172,14 @@ Open:
   the lower channel free of cells does not do it (r43): kept free whole, 39 cells found no legal
   site; with only its north part kept free, engine 0 went into the spine band and the mouth's
   global overflow fell from 398 to 96, but the displaced logic went to the south strip and its
-  wires over the partitions, and the total rose from 25,204 to 80,725.
+  wires over the partitions, and the total rose from 25,204 to 80,725. With the global router's M6
+  margin taken off (r46), since over the banks M6 is the only east-west layer and carries no
+  pin, the spine band's global overflow fell from 6,122 to 269 and the mouth's from 506 to 118,
+  but the route stage's detailed route (trial, `flow/trials/route_m6_full.tcl`) left 1,149
+  markers against 1,073: the mouth lost a fifth of its markers and the foot of the spine's middle
+  channel just above it gained more (66 to 290, at the corners of the banks beside it), so the
+  setting was not taken. Cutting the grid's M6 straps over the banks did a third as much for the
+  global route (r46).
 * The held routes' router does not check the corner-to-corner rule between its new wires and
   the held ones: 86 such routing markers (62 in the deck) came from the release's held-wire
   rounds (78 and 52 in the main build). Freeing the nets at them and routing again only moved
