@@ -13,16 +13,7 @@
 # FLOPS (register clock-pin arrivals at SS) and the skew as report_clock_skew gives it, before
 # and after; with REPORT_ONLY set it reports the tree as it is and changes nothing. It writes
 # OUT_ODB, on which the clock tree stage's repairs (cts_repair.tcl) can run.
-source [file dirname [info script]]/../scripts/common.tcl
-source $flow_dir/scripts/backend.tcl
-read_db $::env(TREE_ODB)
-read_corners
-set_platform_rc
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $place_dont_use
-read_built_constraints
-estimate_parasitics -placement
+source [file dirname [info script]]/clock_gate_common.tcl
 set block [ord::get_db_block]
 set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : 1}]
 set gate_cell [expr {[info exists ::env(GATE_CELL)] ? $::env(GATE_CELL) : "ICGx3_ASAP7_75t_$clock_buffer_vt"}]
@@ -44,32 +35,6 @@ proc arrival {pin} {
   return $a
 }
 
-# Register clock-pin arrivals at SS; the macros are left out
-proc flop_arrivals {} {
-  set arr [dict create]
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-    set cell [get_cells -of_objects $pin]
-    set ref [get_property [get_lib_cells -of_objects $cell] name]
-    if {[regexp {^(fakeram|ICG)} $ref]} continue
-    set a [get_property $pin arrival_max_rise]
-    if {![string is double -strict $a]} continue
-    dict set arr [[sta::sta_to_db_inst $cell] getName] $a
-  }
-  return $arr
-}
-proc summary {tag} {
-  set values [lsort -real [dict values [flop_arrivals]]]
-  set n [llength $values]
-  if {$n == 0} {
-    utl::error FLW 912 "no register arrival"
-  }
-  set sum 0.0
-  foreach v $values {set sum [expr {$sum + $v}]}
-  puts [format "FLOPS %s %d min %.1f p50 %.1f max %.1f mean %.1f" $tag $n [lindex $values 0] \
-    [lindex $values [expr {$n / 2}]] [lindex $values end] [expr {$sum / $n}]]
-  report_clock_skew -setup -digits 1
-  report_clock_skew -hold -digits 1
-}
 
 # The buffers of a gate's subtree, level by level: each level a list of buffers, and for each
 # buffer whether its output reaches a register directly.

@@ -9,16 +9,7 @@
 # comes nearest the group's input arrival less its lateness. PASSES rounds (default 3), each on
 # a new timing. Prints MOVE, FLOPS and the skew as report_clock_skew gives it after each round,
 # and writes OUT_ODB, on which the tree stage's repairs (cts_repair.tcl) can run.
-source [file dirname [info script]]/../scripts/common.tcl
-source $flow_dir/scripts/backend.tcl
-read_db $::env(TREE_ODB)
-read_corners
-set_platform_rc
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $place_dont_use
-read_built_constraints
-estimate_parasitics -placement
+source [file dirname [info script]]/clock_gate_common.tcl
 set tol [expr {[info exists ::env(TOL)] ? $::env(TOL) : 10.0}]
 set extra [expr {[info exists ::env(EXTRA)] ? $::env(EXTRA) : 35.0}]
 set passes [expr {[info exists ::env(PASSES)] ? $::env(PASSES) : 3}]
@@ -33,32 +24,6 @@ proc driver_pins {inst} {
     return {CLK GCLK}
   }
   return {}
-}
-proc register_arrivals {} {
-  set arr [dict create]
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-    set cell [get_cells -of_objects $pin]
-    set ref [get_property [get_lib_cells -of_objects $cell] name]
-    if {[regexp {^(fakeram|ICG)} $ref]} continue
-    set a [get_property $pin arrival_max_rise]
-    if {![string is double -strict $a]} continue
-    dict set arr [[sta::sta_to_db_inst $cell] getName] $a
-  }
-  if {[dict size $arr] == 0} {
-    utl::error FLW 930 "no register arrival"
-  }
-  return $arr
-}
-proc summary {tag} {
-  set arr [register_arrivals]
-  set values [lsort -real [dict values $arr]]
-  set n [llength $values]
-  set sum 0.0
-  foreach v $values {set sum [expr {$sum + $v}]}
-  puts [format "FLOPS %s %d min %.1f p50 %.1f max %.1f mean %.1f" $tag $n [lindex $values 0] \
-    [lindex $values [expr {$n / 2}]] [lindex $values end] [expr {$sum / $n}]]
-  report_clock_skew -setup -digits 1
-  return [list $arr [expr {$sum / $n}]]
 }
 # Leaf drivers: clock drivers whose output reaches registers' clock pins, with their mean arrival
 proc leaves {arr} {

@@ -210,6 +210,13 @@ Open:
   GDS, netlist, SPEF and LEF cut off in the middle, and in its unit test on every cut of small
   cases). It checks completeness, not content, and a SPEF cut off just after one net's end reads
   as whole, since the format has no closing record.
+* The top's stage stamps hash the partition's SPEF files, and OpenROAD writes the time of
+  writing into each (`*DATE`), so a partition stage run again with the same result changes the
+  top's stamps from its clock tree stage on. Seen when the main build's partition folder was
+  copied back from the release clone (r46): its libraries and LEF matched what the main build's
+  top stamps had hashed, and its SPEF files, written in another run, did not (whether they
+  differ beyond the date was not read). Not mended: a stamp that leaves out the `*DATE` line, or
+  a SPEF written without it, would change every stamp that lists a SPEF once.
 * Release 1.0 ran in parts, not as one uninterrupted `make -j2 signoff`: from commit `cfc9f1f`
   the partition to its SIGNOFF PASS and the top to its finish stage (r38), from `b7dfa4e` the
   top's six ECO stages and the first sign-offs (r40), and from `1a84eb3` both sign-offs, the own
