@@ -1,4 +1,4 @@
-// Seed finder: row scan of the sum arrays into seed masks, and the seed emitter.
+// Seed finder: window scan of the sum arrays into seed masks, and the seed emitter.
 module efex_ingest_finder (
   input  wire          clk,
   input  wire          rst_n,
@@ -60,34 +60,85 @@ module efex_ingest_finder (
     end
   endgenerate
 
-  // SCAN POINTERS
-  // Grid row q of an array is fetched in order 0 to 9, and fetching row q
-  // scans region row q - 1. Row 10 marks an array whose scan is done.
-  reg  [7:0] next_row_q;              // array a at [4a+3:4a]
+  // WINDOW READINESS
+  // A seed is scanned as soon as its own 3 x 3 window has arrived. Beats come in order on each
+  // stream, so a window is complete once each count has passed the last beat that it needs.
   reg        scan_array_q;
 
-  wire [3:0] row        = scan_array_q ? next_row_q[7:4] : next_row_q[3:0];
   wire [4:0] link_count = scan_array_q ? link_count_q[9:5] : link_count_q[4:0];
   wire [4:0] halo_count = scan_array_q ? halo_count_q[9:5] : halo_count_q[4:0];
 
-  wire [4:0] link_need = (row >= 4'd8) ? 5'd16 : {row, 1'b0};
-  wire [4:0] halo_need = (row == 4'd9) ? 5'd18 : {1'b0, row} + 5'd5;
+  wire [63:0] ready;                  // region row phi at [8phi+7:8phi], eta at bit eta
 
-  wire [1:0] done       = ~opened | {next_row_q[7:4] == 4'd10, next_row_q[3:0] == 4'd10};
-  wire       row_ready  = (link_count >= link_need) & (halo_count >= halo_need);
-  wire       scan_open  = ~done[scan_array_q] & ~settling[scan_array_q];
+  genvar p, e;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : g_ready_row
+      for (e = 0; e < 8; e = e + 1) begin : g_ready
+        localparam integer LINK_ROW = (p < 7) ? p + 1 : 7;
+        localparam integer LINK_NEED = 2 * LINK_ROW + ((e >= 3) ? 2 : 1);
+        localparam integer TOP_NEED = (p == 0) ? (e + 2) / 2 + 1 : 0;
+        localparam integer SIDE_NEED = (e == 0 || e == 7) ? ((p < 7) ? p + 7 : 13) : 0;
+        localparam integer BOTTOM_NEED = (p == 7) ? 14 + (e + 2) / 2 : 0;
+        localparam integer EDGE_NEED = (TOP_NEED > SIDE_NEED) ? TOP_NEED : SIDE_NEED;
+        localparam integer HALO_NEED = (BOTTOM_NEED > EDGE_NEED) ? BOTTOM_NEED : EDGE_NEED;
+        localparam [4:0] LINK_BEATS = LINK_NEED[4:0];
+        localparam [4:0] HALO_BEATS = HALO_NEED[4:0];
 
-  wire fetch = scan_open & row_ready;
+        if (HALO_NEED == 0) begin : g_region
+          assign ready[8*p+e] = link_count >= LINK_BEATS;
+        end else begin : g_edge
+          assign ready[8*p+e] = (link_count >= LINK_BEATS) & (halo_count >= HALO_BEATS);
+        end
+      end
+    end
+  endgenerate
+
+  // WINDOW SELECT
+  // Each cycle the first region row with ready, unscanned seeds is chosen, with all of them.
+  reg  [127:0] decided_q;             // array a at [64a+63:64a]
+
+  wire [63:0] decided   = scan_array_q ? decided_q[127:64] : decided_q[63:0];
+  wire [1:0]  done      = ~opened | {&decided_q[127:64], &decided_q[63:0]};
+  wire        scan_open = ~done[scan_array_q] & ~settling[scan_array_q];
+  wire [63:0] candidate = scan_open ? ready & ~decided : 64'd0;
+
+  wire [7:0] row_candidate;
 
   generate
-    for (a = 0; a < 2; a = a + 1) begin : g_pointer
+    for (p = 0; p < 8; p = p + 1) begin : g_row_candidate
+      assign row_candidate[p] = |candidate[8*p+7:8*p];
+    end
+  endgenerate
+
+  wire [7:0] row_chosen = row_candidate & (~row_candidate + 8'd1);
+  wire       select     = |row_candidate;
+
+  reg [2:0] select_phi;
+  reg [7:0] select_columns;
+
+  integer r;
+  always @(*) begin
+    select_phi     = 3'd0;
+    select_columns = 8'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      if (row_chosen[r]) begin
+        select_phi     = select_phi | r[2:0];
+        select_columns = select_columns | candidate[8*r +: 8];
+      end
+    end
+  end
+
+  genvar a2;
+  generate
+    for (a2 = 0; a2 < 2; a2 = a2 + 1) begin : g_decided
+      wire [63:0] chosen = (select && scan_array_q == a2) ? {56'd0, select_columns} << {select_phi, 3'b000} : 64'd0;
       always @(posedge clk) begin
         if (!rst_n)
-          next_row_q[4*a+3:4*a] <= 4'd0;
-        else if (opening[a])
-          next_row_q[4*a+3:4*a] <= 4'd0;
-        else if (fetch && scan_array_q == a)
-          next_row_q[4*a+3:4*a] <= next_row_q[4*a+3:4*a] + 4'd1;
+          decided_q[64*a2+63:64*a2] <= 64'd0;
+        else if (opening[a2])
+          decided_q[64*a2+63:64*a2] <= 64'd0;
+        else
+          decided_q[64*a2+63:64*a2] <= decided_q[64*a2+63:64*a2] | chosen;
       end
     end
   endgenerate
@@ -105,141 +156,123 @@ module efex_ingest_finder (
       scan_array_q <= ~scan_array_q;
   end
 
-  // ROW FETCH
-  wire [4:0]  row_index  = (scan_array_q ? 5'd10 : 5'd0) + {1'b0, row};
-  wire [19:0] row_select = 20'd1 << row_index;
+  // WINDOW FETCH
+  reg       fetch_q;                  // a chosen row's window is fetched this cycle
+  reg [2:0] fetch_phi_q;
+  reg       fetch_array_q;
+  reg [7:0] fetch_columns_q;
 
-  reg [119:0] fetched;
+  always @(posedge clk) begin
+    if (!rst_n)
+      fetch_q <= 1'b0;
+    else
+      fetch_q <= select;
+  end
 
-  integer r;
-  always @(*) begin
-    fetched = 120'd0;
-    for (r = 0; r < 20; r = r + 1) begin
-      if (row_select[r])
-        fetched = fetched | sums[120*r +: 120];
+  always @(posedge clk) begin
+    if (select) begin
+      fetch_phi_q     <= select_phi;
+      fetch_array_q   <= scan_array_q;
+      fetch_columns_q <= select_columns;
     end
   end
 
-  reg [119:0] upper_q;                // grid row q
-  reg [119:0] lower_q;                // grid row q - 1
+  wire [3:0]  window_index = {fetch_array_q, fetch_phi_q};
+  reg  [359:0] fetched;               // grid rows phi to phi + 2
 
-  // The lower row's threshold test and its comparisons along the row are made as it moves from
-  // upper_q to lower_q, so that SEED_THR and the row's own neighbours reach the compare stage
-  // from registers. The threshold test of a row therefore reads SEED_THR in the cycle of the
-  // fetch that moves it, one cycle before its compare stage.
-  reg [8:1] lower_above_q;            // lower[e] >= SEED_THR
-  reg [8:0] lower_across_q;           // lower[e] >= lower[e+1]
-
-  wire [8:1] upper_above;
-  wire [8:0] upper_across;
-
-  genvar u;
-  generate
-    for (u = 0; u <= 8; u = u + 1) begin : g_ahead
-      if (u >= 1) begin : g_mid
-        assign upper_above[u] = upper_q[12*u+11:12*u] >= seed_thr;
-      end
-      assign upper_across[u] = upper_q[12*u+11:12*u] >= upper_q[12*u+23:12*u+12];
+  integer w;
+  always @(*) begin
+    fetched = 360'd0;
+    for (w = 0; w < 16; w = w + 1) begin
+      if (window_index == w[3:0])
+        fetched = fetched | sums[120*((w / 8) * 10 + w % 8) +: 360];
     end
-  endgenerate
+  end
+
+  // SEED_THR is taken with the window, so the threshold test starts from a local register.
+  reg [359:0] window_q;
+  reg [11:0]  thr_q;
+  reg         compare_q;
+  reg [2:0]   compare_phi_q;
+  reg         compare_array_q;
+  reg [7:0]   compare_columns_q;
 
   always @(posedge clk) begin
-    if (fetch) begin
-      upper_q        <= fetched;
-      lower_q        <= upper_q;
-      lower_above_q  <= upper_above;
-      lower_across_q <= upper_across;
+    if (!rst_n)
+      compare_q <= 1'b0;
+    else
+      compare_q <= fetch_q;
+  end
+
+  always @(posedge clk) begin
+    if (fetch_q) begin
+      window_q          <= fetched;
+      thr_q             <= seed_thr;
+      compare_phi_q     <= fetch_phi_q;
+      compare_array_q   <= fetch_array_q;
+      compare_columns_q <= fetch_columns_q;
     end
   end
 
   // COMPARE STAGE
-  // Each pair of neighbours gets one comparator, true when the earlier tower
-  // in raster order is at least the later one. A seed needs strictly more
-  // than its earlier neighbours and at least its later ones.
-  wire [9:0] vertical;                // lower[e] >= upper[e]
-  wire [9:0] rising;                  // lower[e] >= upper[e+1]
-  wire [9:0] falling;                 // lower[e] >= upper[e-1]
-  wire [9:0] across    = {1'b0, lower_across_q};        // lower[e] >= lower[e+1]
-  wire [9:0] above_thr = {1'b0, lower_above_q, 1'b0};  // lower[e] >= SEED_THR
+  // A seed needs strictly more than its earlier neighbours in raster order and
+  // at least its later ones. Pairs along the middle row are shared.
+  wire [119:0] above  = window_q[119:0];
+  wire [119:0] middle = window_q[239:120];
+  wire [119:0] below  = window_q[359:240];
 
-  genvar e;
+  wire [8:0] across;                  // middle[e] >= middle[e+1]
+
+  genvar c;
   generate
-    for (e = 0; e < 10; e = e + 1) begin : g_compare
-      wire [11:0] lower = lower_q[12*e+11:12*e];
-      if (e >= 1 && e <= 8) begin : g_mid
-        assign vertical[e]  = lower >= upper_q[12*e+11:12*e];
-      end else begin : g_edge
-        assign vertical[e]  = 1'b0;
-      end
-      if (e <= 8) begin : g_rise
-        assign rising[e] = lower >= upper_q[12*e+23:12*e+12];
-      end else begin : g_rise_none
-        assign rising[e] = 1'b0;
-      end
-      if (e >= 1) begin : g_fall
-        assign falling[e] = lower >= upper_q[12*e-1:12*e-12];
-      end else begin : g_fall_none
-        assign falling[e] = 1'b0;
-      end
+    for (c = 0; c < 9; c = c + 1) begin : g_across
+      assign across[c] = middle[12*c+11:12*c] >= middle[12*c+23:12*c+12];
     end
   endgenerate
 
-  // Pairs between region row p - 1 and p, kept from the previous fetch
-  reg [9:0] vertical_q;
-  reg [9:0] rising_q;
-  reg [9:0] falling_q;
-
-  reg       stage_valid_q;            // a fetched row is in the compare stage
-  reg [3:0] stage_row_q;
-  reg       stage_array_q;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      stage_valid_q <= 1'b0;
-    else
-      stage_valid_q <= fetch;
-  end
-
-  always @(posedge clk) begin
-    if (fetch) begin
-      stage_row_q   <= row;
-      stage_array_q <= scan_array_q;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (stage_valid_q) begin
-      vertical_q <= vertical;
-      rising_q   <= rising;
-      falling_q  <= falling;
-    end
-  end
-
-  wire [7:0] seeds;
+  wire [7:0] seeds;                   // eta at bit eta
 
   generate
-    for (e = 1; e <= 8; e = e + 1) begin : g_seed
-      assign seeds[e-1] = above_thr[e] & ~rising_q[e-1] & ~vertical_q[e] & ~falling_q[e+1] & ~across[e-1] & across[e] & falling[e] & vertical[e] & rising[e];
+    for (c = 1; c <= 8; c = c + 1) begin : g_seed
+      wire [11:0] centre = middle[12*c+11:12*c];
+      wire earlier = (centre > above[12*c-1:12*c-12]) & (centre > above[12*c+11:12*c]) &
+                     (centre > above[12*c+23:12*c+12]) & ~across[c-1];
+      wire later   = across[c] & (centre >= below[12*c-1:12*c-12]) & (centre >= below[12*c+11:12*c]) &
+                     (centre >= below[12*c+23:12*c+12]);
+      assign seeds[c-1] = (centre >= thr_q) & earlier & later;
     end
   endgenerate
 
   // SEED MASKS
-  // A row compared in the cycle its array reopens, or in the cycle after,
-  // belongs to the abandoned crossing and is not written. Writing region
-  // row 0 clears the rest of the mask, so bits left by an abandoned crossing
-  // never reach the new one.
+  // A window compared in the cycle its array reopens, or in the two cycles
+  // after, belongs to the abandoned crossing and is not written. The first
+  // write of a crossing clears the rest of the mask, so bits left by an
+  // abandoned crossing never reach the new one.
   reg  [127:0] mask_q;                // array a at [64a+63:64a], phi at [8phi+7:8phi]
+  reg  [1:0]   fresh_q;               // array a has no write of its crossing yet
 
-  wire [2:0]  stage_phi   = stage_row_q[2:0] - 3'd2;
-  wire        stage_kill  = opening[stage_array_q] | delay_q[4+stage_array_q];
-  wire        mask_write  = stage_valid_q & (stage_row_q >= 4'd2) & ~stage_kill;
-  wire        first_row   = stage_phi == 3'd0;
-  wire [63:0] write_clear = first_row ? {64{1'b1}} : 64'hff << {stage_phi, 3'b000};
-  wire [63:0] write_bits  = {56'd0, seeds} << {stage_phi, 3'b000};
+  wire        compare_kill = opening[compare_array_q] | delay_q[4+compare_array_q] | delay_q[10+compare_array_q];
+  wire        mask_write   = compare_q & ~compare_kill;
+  wire        first_write  = fresh_q[compare_array_q];
+  wire [63:0] write_clear  = first_write ? {64{1'b1}} : {56'd0, compare_columns_q} << {compare_phi_q, 3'b000};
+  wire [63:0] write_bits   = {56'd0, seeds & compare_columns_q} << {compare_phi_q, 3'b000};
+
+  generate
+    for (a2 = 0; a2 < 2; a2 = a2 + 1) begin : g_fresh
+      always @(posedge clk) begin
+        if (!rst_n)
+          fresh_q[a2] <= 1'b1;
+        else if (opening[a2])
+          fresh_q[a2] <= 1'b1;
+        else if (mask_write && compare_array_q == a2)
+          fresh_q[a2] <= 1'b0;
+      end
+    end
+  endgenerate
 
   // EMITTER
   // The emitter keeps its crossing number, since a reopened array still holds
-  // the scanned seeds of its old crossing until the new region row 0 is written.
+  // the scanned seeds of its old crossing until the new crossing's first write.
   reg        emit_array_q;
   reg  [7:0] emit_xing_q;
 
@@ -302,16 +335,17 @@ module efex_ingest_finder (
 
   // Crossing order
   // The emitter leaves a mask when its crossing is scanned or abandoned and
-  // nothing is left, or when the reopened array writes its new row 0. It
-  // stays while the other array has nothing pending. The last row is still
-  // in the compare stage when its pointer reaches 10, so the scan counts as
-  // finished one cycle later.
+  // nothing is left, or when the reopened array makes its first write. It
+  // stays while the other array has nothing pending. The last windows are
+  // still being fetched and compared when every seed is chosen, so the scan
+  // counts as finished once they have left both stages.
   wire [1:0] pending    = ~done | {|mask_q[127:64], |mask_q[63:0]};
   wire [7:0] emit_owner = emit_array_q ? owners[15:8] : owners[7:0];
   wire       reopened   = emit_owner != emit_xing_q;
   wire       emit_last  = ~|row_many & ((row_any & (row_any - 8'd1)) == 8'd0);
-  wire       overwrite  = mask_write & first_row & (stage_array_q == emit_array_q) & reopened;
-  wire       scanned    = done[emit_array_q] & ~(stage_valid_q & (stage_array_q == emit_array_q));
+  wire       overwrite  = mask_write & first_write & (compare_array_q == emit_array_q) & reopened;
+  wire       in_flight  = (fetch_q & (fetch_array_q == emit_array_q)) | (compare_q & (compare_array_q == emit_array_q));
+  wire       scanned    = done[emit_array_q] & ~in_flight;
   wire       finished   = (emit_last & (scanned | reopened)) | overwrite;
   wire       emit_move  = finished & pending[~emit_array_q];
   wire       next_array = emit_move ? ~emit_array_q : emit_array_q;
@@ -329,7 +363,7 @@ module efex_ingest_finder (
   generate
     for (a = 0; a < 2; a = a + 1) begin : g_mask
       wire [63:0] emitted = (emit_array_q == a) ? emit_bit : 64'd0;
-      wire        written = mask_write & (stage_array_q == a);
+      wire        written = mask_write & (compare_array_q == a);
       always @(posedge clk) begin
         if (!rst_n)
           mask_q[64*a+63:64*a] <= 64'd0;
