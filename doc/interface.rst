@@ -64,7 +64,8 @@ Every output of ``efex_scorer`` comes from a register and is clamped to zero in 
 input is driven from a register in the top and registered again at the partition's pins, except
 ``scan_en`` and ``test_mode``. The scores are zero while ``res_valid`` is low. Because ``flush`` is
 registered at the pins, the partition empties one cycle after ``iso_k`` rises, and its clamps cover
-that cycle.
+that cycle. ``flush`` may be high for any number of cycles. A window word may come in any cycle in
+which ``flush`` is low at the pins, and a weight lane in every cycle.
 
 ================  =====  =====  ===========================================================
 port              dir    width  meaning
@@ -96,12 +97,15 @@ The slave accepts a transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hrea
 rising edge of ``fab_clk``. IDLE and BUSY transfers get a zero-wait OKAY. Every register access
 goes to the core domain through the handshake and takes three to five wait states of
 ``fab_clk``. The first transfer after a fabric reset waits until the slave's synchronizers have
-settled. The slave answers with the two-cycle ERROR response, and performs nothing, when
+settled, and still completes in three to five wait states. The slave answers with the two-cycle ERROR response, and performs nothing, when
 
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
 * the address is not mapped, or a read targets the weight window,
 * the core domain is in reset,
 * a weight write arrives while ``ISO_EN`` is 0 or the partition is in reset.
+
+The first three ERROR cases answer without wait states. A refused weight write answers after the
+handshake, in three to five wait states.
 
 A read returns the register's value at the cycle in which the core domain performs it.
 
@@ -122,7 +126,7 @@ address           register       type  reset        content
 ================  =============  ====  ===========  ==========================================================================
 
 RW bits not listed read as zero and are ignored on write. A write to ``STATUS`` completes with
-OKAY and changes nothing. RC counters clear on any write. ``k`` is
+OKAY and changes nothing. A write to an RC counter clears it, and a read leaves it unchanged. ``k`` is
 0 to 3, so the weight windows are 0x4000 to 0x5FFF.
 
 Where requests meet
@@ -145,7 +149,7 @@ a fabric reset while a request is in flight           the core domain performs i
 a seed arrives at a full seed queue                   dropped and counted in ``DROP_FULL``, unless a seed leaves in the same cycle
 a queued seed's crossing ages past the ring           dropped at the queue head (age 13 or more) and counted in ``DROP_RING``
 crossing ``X + 16`` overwrites a window being read     the seed is marked mixed, its TOB is dropped and counted in ``DROP_RING``
-two seeds found in one row scan                       both are queued, in order of eta, one a cycle
+two seeds found in one compare                        both are queued, in order of eta, one a cycle
 a counter increments in the cycle that it is cleared  the clear wins and the count is 0
 a CSR write and a partition result in one cycle       independent; a write of ``ISO_EN`` takes effect for ``iso_k`` one cycle later
 ====================================================  ================================================================

@@ -60,7 +60,8 @@ Both input streams carry ``bcid``, the crossing number modulo 16, on every beat.
 block each crossing has an 8-bit crossing number ``X`` (modulo 256). At the first beat of a
 crossing on either stream, ``X`` is the value with ``X[3:0] = bcid`` that lies nearest the newest
 crossing number seen so far, ``W``, within ``W - 8`` to ``W + 7``. ``W`` then becomes ``X`` if ``X`` is
-newer. After reset ``W`` is 0, and the first crossing takes ``X = {4'b0, bcid}``.
+newer. After reset ``W`` is 0, and the first crossing takes ``X = {4'b0, bcid}``. On each stream,
+``bcid`` advances by one from each crossing to the next.
 
 The age of a crossing ``X`` is ``(W - X) mod 256``.
 
@@ -154,35 +155,49 @@ chosen by ``X[0]``. An array is cleared and opened for crossing ``X`` at the fir
 either stream. A sum for a crossing whose array belongs to another crossing is not written (the
 tower is still written to the bank), and a missing sum reads as zero.
 
-The finder scans the array one region row at a time, from ``p = 1`` to ``p = 8``, as soon as the
-rows it needs have arrived. Row ``p`` needs grid rows ``p - 1`` to ``p + 1``, so it is ready when the
-link has delivered ``min(16, 2p + 2)`` beats of the crossing and the halo ``p + 6`` beats (18 for
-``p = 8``). The finder waits four more cycles, the longest time a tower spends in a write queue,
-so that every tower of a seed's window is in its bank before the seed can be read. Tower
-``(e, p)`` of the row is a seed when
+The finder decides each tower of the region as soon as its own 3 x 3 window has arrived. Beats
+come in order on each stream, so the window of tower ``(e, p)`` is complete when the link has
+delivered ``2 min(p, 7) + 1`` beats of the crossing for ``e <= 3``, or one more for ``e >= 4``, and the
+halo has delivered the largest of the counts below that apply (none for the 36 towers with ``e``
+from 2 to 7 and ``p`` from 2 to 7):
+
+==============  ============================
+tower           halo beats
+==============  ============================
+``p = 1``       ``(e + 1) div 2 + 1``
+``e = 1 or 8``  ``min(p + 1, 8) + 5``
+``p = 8``       ``14 + (e + 1) div 2``
+==============  ============================
+
+The finder waits four more cycles, the longest time a tower spends in a write queue, so that
+every tower of a seed's window is in its bank before the seed can be read. Tower ``(e, p)`` is a
+seed when
 
 * ``M(e, p) >= SEED_THR``, and
 * ``M(e, p) > M`` of ``(e-1, p-1)``, ``(e, p-1)``, ``(e+1, p-1)`` and ``(e-1, p)``, and
 * ``M(e, p) >= M`` of ``(e+1, p)``, ``(e-1, p+1)``, ``(e, p+1)`` and ``(e+1, p+1)``.
 
-The threshold test of region row ``p``, and the comparisons along that row, are made in the cycle
-that grid row ``p + 1`` is fetched, one cycle before the comparisons with the rows above and
-below, so that no path runs from ``SEED_THR`` through a comparator to the seed mask. A write to
-``SEED_THR`` applies to the rows whose next grid row is fetched after it.
+Each cycle the finder chooses the first region row that holds complete towers not yet decided,
+with all of them, and in the next cycle fetches that row's three grid rows and ``SEED_THR`` into
+registers. The cycle after that compares the chosen towers with their neighbours and writes
+their bits into a 64-bit seed mask of the crossing. So no path runs from ``SEED_THR`` through a
+comparator to the seed mask, and a write to ``SEED_THR`` applies to the windows fetched after it.
 
 The split of strict and non-strict comparisons makes two neighboring towers never both seeds,
-so a row has at most four seeds and a crossing at most 16. Rows are scanned one a cycle as they
-become ready, independently of the emitter, into a 64-bit seed mask of the crossing. There are two
-masks, chosen by ``X[0]``. If crossing ``X + 2`` starts on either stream before every row of ``X`` is
-scanned, the remaining rows of ``X`` are abandoned, because their array is reused. With streams
-inside the allowed skew this never happens: the last row of ``X`` is ready at most
-8 + 25 + 4 cycles after the crossing's first beat (skew, the last halo beat with idle cycles, the
-queue wait) and scanned 8 cycles later, against 52 cycles before the array is needed again.
+so a row has at most four seeds and a crossing at most 16. The scan runs independently of the
+emitter. There are two masks, chosen by ``X[0]``, and crossings are scanned in order of arrival:
+the finder turns to the next crossing once every tower of the current one is decided. If
+crossing ``X + 2`` starts on either stream before every tower of ``X`` is decided, the rest of ``X``
+is abandoned, because its array is reused. With streams inside the allowed skew this never
+happens: the last window of ``X`` is complete at most 8 + 25 + 4 cycles after the crossing's first
+beat (skew, the last halo beat with idle cycles, the queue wait) and decided at most 10 cycles
+later (eight rows still to choose, then the fetch and the compare), against 52 cycles before the
+array is needed again.
 
-An emitter drains the masks, crossing by crossing, one seed a cycle in order of ``p`` and then
-``e``. It pushes each seed into the seed queue as ``{X, eta, phi}`` and counts it in ``SEEDS``. A
-crossing's 16 seeds at most take 16 cycles, so the emitter has finished one mask before the next
-crossing's first row is ready.
+An emitter drains the masks, crossing by crossing, one seed a cycle, each time the first of the
+mask in order of ``p`` and then ``e``. It pushes each seed into the seed queue as ``{X, eta, phi}`` and
+counts it in ``SEEDS``. A crossing's 16 seeds at most take 16 cycles, so the emitter has finished
+one mask before the next crossing's first window is complete.
 
 Seed queue
 ~~~~~~~~~~
@@ -202,6 +217,8 @@ queue has a free entry, and for which either
 * partition ``k`` is isolated (``iso_k`` is 1): the seed is gathered unscored, or
 * partition ``k`` has a free window buffer (credit): the seed is gathered scored.
 
+After reset, engine 0 takes the first seed.
+
 Engine ``k`` reads the nine towers of the window, ``t = 0`` to 8, with ``e = e_seed + (t mod 3) - 1``
 and ``p = p_seed + (t div 3) - 1``. It requests one tower's bank at a time, at most once a cycle,
 while its queue of second halves has room (below). After a grant it requests the lowest-numbered tower not yet granted. When a
@@ -212,7 +229,8 @@ last grant in round-robin order.
 
 Each read word goes through a scale stage beside its bank, the 8-to-4 crossbar in the middle
 channel, and a boundary register at the partition's pins. The scale stage turns each ET into
-``x = min(255, ET >> SCALE_SHIFT)``. The engine sums the nine stored totals into the window ET
+``x = min(255, ET >> SCALE_SHIFT)``. Each tower is scaled with the ``SCALE_SHIFT`` of its read cycle,
+so a window read across a write can mix both values. The engine sums the nine stored totals into the window ET
 (17 bits), keeps the central tower's total as the seed ET (14 bits), and marks the seed mixed when
 any epoch differs from ``X[7:4]``.
 
@@ -292,7 +310,8 @@ word          content
 The block is built with 32 lanes, so ``IPC`` is 4 and ``L1C`` is 23. (With 24 lanes ``IPC`` would be 3
 and ``L1C`` 30.) The store is loaded over AHB in 32-bit lanes. The
 partition keeps lanes 0 to 6 of a word in a staging register and writes the whole word when lane
-7 is written, so lane 7 goes last.
+7 is written, so lane 7 goes last. The weight store has no reset. Its contents survive ``rst_n`` and
+``PART_RST`` while VDD_SC stays on.
 
 MAC schedule
 ~~~~~~~~~~~~
@@ -359,8 +378,9 @@ bits       field
 =========  =============================================
 
 ``tob_valid`` is high for one cycle per TOB. TOB order is free. Within one engine TOBs leave in
-dispatch order, and every TOB leaves before crossing ``X + 16`` starts, so its bcid is
-unambiguous.
+dispatch order, and every TOB leaves the TOB register before crossing ``X + 16`` starts inside the
+block, so its bcid is unambiguous. At the ports, a TOB of crossing ``X`` can leave up to 2 cycles
+after the first beat of crossing ``X + 16`` arrives.
 
 Halo transmitter
 ----------------
@@ -369,7 +389,10 @@ The transmitter forwards the region's 28 edge towers (``e`` in {1, 8} or ``p`` i
 exchange network. It takes them from the link in beat and lane order, queues them in a ten-entry
 FIFO at the west end (each entry with its own first flag and bcid), and sends them two a beat, 14 beats a crossing, on ``halo_out_data``
 (first tower in bits ``[99:0]``), with ``halo_out_first`` on the first beat and ``halo_out_bcid`` equal
-to the link's bcid. Beats may be separated by idle cycles.
+to the link's bcid. Beats may be separated by idle cycles. Each ``halo_out`` beat leaves 4 to 8 core
+cycles after the link beat that brings its second tower: 4 through the port register, the
+receiver register, the FIFO and the output register, and up to 4 more behind the pairs queued
+ahead of it when beats 14 and 15 of one crossing meet beats 0 and 1 of the next.
 
 Control and status
 ------------------
@@ -416,7 +439,9 @@ and for the partitions' pipelines, which reset synchronously in one cycle. A res
 alone resets only that domain:
 
 * While the core is in reset, the slave answers every access to core registers or weights with
-  ERROR, and the link, halo and TOB ports are idle.
+  ERROR, and the link, halo and TOB ports are idle. Until the slave's copy of the core reset
+  releases, up to three ``fab_clk`` cycles after the core domain leaves reset, accesses to core
+  registers or weights end with ERROR.
 * While the fabric is in reset, the core domain runs on, and the core side abandons a request
   that it has not yet performed. A request that it has performed stays performed.
 
