@@ -110,7 +110,7 @@ REGION_TOWERS = [(e, p) for p in model.REGION for e in model.REGION]
 HALO_TOWERS = [(e, p) for p in range(10) for e in range(10) if model.is_halo(e, p)]
 
 
-# WORKLOAD, LATENCY AND DENSE SETS
+# WORKLOAD, LATENCY, POSITIONS AND DENSE SETS
 
 def workload_set(rng, crossings=40):
     grids = []
@@ -129,6 +129,11 @@ LATENCY_PEAKS = [(1, 1), (8, 1), (1, 8), (8, 8), (1, 4), (8, 5),
 
 def latency_set(rng):
     return [shower_crossing(rng, [peak]) for peak in LATENCY_PEAKS]
+
+
+# Crossing 8 (p - 1) + (e - 1) holds the one seed at (e, p).
+def positions_set(rng):
+    return [shower_crossing(rng, [position]) for position in REGION_TOWERS]
 
 
 DENSE_OFFSETS = [(0, 0), (1, 0), (0, 1), (1, 1), (0, 0), (1, 1)]
@@ -456,6 +461,7 @@ def main():
         ("latency", latency_set(rng), model.DEFAULT_SEED_THR, model.DEFAULT_SCALE_SHIFT),
         ("dense", dense_set(rng), model.DEFAULT_SEED_THR, model.DEFAULT_SCALE_SHIFT),
         ("edges", edges_set(rng), EDGES_SEED_THR, EDGES_SCALE_SHIFT),
+        ("positions", positions_set(rng), model.DEFAULT_SEED_THR, model.DEFAULT_SCALE_SHIFT),
     ]
     all_scores = []
     for name, grids, seed_thr, scale_shift in sets:
