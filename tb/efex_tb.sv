@@ -5,7 +5,7 @@ module efex_tb;
   // SIZES AND CODES
   localparam int MAX_XINGS = 64;
   localparam int MAX_SEEDS = 1100;
-  localparam int MAX_SLOTS = 512;
+  localparam int MAX_SLOTS = 9216;
   localparam int BLANK = MAX_XINGS;          // vector index of a crossing with all towers zero
   localparam int RING = 4096;                // AHB transfer records
   localparam int FOREVER = 32'h3FFF_FFFF;
@@ -30,6 +30,7 @@ module efex_tb;
   real   fab_period_ns = 4.0;
   real   fab_phase_ns = 0.0;
   int    errors = 0;
+  int    watchdog_us = 150;
 
   // PINS
   logic         clk = 1'b0;
@@ -224,7 +225,8 @@ module efex_tb;
 
   task automatic schedule_crossing(input int vector, input int link_t0, input int halo_t0,
                                    input int link_gaps, input int halo_gaps, input bit extra_beat,
-                                   input bit deliver, input int xstep, input int halo_hold);
+                                   input bit deliver, input int xstep, input int halo_hold,
+                                   input int link_hold);
     int slot;
     int time_now;
     int beat;
@@ -242,6 +244,7 @@ module efex_tb;
     for (beat = 0; beat < link_beats; beat = beat + 1) begin
       link_time[slot][beat] = time_now;
       time_now = time_now + 1;
+      if (beat == 0) time_now = time_now + link_hold;
       if (gaps > 0 && beat < 15 && ($urandom % 3) == 0) begin
         time_now = time_now + 1;
         gaps = gaps - 1;
@@ -278,7 +281,7 @@ module efex_tb;
 
   task automatic send_crossing(input int vector, input int spacing, input int skew,
                                input int gaps, input bit extra_beat, input bit deliver,
-                               input int xstep, input int halo_hold = 0);
+                               input int xstep, input int halo_hold = 0, input int link_hold = 0);
     int step;
     int link_t0;
     int halo_t0;
@@ -301,7 +304,8 @@ module efex_tb;
     if (link_t0 <= last_link_end) link_t0 = last_link_end + 1;
     if (link_t0 + skew <= last_halo_end) link_t0 = last_halo_end + 1 - skew;
     halo_t0 = link_t0 + skew;
-    schedule_crossing(vector, link_t0, halo_t0, gaps, gaps, extra_beat, deliver, xstep, halo_hold);
+    schedule_crossing(vector, link_t0, halo_t0, gaps, gaps, extra_beat, deliver, xstep, halo_hold,
+                      link_hold);
   endtask
 
   task automatic wait_streams_done();
@@ -364,6 +368,7 @@ module efex_tb;
   int rr_previous = -1;
   bit latency_on = 1'b0;
   int latency_worst = 0;
+  int slot_latency [MAX_SLOTS];
   int tobs_seen = 0;
   int scored_seen = 0;
   int scored_engine [4] = '{0, 0, 0, 0};
@@ -548,7 +553,8 @@ module efex_tb;
       for (e = eta; e <= eta + 2; e = e + 1)
         for (p = phi; p <= phi + 2; p = p + 1)
           if (tower_time(found, e, p) > last_tower) last_tower = tower_time(found, e, p);
-      if (edge_number - last_tower > latency_worst) latency_worst = edge_number - last_tower;
+      slot_latency[found] = edge_number - last_tower;
+      if (slot_latency[found] > latency_worst) latency_worst = slot_latency[found];
     end
 
     if (expect_iso == 2) begin
@@ -1209,6 +1215,14 @@ module efex_tb;
     #0.1;
   endtask
 
+  task automatic wait_tobs(input int count, input int limit);
+    #0.1;
+    while (tobs_seen < count && cycle < limit) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
   task automatic wait_accepted(input int id);
     while (!x_done[id % RING] && x_accept_fab[id % RING] < 0) @(posedge fab_clk);
     #0.1;
@@ -1378,6 +1392,7 @@ module efex_tb;
   localparam int OP_PIPELINED = 25;
   localparam int OP_IDLE = 26;
   localparam int OP_FAB_EDGES = 27;
+  localparam int OP_TOBS = 28;
 
   int          op_code = 0;
   logic [31:0] op_a = '0;
@@ -1442,6 +1457,7 @@ module efex_tb;
         OP_PIPELINED:  pipelined_sequence();
         OP_IDLE:       idle_sequence();
         OP_FAB_EDGES:  repeat (op_a) @(posedge fab_clk);
+        OP_TOBS:       wait_tobs(op_a, op_b);
         default:       fail("unknown operation");
       endcase
       op_served = op_served + 1;
@@ -1489,16 +1505,92 @@ module efex_tb;
                        index, scored_engine[index], tobs_seen / 8, tobs_seen));
   endtask
 
+  // Timing 0 has aligned streams. In timing 1 the halo starts 8 cycles after the link, and in
+  // timing 2 the link 8 cycles after the halo. The late stream then holds 8 (halo) or 10 (link)
+  // idle cycles after its beat 0, so that its last beat lands just before the next crossing's
+  // beat 0, 26 cycles after its own.
+  function automatic int slot_timing(input int slot);
+    int skew;
+    skew = halo_time[slot][0] - link_time[slot][0];
+    return (skew > 0) ? 1 : (skew < 0) ? 2 : 0;
+  endfunction
+
   task automatic test_latency();
+    int timing;
+    int position;
+    int skew;
+    int first_skew;
+    int last_skew;
+    int cases;
+    int seed_slot;
+    int slot;
     int index;
-    load_set("latency");
+    int count;
+    int over;
+    int worst;
+    int worst_slot;
+    logic [127:0] seed;
+    string names [3];
+    names = '{"aligned streams", "halo 8 cycles late", "link 8 cycles late"};
+    load_set("positions");
+    watchdog_us = 400;                        // the sweep takes about 270 us
     op(OP_POWER_ON, 30, 8);
     op(OP_BRING_UP, 1, 1);
     rr_check = 1'b1;
     latency_on = 1'b1;
-    for (index = 0; index < num_xings; index = index + 1)
-      send_crossing(index, 150, 0, 0, 1'b0, 1'b1, 1);
+
+    // one lone seed at a time, three blank crossings after it at full rate
+    // Each case waits for the previous TOB, so that no other seed is in the block.
+    cases = 0;
+    seed_slot = 0;
+    for (timing = 0; timing < 3; timing = timing + 1) begin
+      first_skew = (timing == 0) ? 0 : -8;
+      last_skew = (timing == 0) ? 0 : 8;
+      for (position = 0; position < num_xings; position = position + 1)
+        for (skew = first_skew; skew <= last_skew; skew = skew + 1) begin
+          if (cases > 0) op(OP_TOBS, cases, slot_start[seed_slot] + 400);
+          seed_slot = num_slots;
+          if (timing == 0)
+            send_crossing(position, 26, 0, 0, 1'b0, 1'b1, 1);
+          else if (timing == 1)
+            send_crossing(position, 26, 8, 0, 1'b0, 1'b1, 1, 8, 0);
+          else
+            send_crossing(position, 26, -8, 0, 1'b0, 1'b1, 1, 0, 10);
+          for (index = 0; index < 3; index = index + 1)
+            send_crossing(BLANK, 26, skew, 0, 1'b0, 1'b1, 1);
+
+          // schedule as intended
+          if (slot_timing(seed_slot) != timing ||
+              halo_time[seed_slot + 1][0] - link_time[seed_slot + 1][0] != skew ||
+              (timing == 1 && halo_time[seed_slot][17] + 1 != halo_time[seed_slot + 1][0]) ||
+              (timing == 2 && link_time[seed_slot][15] + 1 != link_time[seed_slot + 1][0]))
+            fail($sformatf("latency case %0d not scheduled as its timing %0d and skew %0d",
+                           cases, timing, skew));
+          cases = cases + 1;
+        end
+    end
     op(OP_FINISH, 0);
+
+    // worst case of each timing
+    for (timing = 0; timing < 3; timing = timing + 1) begin
+      count = 0;
+      over = 0;
+      worst = -1;
+      worst_slot = 0;
+      for (slot = 0; slot < num_slots; slot = slot + 1)
+        if (slot_vec[slot] != BLANK && slot_timing(slot) == timing) begin
+          count = count + 1;
+          if (slot_latency[slot] > 100) over = over + 1;
+          if (slot_latency[slot] > worst) begin
+            worst = slot_latency[slot];
+            worst_slot = slot;
+          end
+        end
+      seed = seeds[exp_first[slot_vec[worst_slot]]];
+      $display("latency, %s: %0d cases, %0d over 100, worst %0d at eta %0d phi %0d, then skew %0d",
+               names[timing], count, over, worst, seed[111:108], seed[107:104],
+               halo_time[worst_slot + 1][0] - link_time[worst_slot + 1][0]);
+    end
     $display("FIGURE tob_latency_cycles %0d", latency_worst);
     if (latency_worst > 100)
       fail($sformatf("TOB latency %0d cycles exceeds 100", latency_worst));
@@ -1854,8 +1946,6 @@ module efex_tb;
   endtask
 
   // MAIN
-  int watchdog_us = 150;
-
   initial begin : main
     real clk_high;
     real phase_ps;
@@ -1873,6 +1963,7 @@ module efex_tb;
       slot_dead[index] = 1'b0;
       slot_used[index] = '0;
       slot_start[index] = FOREVER;
+      slot_latency[index] = -1;
     end
     for (index = 0; index < RING; index = index + 1) begin
       x_done[index] = 1'b1;
