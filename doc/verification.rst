@@ -10,8 +10,8 @@ inside the top, on all four copies.
 Bench runs
 ----------
 
-Each run is selected by ``+test=NAME``. All ten take about 3 s of simulation together after a
-40 s Verilator build.
+Each run is selected by ``+test=NAME``. All ten take about 6 s of simulation together, 3.4 s of
+it in the ``latency`` run, after a Verilator build of about 25 s.
 
 ==============  ==================================================================================
 run             what it drives and checks
@@ -19,8 +19,8 @@ run             what it drives and checks
 ``workload``    the sustained workload at full link rate, 40 crossings with four to six seeds each,
                 more than the block can take; prints ``seed_interval_cycles`` and gives the
                 activity for power
-``latency``     one seed per crossing at corners, edges and the interior, aligned streams, no
-                contention; prints ``tob_latency_cycles`` and fails above 100
+``latency``     a lone seed at a time at each of the 64 positions, with aligned and late
+                streams (below); prints ``tob_latency_cycles`` and fails above 100
 ``resets``      a core reset in mid-traffic (one of minimum length, one ending on a first beat)
                 and a fabric reset in mid-traffic, each with an access in the first cycle after it
 ``reset_min``   minimum-length resets alone and together, started in every cycle of an AHB
@@ -44,6 +44,32 @@ run             what it drives and checks
 The scoreboard matches every TOB to one expected seed of a crossing sent within the last 16
 crossings with that bcid, and at the end requires ``SEEDS`` to equal the seeds sent and
 ``TOBS + DROP_FULL + DROP_RING`` to equal ``SEEDS``.
+
+Latency run
+~~~~~~~~~~~
+
+The ``latency`` run measures the time from the last tower of a seed's window at an input port to
+its TOB, with no other seed in the block. It loads the ``positions`` set, in which crossing
+``8 (p - 1) + (e - 1)`` holds one seed at ``(e, p)``, and sends one case at a time for each
+position under three timings:
+
+* aligned streams, with the crossings after the seed's at skew 0;
+* the halo 8 cycles after the link, with 8 idle halo cycles after beat 0, and each skew from
+  -8 to +8 for the crossings after it;
+* the link 8 cycles after the halo, with 10 idle link cycles after beat 0, and each skew from
+  -8 to +8.
+
+The late stream's other beats therefore come last, and its final beat lands in the cycle before
+the next crossing's beat 0 on that stream. Three blank crossings follow the seed's at 26-cycle
+spacing, so the writes of later crossings, which take a bank ahead of a read, are counted. A case
+starts only after the previous case's TOB has left. That gives 2,240 cases, and each TOB is
+checked like any other. A window tower's time is the edge at which the block samples its beat,
+taken from the beat maps of the link and halo receivers with held and idle-separated beats
+included. The run prints the worst case of each timing with its position and skew, and the
+figure is the worst of all three.
+
+On the present RTL the run fails at 118 cycles, at eta 3 and phi 2 with the halo late and the
+next crossings at skew +2. Aligned streams give at most 90 cycles and a late link 101.
 
 Mutants
 -------
@@ -85,6 +111,9 @@ Known weaknesses
 * The abandonment of a crossing's rows when crossing ``X + 2`` starts early is outside the
   allowed skew; only the late-halo case of the ``skew`` run reaches it.
 * The bench checks TOB contents and counts, not their order, since the order is free.
+* The latency run sends the crossing after the seed's at full rate, so a late stream holds at
+  most 8 (halo) or 10 (link) idle cycles. Longer holds behind a later crossing, other placements
+  of the idle cycles and 27-cycle spacing are not swept.
 
 Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
 reaches 98.9% of lines and 98.6% of branches.
