@@ -17,25 +17,27 @@ module efex_ingest_finder (
   output reg  [2:0]    seed_phi
 );
 
-  // DELAYED BEAT COUNTS
-  // The counts see each written beat four cycles late, the longest time a
-  // tower spends in a write queue, so a scanned window is always in its banks.
-  reg [23:0] delay_q;                 // four stages of {opening, halo, link}
-
-  wire [5:0] delay_in  = {opening, halo_array, halo_counted, link_array, link_counted};
-  wire [5:0] delay_out = delay_q[23:18];
+  // BEAT COUNTS
+  // A beat is counted in the cycle after its towers enter their write queues. A bank grants a
+  // read only with its queue empty, so every tower of a counted window is written before it is read.
+  reg [5:0] beat_q;                   // {opening, halo, link} of the previous cycle
+  reg [1:0] opening_late_q;           // opening two cycles ago
 
   always @(posedge clk) begin
-    if (!rst_n)
-      delay_q <= 24'd0;
-    else
-      delay_q <= {delay_q[17:0], delay_in};
+    if (!rst_n) begin
+      beat_q         <= 6'd0;
+      opening_late_q <= 2'd0;
+    end else begin
+      beat_q         <= {opening, halo_array, halo_counted, link_array, link_counted};
+      opening_late_q <= beat_q[5:4];
+    end
   end
 
   // An array stays closed to the scan until its opening has reached the counts.
   // The opening cycle itself is left out to keep the beat compare off the
-  // fetch path. A row fetched in that cycle is killed in the compare stage.
-  wire [1:0] settling = delay_q[5:4] | delay_q[11:10] | delay_q[17:16] | delay_q[23:22];
+  // select path. A window chosen in that cycle is killed in the compare stage.
+  wire [5:0] delay_out = beat_q;
+  wire [1:0] settling  = beat_q[5:4];
 
   reg  [9:0] link_count_q;            // array a at [5a+4:5a]
   reg  [9:0] halo_count_q;
@@ -251,7 +253,7 @@ module efex_ingest_finder (
   reg  [127:0] mask_q;                // array a at [64a+63:64a], phi at [8phi+7:8phi]
   reg  [1:0]   fresh_q;               // array a has no write of its crossing yet
 
-  wire        compare_kill = opening[compare_array_q] | delay_q[4+compare_array_q] | delay_q[10+compare_array_q];
+  wire        compare_kill = opening[compare_array_q] | beat_q[4+compare_array_q] | opening_late_q[compare_array_q];
   wire        mask_write   = compare_q & ~compare_kill;
   wire        first_write  = fresh_q[compare_array_q];
   wire [63:0] write_clear  = first_write ? {64{1'b1}} : {56'd0, compare_columns_q} << {compare_phi_q, 3'b000};
