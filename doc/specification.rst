@@ -169,8 +169,9 @@ tower           halo beats
 ``p = 8``       ``14 + (e + 1) div 2``
 ==============  ============================
 
-The finder waits four more cycles, the longest time a tower spends in a write queue, so that
-every tower of a seed's window is in its bank before the seed can be read. Tower ``(e, p)`` is a
+A beat is counted in the cycle after its towers enter their write queues. A bank grants a read
+only while its write queue is empty, so every tower of a chosen window is in its bank before the
+seed's reads. Tower ``(e, p)`` is a
 seed when
 
 * ``M(e, p) >= SEED_THR``, and
@@ -190,9 +191,9 @@ the finder turns to the next crossing once every tower of the current one is dec
 crossing ``X + 2`` starts on either stream before every tower of ``X`` is decided, the rest of ``X``
 is abandoned, because its array is reused. With streams inside the allowed skew this never
 happens: the last window of ``X`` is complete at most 8 + 25 + 4 cycles after the crossing's first
-beat (skew, the last halo beat with idle cycles, the queue wait) and decided at most 10 cycles
-later (eight rows still to choose, then the fetch and the compare), against 52 cycles before the
-array is needed again.
+beat (skew, the last halo beat with idle cycles, the receiver and the count) and decided at most
+10 cycles later (eight rows still to choose, then the fetch and the compare), against 52 cycles
+before the array is needed again.
 
 An emitter drains the masks, crossing by crossing, one seed a cycle, each time the first of the
 mask in order of ``p`` and then ``e``. It pushes each seed into the seed queue as ``{X, eta, phi}`` and
@@ -479,24 +480,27 @@ of isolation nor ``test_mode`` high (verification notes, section Isolation simul
 Latency and throughput
 ----------------------
 
-Latency from the last tower of a window at an input port to its TOB at the output port, with no
-contention and aligned streams:
+Latency runs from the last tower of a window at an input port to its TOB at the output port. No
+contention means no other seed in the block. The tower writes of later crossings, which take a
+bank ahead of a read, count in the figure. For a window with no later crossing in flight:
 
 =====================================================  ======
 step                                                   cycles
 =====================================================  ======
-port register, ET sums, write queue, bank write        4
-rows of the window complete (halo and link beats
-after the window's last tower, at most)                4
-row scan, emitter, seed queue, dispatch                4
+port register, receiver, write queue, beat counted     4
+window chosen, fetched and compared, emitter,
+seed queue, dispatch                                   8
 nine reads, bank, scale, crossbar,
 boundary registers, last word written                  25
 layer 1 (23), layers 2 and 3, drains, result           38
 clamp, formatter queue, arbiter, TOB register          4
-total, against 100 allowed                             79
+total                                                  79
 =====================================================  ======
 
-The bench measures the worst case as ``tob_latency_cycles``.
+Later crossings at full rate hold the window's reads behind their tower writes. Over legal input
+(either stream up to 8 cycles late with idle beats, the following crossings at full rate at any
+skew) the bench's ``latency`` run measures the worst case as ``tob_latency_cycles``: 99 cycles,
+against 100 allowed, with the halo 8 cycles late for the seed at ``eta`` 7, ``phi`` 4.
 
 Throughput: a partition must take a window at least every 36 cycles, so that four take a seed
 every 9 cycles, against three seeds per 26.5-cycle crossing on average. With 32 lanes a partition

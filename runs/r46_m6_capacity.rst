@@ -113,6 +113,12 @@ banks straight meet the channel's north-south traffic and its vias. The markers 
 channel; they did not go. The change is not taken into the flow, and the route stage's
 adjustments stay as they were.
 
+The route stage with both changes (``make route-m6-full-trial CUT_BANK_M6=1``, folder
+``build/trials/route_m6_full_banks_free``) was started from the same tree stage and reached its
+detailed route's iteration 0 (global route 18,083, the mender 92 runs moved and 626 nets routed
+again) when the session ended, which stopped it. Its folder was lost with the machine, so it has
+no figure.
+
 What the two records show together: the global router's overflow can be taken out of the spine
 band with M6's margin, but the detailed router's conflicts then sit at the foot of the middle
 channel instead of its mouth, since every east-west crossing of the spine's middle and the
