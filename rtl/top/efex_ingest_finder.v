@@ -102,7 +102,7 @@ module efex_ingest_finder (
   wire [63:0] decided   = scan_array_q ? decided_q[127:64] : decided_q[63:0];
   wire [1:0]  done      = ~opened | {&decided_q[127:64], &decided_q[63:0]};
   wire        scan_open = ~done[scan_array_q] & ~settling[scan_array_q];
-  wire [63:0] candidate = scan_open ? ready & ~decided : 64'd0;
+  wire [63:0] candidate = ready & ~decided;
 
   wire [7:0] row_candidate;
 
@@ -113,7 +113,16 @@ module efex_ingest_finder (
   endgenerate
 
   wire [7:0] row_chosen = row_candidate & (~row_candidate + 8'd1);
-  wire       select     = |row_candidate;
+  wire       select     = scan_open & (|row_candidate);
+
+  // Chosen seeds, kept in place so that no shift sits on the path into decided_q
+  wire [63:0] chosen;
+
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : g_chosen
+      assign chosen[8*p+7:8*p] = {8{row_chosen[p]}} & candidate[8*p+7:8*p];
+    end
+  endgenerate
 
   reg [2:0] select_phi;
   reg [7:0] select_columns;
@@ -123,23 +132,21 @@ module efex_ingest_finder (
     select_phi     = 3'd0;
     select_columns = 8'd0;
     for (r = 0; r < 8; r = r + 1) begin
-      if (row_chosen[r]) begin
-        select_phi     = select_phi | r[2:0];
-        select_columns = select_columns | candidate[8*r +: 8];
-      end
+      select_phi     = select_phi | (row_chosen[r] ? r[2:0] : 3'd0);
+      select_columns = select_columns | chosen[8*r +: 8];
     end
   end
 
   genvar a2;
   generate
     for (a2 = 0; a2 < 2; a2 = a2 + 1) begin : g_decided
-      wire [63:0] chosen = (select && scan_array_q == a2) ? {56'd0, select_columns} << {select_phi, 3'b000} : 64'd0;
+      wire taken = select & (scan_array_q == a2);
       always @(posedge clk) begin
         if (!rst_n)
           decided_q[64*a2+63:64*a2] <= 64'd0;
         else if (opening[a2])
           decided_q[64*a2+63:64*a2] <= 64'd0;
-        else
+        else if (taken)
           decided_q[64*a2+63:64*a2] <= decided_q[64*a2+63:64*a2] | chosen;
       end
     end
