@@ -363,7 +363,13 @@ module efex_tb;
 
   // SCOREBOARD STATE
   int weight_map [4] = '{0, 1, 2, 3};
-  int last_key [4] = '{-1, -1, -1, -1};
+  localparam int ALL_ENGINES = 4;           // order tracker over every engine
+  int order_slot [5] = '{-1, -1, -1, -1, -1};
+  int order_count [5] = '{0, 0, 0, 0, 0};
+  int order_eta [5][16];
+  int order_phi [5][16];
+  int order_fixed = 0;
+  int order_open = 0;
   bit rr_check = 1'b0;
   int rr_previous = -1;
   bit latency_on = 1'b0;
@@ -388,6 +394,63 @@ module efex_tb;
       return halo_time[slot][13 + e / 2];
     return halo_time[slot][p + 4];
   endfunction
+
+  // Edge of the last tower of the window whose corner is grid tower (eta, phi).
+  function automatic int window_time(input int slot, input int eta, input int phi);
+    int e;
+    int p;
+    int latest;
+    latest = 0;
+    for (e = eta; e <= eta + 2; e = e + 1)
+      for (p = phi; p <= phi + 2; p = p + 1)
+        if (tower_time(slot, e, p) > latest) latest = tower_time(slot, e, p);
+    return latest;
+  endfunction
+
+  // DISPATCH ORDER
+  // The emitter pushes a crossing's seeds once the crossing before is drained, each cycle the
+  // first in order of phi and eta among those decided. A seed whose window was complete no later
+  // than a later seed's is decided no later, so it is pushed and dispatched first. Other pairs
+  // of one crossing may come either way.
+  task automatic check_order(input int tracker, input int slot, input int eta, input int phi,
+                             input logic [63:0] word);
+    int    index;
+    int    complete;
+    int    other;
+    bit    earlier;
+    string scope;
+    scope = (tracker == ALL_ENGINES) ? "over all engines" : $sformatf("on engine %0d", tracker);
+    if (slot < order_slot[tracker]) begin
+      fail($sformatf("TOB %016h of crossing %0d after one of crossing %0d %s", word,
+                     slot_xnum[slot], slot_xnum[order_slot[tracker]], scope));
+      return;
+    end
+    if (slot > order_slot[tracker]) begin
+      order_slot[tracker] = slot;
+      order_count[tracker] = 0;
+    end
+
+    complete = window_time(slot, eta, phi);
+    for (index = 0; index < order_count[tracker]; index = index + 1) begin
+      other = window_time(slot, order_eta[tracker][index], order_phi[tracker][index]);
+      earlier = phi * 8 + eta < order_phi[tracker][index] * 8 + order_eta[tracker][index];
+      if (earlier ? complete <= other : other <= complete) begin
+        order_fixed = order_fixed + 1;
+        if (earlier)
+          fail($sformatf({"TOB %016h (eta %0d phi %0d, window at edge %0d) after eta %0d phi %0d ",
+                          "(window at %0d) of crossing %0d %s"},
+                         word, eta, phi, complete, order_eta[tracker][index],
+                         order_phi[tracker][index], other, slot_xnum[slot], scope));
+      end else begin
+        order_open = order_open + 1;
+      end
+    end
+    if (order_count[tracker] < 16) begin
+      order_eta[tracker][order_count[tracker]] = eta;
+      order_phi[tracker][order_count[tracker]] = phi;
+      order_count[tracker] = order_count[tracker] + 1;
+    end
+  endtask
 
   // REFERENCE NETWORK
   // Scores a window from the towers and the loaded weights, for shifts that the vector set
@@ -454,10 +517,6 @@ module efex_tb;
     int   vector;
     int   seed_index;
     int   expect_iso;
-    int   key;
-    int   last_tower;
-    int   e;
-    int   p;
     int   source;
     logic [127:0] seed;
     logic [15:0]  scores;
@@ -538,22 +597,17 @@ module efex_tb;
       fail($sformatf("TOB %016h unscored with nonzero scores", word));
     end
 
-    // dispatch order within one engine
-    key = found * 64 + phi * 8 + eta;
-    if (key <= last_key[engine])
-      fail($sformatf("TOB %016h out of dispatch order on engine %0d", word, engine));
-    last_key[engine] = key;
+    // dispatch order
+    // Where the engines must take seeds in strict turn, the n-th TOB is the n-th seed dispatched.
+    check_order(engine, found, eta, phi, word);
+    if (rr_check) check_order(ALL_ENGINES, found, eta, phi, word);
     if (rr_check && rr_previous >= 0 && engine != ((rr_previous + 1) & 3))
       fail($sformatf("TOB %016h from engine %0d, round robin expects %0d", word, engine,
                      (rr_previous + 1) & 3));
     rr_previous = engine;
 
     if (latency_on) begin
-      last_tower = 0;
-      for (e = eta; e <= eta + 2; e = e + 1)
-        for (p = phi; p <= phi + 2; p = p + 1)
-          if (tower_time(found, e, p) > last_tower) last_tower = tower_time(found, e, p);
-      slot_latency[found] = edge_number - last_tower;
+      slot_latency[found] = edge_number - window_time(found, eta, phi);
       if (slot_latency[found] > latency_worst) latency_worst = slot_latency[found];
     end
 
@@ -1066,7 +1120,8 @@ module efex_tb;
     iso_begin(1'b1);
     ctrl_value = 32'h0000_0201;
     live_shift = 2'd2;
-    last_key = '{-1, -1, -1, -1};
+    order_slot = '{-1, -1, -1, -1, -1};
+    order_count = '{0, 0, 0, 0, 0};
     rr_previous = -1;
     halo_out_resync = 1'b1;
   endtask
@@ -1163,6 +1218,8 @@ module efex_tb;
              seeds_count, drop_full, drop_ring, tobs_count, expected, tobs_seen);
     $display("TOBs: %0d scored in all, %0d scored and %0d unscored across an ISO_EN change",
              scored_seen, either_scored, either_unscored);
+    $display("TOB pairs of one crossing: %0d in a fixed order, %0d in either order",
+             order_fixed, order_open);
     if (seeds_count != expected)
       fail($sformatf("SEEDS %0d, expected %0d", seeds_count, expected));
     if (tobs_count != tobs_seen)
