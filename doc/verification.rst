@@ -45,6 +45,26 @@ The scoreboard matches every TOB to one expected seed of a crossing sent within 
 crossings with that bcid, and at the end requires ``SEEDS`` to equal the seeds sent and
 ``TOBS + DROP_FULL + DROP_RING`` to equal ``SEEDS``.
 
+TOB order
+~~~~~~~~~
+
+TOB order is free across engines, but each engine's TOBs leave in dispatch order, and seeds are
+dispatched in queue order. The emitter pushes every seed of one crossing before any of the next,
+so on each engine the crossing of a TOB must never be older than that of the TOB before it.
+
+Within a crossing the emitter pushes, each cycle, the first decided seed in order of phi and eta,
+and the finder decides a tower no later than any tower after it in that order whose window was
+complete at the same edge or later. The bench takes a window's completion edge from the beat times that it
+drove, as the latest edge at which the block samples one of its nine towers. Of two seeds of one
+crossing on one engine, the one earlier in order of phi and eta must leave first when its window
+was complete no later than the other's. Any other pair may leave in either order.
+
+In the ``latency`` and ``isolation`` runs every engine is free again before its turn comes, and the
+bench requires the TOBs to come from engines 0, 1, 2 and 3 in turn. The n-th TOB is then the n-th
+seed dispatched, so both rules are also applied over all TOBs of the run. Each run prints how many
+pairs of one crossing it found in a fixed order and how many in either order. The ``overflow`` run
+checks 120 pairs, ``resets`` 14, ``workload`` 8 (one more may come either way) and ``edges`` 2.
+
 Latency run
 ~~~~~~~~~~~
 
@@ -80,7 +100,7 @@ high in the age check of a head that stays, which drops a seed of age 11 or 12 a
 The ``overflow`` run now holds one dense crossing's seeds in the queue while the newest crossing
 steps to ages 7, 11 and 12, and requires that none is dropped and that all 16 give their TOBs.
 It fails with that mutant (8 of the 16 seeds dropped). In the last run 29 of 30 over all modules
-and 15 of 20 in control logic were caught (the bars are 26 and 14), the rest proved equivalent
+and 14 of 20 in control logic were caught (the bars are 26 and 14), the rest proved equivalent
 or set aside, and the survivors below cannot be seen at the ports under this specification:
 
 * the clamp on partition 3's ``scan_out[1]``, whose input the RTL ties low;
@@ -90,6 +110,10 @@ or set aside, and the survivors below cannot be seen at the ports under this spe
 * the round-robin pointer of bank 5, which only changes which engine waits a cycle;
 * the clear of one sum entry (e 8, p 7) on opening, which 14 counted link beats always rewrite
   before a scan can read it;
+* the seed finder's kill of a window compared one cycle after its array reopens. Only a window
+  of a crossing abandoned when crossing ``X + 2`` starts early reaches that cycle, which needs streams
+  outside the allowed skew or a bcid that skips a crossing, and the ``skew`` run's late-halo case
+  sends a blank crossing there;
 * partition 2's isolation copy ignoring the core reset. It then follows ``ISO_EN``, which resets
   to 1, one cycle later, while the formatter, the gather unit and the partitions stay in reset
   for at least 20 cycles, so no port sees the difference. The run with the mutant, with the
@@ -110,7 +134,13 @@ Known weaknesses
   overflow flag staying clear in the ``skew`` and ``workload`` runs, not on a formal proof.
 * The abandonment of a crossing's rows when crossing ``X + 2`` starts early is outside the
   allowed skew; only the late-halo case of the ``skew`` run reaches it.
-* The bench checks TOB contents and counts, not their order, since the order is free.
+* The order of one crossing's seeds is checked only where the specification fixes it, which is
+  weaker than the raster order that the bench required while the finder scanned whole rows in
+  turn. When a seed later in order of phi and eta has its window complete strictly earlier, for
+  example one that needs no halo tower ahead of an earlier-row seed that waits for a late halo
+  beat, either order is accepted, because the specification gives no cycle count from a window's
+  last beat to its seed's push. The order across engines is checked only in the two runs with one
+  seed per crossing, so the order of one crossing's seeds on different engines is never checked.
 * The latency run sends the crossing after the seed's at full rate, so a late stream holds at
   most 8 (halo) or 10 (link) idle cycles. Longer holds behind a later crossing, other placements
   of the idle cycles and 27-cycle spacing are not swept.
