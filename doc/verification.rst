@@ -88,8 +88,8 @@ taken from the beat maps of the link and halo receivers with held and idle-separ
 included. The run prints the worst case of each timing with its position and skew, and the
 figure is the worst of all three.
 
-On the present RTL the run fails at 118 cycles, at eta 3 and phi 2 with the halo late and the
-next crossings at skew +2. Aligned streams give at most 90 cycles and a late link 101.
+On the present RTL the run passes at 99 cycles, at eta 7 and phi 4 with the halo late and the
+next crossings at skew +2. Aligned streams give at most 89 cycles and a late link 97.
 
 Mutants
 -------
@@ -121,7 +121,7 @@ or set aside, and the survivors below cannot be seen at the ports under this spe
 
 The ``workload`` run also counts scored TOBs by partition (TOB bits [5:4]) and fails when a
 partition scores fewer than one eighth of the run's TOBs, since round robin gives each about a
-quarter. It gives 41, 38, 38 and 36 of 153. With partition 2 held isolated it fails with
+quarter. It gives 36, 37, 37 and 36 of 146. With partition 2 held isolated it fails with
 ``partition 2 scored 0 TOBs, fewer than 19 of the 155 in the workload``.
 
 Known weaknesses
