@@ -209,6 +209,7 @@ module efex_tb;
   bit   slot_dead [MAX_SLOTS];
   int   slot_dead_edge [MAX_SLOTS];
   bit   slot_deliver [MAX_SLOTS];
+  bit   slot_abandon [MAX_SLOTS];         // seeds may be lost to an early crossing X + 2
   logic [15:0] slot_used [MAX_SLOTS];
   int   num_slots = 0;
   int   next_xnum = 0;
@@ -271,6 +272,7 @@ module efex_tb;
     slot_dead[slot] = 1'b0;
     slot_dead_edge[slot] = 0;
     slot_deliver[slot] = deliver;
+    slot_abandon[slot] = 1'b0;
     slot_used[slot] = '0;
     num_slots = slot + 1;
   endtask
@@ -1212,7 +1214,12 @@ module efex_tb;
         expected = expected + exp_count[slot_vec[slot]];
         if (slot_deliver[slot])
           for (index = 0; index < exp_count[slot_vec[slot]]; index = index + 1)
-            if (!slot_used[slot][index]) missing = missing + 1;
+            if (!slot_used[slot][index]) begin
+              if (slot_abandon[slot])
+                expected = expected - 1;
+              else
+                missing = missing + 1;
+            end
       end
     $display("counters: SEEDS %0d DROP_FULL %0d DROP_RING %0d TOBS %0d, expected seeds %0d, TOBs seen %0d",
              seeds_count, drop_full, drop_ring, tobs_count, expected, tobs_seen);
@@ -1957,8 +1964,14 @@ module efex_tb;
     op(OP_FINISH, 1);
   endtask
 
+  localparam int STALE_SPACINGS = 10;
+
   task automatic test_skew();
     int index;
+    int late_link;
+    int spacing;
+    int stale_slot [2][STALE_SPACINGS];
+    int given [2];
     int skews [24];
     load_set("latency");
     op(OP_POWER_ON, 30, 8);
@@ -1973,7 +1986,38 @@ module efex_tb;
     send_crossing(BLANK, 0, 8, 0, 1'b0, 1'b1, 2, 8);
     send_crossing(0, 26, 8, 0, 1'b0, 1'b1, 1);
     send_crossing(1, 0, -8, 0, 1'b0, 1'b1, 1);
+
+    // STALE WINDOW AT THE REOPENING
+    // Streams inside the specification never let X + 2 start before X is decided, so these cases
+    // skip X + 1 to reach the compare-stage kill. The last window of X (eta 7 phi 7, its only seed)
+    // waits for a late halo or link beat 33 cycles after the first beat of X, and X + 2 starts 32 to
+    // 41 cycles after it, so the window's compare lands before, in and after the three cycles that
+    // the kill covers. The seed of X may be given or lost. A window written into the mask of X + 2
+    // instead adds a seed that no crossing expects, and its TOB at eta 7 phi 7, or its drop as a
+    // mixed window, fails the scoreboard or the counter checks.
+    for (late_link = 0; late_link < 2; late_link = late_link + 1)
+      for (spacing = 32; spacing < 32 + STALE_SPACINGS; spacing = spacing + 1) begin
+        if (!late_link)
+          send_crossing(3, 100, 8, 0, 1'b0, 1'b1, 2, 8, 0);
+        else
+          send_crossing(3, 100, -8, 0, 1'b0, 1'b1, 2, 0, 10);
+        stale_slot[late_link][spacing - 32] = num_slots - 1;
+        slot_abandon[num_slots - 1] = 1'b1;
+        send_crossing(0, spacing, late_link ? -8 : 8, 0, 1'b0, 1'b1, 1);
+      end
     op(OP_FINISH, 0);
+
+    // The sweep must reach both sides of the reopening, or it no longer covers the kill.
+    for (late_link = 0; late_link < 2; late_link = late_link + 1) begin
+      given[late_link] = 0;
+      for (index = 0; index < STALE_SPACINGS; index = index + 1)
+        if (slot_used[stale_slot[late_link][index]][0]) given[late_link] = given[late_link] + 1;
+      $display("stale window, %s late: seed of X given at %0d of %0d spacings",
+               late_link ? "link" : "halo", given[late_link], STALE_SPACINGS);
+      if (given[late_link] == 0 || given[late_link] == STALE_SPACINGS)
+        fail($sformatf("stale window sweep with the %s late never %s the seed of X",
+                       late_link ? "link" : "halo", (given[late_link] == 0) ? "gave" : "lost"));
+    end
   endtask
 
   task automatic test_edges();
