@@ -10,8 +10,8 @@ inside the top, on all four copies.
 Bench runs
 ----------
 
-Each run is selected by ``+test=NAME``. All ten take about 6 s of simulation together, 3.4 s of
-it in the ``latency`` run, after a Verilator build of about 25 s.
+Each run is selected by ``+test=NAME``. All ten take about 5.5 s of simulation together, 3.0 s of
+it in the ``latency`` run, and the sign-off bench check takes 24 s with its Verilator build.
 
 ==============  ==================================================================================
 run             what it drives and checks
@@ -36,14 +36,16 @@ run             what it drives and checks
 ``overflow``    the dense set, 16 seeds a crossing, with ``DROP_FULL`` and ``DROP_RING`` both
                 required to count
 ``skew``        link and halo skewed from -8 to +8 cycles, idle cycles inside crossings, ignored
-                extra beats, and a halo stream that runs past the opening of crossing ``X + 2``
+                extra beats, a halo stream that runs past the opening of crossing ``X + 2``, and
+                a window of ``X`` compared around the reopening of its array (below)
 ``edges``       the tie rule, the threshold, saturation and edge maxima, at ``SEED_THR`` 0x12C and
                 ``SCALE_SHIFT`` 1
 ==============  ==================================================================================
 
 The scoreboard matches every TOB to one expected seed of a crossing sent within the last 16
 crossings with that bcid, and at the end requires ``SEEDS`` to equal the seeds sent and
-``TOBS + DROP_FULL + DROP_RING`` to equal ``SEEDS``.
+``TOBS + DROP_FULL + DROP_RING`` to equal ``SEEDS``. A seed of a crossing that the bench lets
+``X + 2`` abandon is counted only when it gave its TOB.
 
 TOB order
 ~~~~~~~~~
@@ -91,6 +93,27 @@ figure is the worst of all three.
 On the present RTL the run passes at 99 cycles, at eta 7 and phi 4 with the halo late and the
 next crossings at skew +2. Aligned streams give at most 89 cycles and a late link 97.
 
+Reopened array
+~~~~~~~~~~~~~~
+
+The finder must not write a window of crossing ``X`` into a seed mask once ``X + 2`` has reopened
+the array, and it kills a window compared in the cycle of the reopening or in the two cycles
+after. Streams inside the specification never get there, so the ``skew`` run skips ``X + 1``. In
+each case ``X`` holds one seed at eta 7 and phi 7, whose window completes at a late beat 33
+cycles after the first beat of ``X``. That beat is halo beat 17 in one sweep (halo 8 cycles late
+with 8 idle cycles after beat 0) and link beat 15 in the other (link 8 cycles late with 10 idle
+cycles). ``X + 2`` holds one seed at eta 0 and phi 0 and starts on the leading stream 32 to 41
+cycles after ``X``.
+
+Either outcome is accepted for the seed of ``X``, but each sweep must give it at some spacings and
+lose it at others, or it no longer straddles the reopening. On the present RTL it is given at the
+last four spacings with the halo late and at the last three with the link late, and in both sweeps
+the window's compare falls in every cycle from three before the reopening to two after it. A
+window written into the mask of ``X + 2`` instead becomes a seed of ``X + 2`` that no crossing
+expects. With the kill of the cycle after the reopening removed, that seed is read before
+``X + 2`` has written its slots and is dropped as mixed, and the run fails with
+``SEEDS 55, expected 53`` and ``seeds dropped without overload``.
+
 Mutants
 -------
 
@@ -99,9 +122,12 @@ the draw left one survivor that could be seen at the ports: bit 1 of the newest 
 high in the age check of a head that stays, which drops a seed of age 11 or 12 as if it were 13.
 The ``overflow`` run now holds one dense crossing's seeds in the queue while the newest crossing
 steps to ages 7, 11 and 12, and requires that none is dropped and that all 16 give their TOBs.
-It fails with that mutant (8 of the 16 seeds dropped). In the last run 29 of 30 over all modules
-and 14 of 20 in control logic were caught (the bars are 26 and 14), the rest proved equivalent
-or set aside, and the survivors below cannot be seen at the ports under this specification:
+It fails with that mutant (8 of the 16 seeds dropped). The seed finder's kill of a window
+compared one cycle after its array reopens is caught by the ``skew`` run's reopened-array sweeps.
+
+In the present run 29 of 30 over all modules and 15 of 20 in control logic were caught (the bars
+are 26 and 14), after three and one mutants proved equivalent were replaced. The six survivors
+cannot be seen at the ports under this specification:
 
 * the clamp on partition 3's ``scan_out[1]``, whose input the RTL ties low;
 * ``buf_release`` of partition 3 pulsing on words other than the last, which with a 2-bit credit
@@ -110,10 +136,6 @@ or set aside, and the survivors below cannot be seen at the ports under this spe
 * the round-robin pointer of bank 5, which only changes which engine waits a cycle;
 * the clear of one sum entry (e 8, p 7) on opening, which 14 counted link beats always rewrite
   before a scan can read it;
-* the seed finder's kill of a window compared one cycle after its array reopens. Only a window
-  of a crossing abandoned when crossing ``X + 2`` starts early reaches that cycle, which needs streams
-  outside the allowed skew or a bcid that skips a crossing, and the ``skew`` run's late-halo case
-  sends a blank crossing there;
 * partition 2's isolation copy ignoring the core reset. It then follows ``ISO_EN``, which resets
   to 1, one cycle later, while the formatter, the gather unit and the partitions stay in reset
   for at least 20 cycles, so no port sees the difference. The run with the mutant, with the
@@ -133,7 +155,8 @@ Known weaknesses
 * The write-queue bound rests on the arrival argument in the specification and on the
   overflow flag staying clear in the ``skew`` and ``workload`` runs, not on a formal proof.
 * The abandonment of a crossing's rows when crossing ``X + 2`` starts early is outside the
-  allowed skew; only the late-halo case of the ``skew`` run reaches it.
+  allowed skew. Only the ``skew`` run reaches it, with a blank crossing in the late-halo case and
+  with one seed at eta 7 and phi 7 in the reopened-array sweeps.
 * The order of one crossing's seeds is checked only where the specification fixes it, which is
   weaker than the raster order that the bench required while the finder scanned whole rows in
   turn. When a seed later in order of phi and eta has its window complete strictly earlier, for
