@@ -169,7 +169,7 @@ Known weaknesses
   of the idle cycles and 27-cycle spacing are not swept.
 
 Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
-reaches 98.9% of lines and 98.6% of branches.
+reaches 99.0% of lines and 98.6% of branches (CI at commit ``f7d2b5d``).
 
 Gate-level runs
 ---------------
