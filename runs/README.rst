@@ -109,12 +109,20 @@ r46  efex_top     global rt probe   n/a          n/a         n/a       20,252   
 r46  efex_top     global rt probe   n/a          n/a         n/a       18,197    n/a     M6 at full         ``r46_m6_capacity``
 r46  efex_top     global rt probe   n/a          n/a         n/a       18,083    n/a     both               ``r46_m6_capacity``
 r46  efex_top     route (trial)     n/a          n/a         n/a       18,197    1,149   M6 at full         ``r46_m6_capacity`` (route stage)
+r47  efex_scorer  sign-off (new)    +9.0         0           +5.2 FF   0         0       same as r23        ``r47_finder_relayout``
+r47  efex_top     clock tree        -304.9 flow  -3,708      +6.7 FF   n/a       n/a     83.3% (1st form)   ``r47_finder_relayout`` (stopped)
+r47  efex_top     placement         -435.8       -214,132    n/a       n/a       n/a     83.2% (2nd form)   ``r47_finder_relayout`` (stopped)
+r47  efex_top     placement         -71.0        -402        n/a       n/a       n/a     61,229 synth       ``r47_finder_relayout`` (3rd form)
+r47  efex_top     clock tree        -44.9 flow   -396        +8.8 FF   n/a       n/a     82.9%              ``r47_finder_relayout`` (3rd form)
+r47  efex_top     global route      n/a          n/a         n/a       75,767    n/a     DR iter 0 135,816  ``r47_finder_relayout`` (3rd form)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
 b04  bench        workload          n/a          n/a         n/a       n/a       n/a     8.43 cycles/seed   ``b03_window_words`` (4 halves)
 b05  bench        workload          n/a          n/a         n/a       n/a       n/a     8.01 cycles/seed   ``b03_window_words`` (6 halves)
 b06  bench        workload          n/a          n/a         n/a       n/a       n/a     7.52 cycles/seed   ``b03_window_words`` (8 halves)
+b07  bench        workload          n/a          n/a         n/a       n/a       n/a     7.94 cycles/seed   ``r47_finder_relayout`` (window scan)
+b07  bench        latency           n/a          n/a         n/a       n/a       n/a     99 cycles          ``r47_finder_relayout`` (118 before)
 ===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
 
 r04 ran on the 24-lane placement of r01, so it tested the back end, not the final partition.
@@ -212,3 +220,7 @@ r46's rows are probes of the top's first global route from r33's tree stage with
 margin taken off, with the grid's M6 straps cut over the banks, and with both, and the route
 stage with M6's margin taken off, whose DRC column is the router's markers after its iteration
 3 (1,073 in r33); none is carried into the flow (record ``r46_m6_capacity``).
+r47's rows are the builds on a new machine: the partition again from a clean build (commit
+``84e8cc9``), and the top with the seed finder's window scan in three forms (commits ``58b5a2d``,
+``df51a2a`` and ``da07ba3``); the placement rows are ``func`` with placement parasitics
+(record ``r47_finder_relayout``).
