@@ -115,6 +115,7 @@ r47  efex_top     placement         -435.8       -214,132    n/a       n/a      
 r47  efex_top     placement         -71.0        -402        n/a       n/a       n/a     61,229 synth       ``r47_finder_relayout`` (3rd form)
 r47  efex_top     clock tree        -44.9 flow   -396        +8.8 FF   n/a       n/a     82.9%              ``r47_finder_relayout`` (3rd form)
 r47  efex_top     global route      n/a          n/a         n/a       75,767    n/a     DR iter 0 135,816  ``r47_finder_relayout`` (3rd form)
+r47  efex_top     route (stopped)   n/a          n/a         n/a       75,767    n/a     DR iter 1 61,869   ``r47_finder_relayout`` (3rd form)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)

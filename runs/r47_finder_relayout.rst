@@ -93,8 +93,11 @@ That square holds 3,772 cells on the tree stage, 334 of them named in the halo t
 formatter there. The detailed route's iteration 0 left 135,816 violations (r33: 46,931)::
 
     [INFO DRT-0199]   Number of violations = 135816.
+    [INFO DRT-0199]   Number of violations = 61869.
 
-The route stage went on to its later iterations; what it reached is not in this record.
+Iteration 1 left 61,869 (r33: 8,760), seven times release 1.0's, so this route cannot close in
+the route stage's four iterations and its ECOs. The stage was in its iteration 2 when these
+figures were committed, and a route of this placement is not worth finishing.
 
 What was not run
 ----------------

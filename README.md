@@ -32,9 +32,10 @@ finder of release 1.0 gives 118. Release 1.0's layout holds the earlier finder. 
 changed finder (commit `da07ba3`) was laid out again from synthesis in run r47. Its placement
 and clock tree time as release 1.0's did (setup -44.9 ps, hold +8.8 ps after the tree's
 repairs), but its global route overflows three times as much (75,767 against 25,204) and the
-detailed route's first iteration left 135,816 violations (46,931 in release 1.0's). Its route,
-its ECO stages and its sign-off have not finished, so no layout of the present RTL is signed
-off, and the top's figures below are release 1.0's wherever a row does not name r47.
+detailed route left 135,816 violations after its first iteration and 61,869 after its second
+(46,931 and 8,760 in release 1.0's). Its route, its ECO stages and its sign-off have not
+finished, so no layout of the present RTL is signed off, and the top's figures below are
+release 1.0's wherever a row does not name r47.
 
 ## Targets and results
 
@@ -155,9 +156,9 @@ Closed:
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's
-  stage lists and the hand-off views' read-back) passed on a clean clone of commit `c821f80`
-  with an empty HOME, in 10 min 59 s (the commit after it changes only this README and the run
-  records), and before on `f7d2b5d`, `5ac77de`, `e49d494`, `1a84eb3` and earlier commits.
+  stage lists and the hand-off views' read-back) passed on a clean clone of commit `d28abd0`
+  with an empty HOME, in 11 min 30 s (the commit after it changes only this README and the run
+  records), and before on `c821f80`, `f7d2b5d`, `5ac77de`, `e49d494` and earlier commits.
 
 Open:
 
@@ -166,7 +167,7 @@ Open:
   detailed route. The global route's overflow is three times release 1.0's, and the tiles with
   the most of it lie in the south-east corner, where the halo transmitter's FIFO, spread along
   the whole east strip, meets the formatter's queues (3,772 cells in the 60 um square at the
-  corner). The detailed route left 135,816 violations after its first iteration, so that corner
+  corner). The detailed route left 61,869 violations after its second iteration, so that corner
   needs relief (for example a placement that keeps the transmitter's FIFO together) before a
   route of this top is worth finishing. The top's six ECO stages (about five hours) and its
   sign-off follow, then the hand-off views and the own scripts. Until then every layout figure
