@@ -96,8 +96,8 @@ formatter there. The detailed route's iteration 0 left 135,816 violations (r33: 
     [INFO DRT-0199]   Number of violations = 61869.
 
 Iteration 1 left 61,869 (r33: 8,760), seven times release 1.0's, so this route cannot close in
-the route stage's four iterations and its ECOs. The stage was in its iteration 2 when these
-figures were committed, and a route of this placement is not worth finishing.
+the route stage's four iterations and its ECOs. The stage was stopped in its iteration 2, since
+a route of this placement is not worth finishing.
 
 What was not run
 ----------------
