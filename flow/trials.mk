@@ -157,3 +157,13 @@ route-m6-full-trial: $(BUILD)/efex_top/5_cts.odb
 	  $(OPENROAD) flow/trials/route_m6_full.tcl > $(ROUTE_M6_DIR)/route.log 2>&1 \
 	  || { tail -20 $(ROUTE_M6_DIR)/route.log; exit 1; }
 	grep -E "ROUTE TRIAL|Number of violations|detailed route leaves" $(ROUTE_M6_DIR)/route.log
+
+# The top's floorplan, grid and placement with trial settings, judged by the global route
+# probe's first form on the placed database (flow/trials/placement_trial.sh, r48). TRIAL_NAME
+# names the folder under $(BUILD)/trials/placement, TRIAL_SETTINGS lists VAR=value pairs.
+# Example: make placement-trial TRIAL_NAME=d84 TRIAL_SETTINGS="PLACE_DENSITY=0.84"
+TRIAL_NAME ?= trial
+TRIAL_SETTINGS ?=
+.PHONY: placement-trial
+placement-trial: $(BUILD)/efex_top/1_synth.v $(ROUTE_ECO_VIEWS)
+	flow/trials/placement_trial.sh $(BUILD) $(TRIAL_NAME) 4 $(TRIAL_SETTINGS)

@@ -45,14 +45,25 @@ set scan_order_by_leaf 1
 set scan_out_gate test_mode
 
 # PLACEMENT
-set place_density 0.70
+# The seed finder's window scan fetches three grid rows at once. Placed at a density of 0.70 with
+# only the upper channel kept free, its logic, the sum registers and the halo transmitter's FIFO
+# spread along the north strip, and the rest of the top was pushed out with them: 0.926 m of
+# half-perimeter wirelength and 60,854 of global overflow on the placed database, against 0.691 m
+# and 24,792 for release 1.0's finder placed the same way. With the north strip kept free as
+# well, this netlist gave 26,441, and 18,400 at a density of 0.78 (0.689 m). A trial netlist
+# whose fetch took the array first (equal registers, not kept) gave 30,620, 18,671, 20,313 and
+# 16,610 at 0.65, 0.78, 0.84 and 0.90, with placement timing in func of -26.2, -20.1 and
+# -18.4 ps at the upper three (r48). 0.78 leaves the most room of those for the tree's hold
+# buffers. PLACE_DENSITY sets another for a trial run (flow/trials/placement_trial.sh).
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.78}]
 # The channel between the upper partitions serves no pin, and the logic spread there crossed the
 # partitions east to west to reach the spine and the side strips (about 80 of r25's 112 such
 # nets). Placed and globally routed with the changed seed finder, the nets over the partitions
 # were 178 (82 east to west) with no keep-out (r29), 124 (39) with that channel kept free (r30),
 # and 235 (172) and 222 (195) with the north strip and the side strips kept free as well (r27,
-# r28), which moved the logic to the lower strips (floorplan_top.tcl).
-set place_keepouts {upper_middle}
+# r28), which moved the logic to the lower strips (floorplan_top.tcl). The north strip alone is
+# kept free as well since r48 (above).
+set place_keepouts {upper_middle north}
 # The AHB inputs met logic straight from their pins (32 ports, second pass, sign-off
 # electrical), and so did the resets and the partitions' scan inputs at the third (r21): each
 # takes a buffer.
