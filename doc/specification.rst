@@ -839,12 +839,19 @@ any port sees in any cycle:
   ahead of the beat, from the receivers' next beat count. The second pass's sign-off timing had
   one beat-count register driving the entry selects of all eight queues (3,024 loads across the
   spine) at -155 ps.
-* The seed finder makes each row's threshold test and its comparisons along the row when the
-  row moves into the compare stage (section Seed finder), and the gather engines' queue of
-  second halves is one register vector rather than an array. The fourth pass's sign-off timing
-  (``r25``) had ``seed_thr`` through its buffer tree and a 12-bit comparator to the seed masks at
-  -113.3 ps on 428 endpoints, and sign-off's RTL check could not match the array's 528
-  registers to the netlist. Only the cycle in which a ``SEED_THR`` write takes effect moves.
+* The seed finder makes a chosen row's threshold test and its comparisons from registers, into
+  which it fetches the row's grid rows and ``SEED_THR`` the cycle before (section Seed finder),
+  and the gather engines' queue of second halves is one register vector rather than an array.
+  The fourth pass's sign-off timing (``r25``) had ``seed_thr`` through its buffer tree and a
+  12-bit comparator to the seed masks at -113.3 ps on 428 endpoints, and sign-off's RTL check
+  could not match the array's 528 registers to the netlist. Only the cycle in which a ``SEED_THR`` write takes effect moves.
+
+One change after the freeze alters what the ports see. The seed finder decides each tower as soon
+as its own 3 x 3 window has arrived, choosing one region row a cycle (section Seed finder), where
+it had waited for the window's grid rows to be complete on both streams and then four cycles
+more. The latency run's cases with a late stream had a lone seed's TOB leave up to 118 cycles
+after its last window tower. The change moves the cycle in which a TOB leaves, the dispatch order
+of the seeds of one crossing, and the windows to which a ``SEED_THR`` write applies.
 
 One change after the freeze alters the architecture of the gather and the partition's window
 buffer. The third pass's detailed route (``r21``) left 6,742 of its 7,259 markers over the
