@@ -131,18 +131,21 @@ Write distributor
 ~~~~~~~~~~~~~~~~~
 
 Each bank has a write queue of three entries that takes up to two writes a cycle, one from its
-link lane and one from the halo receiver (link first when both arrive), and writes one entry a
-cycle. A write always takes the bank ahead of a read. Writes are never lost, which follows
-from the formats above:
+link lane and one from the halo receiver (link first when both arrive), and writes at most one
+entry a cycle. The queue's head takes the bank in every cycle unless a read goes ahead of it. A
+read may go ahead only while the head is the queue's one entry and writes another address, so a
+read never overtakes a write of its own tower. Writes are never lost, which follows from the
+formats above:
 
 * In any ``n`` consecutive cycles a bank receives at most ``(n + 2) / 2`` link writes (two beats in
   a row for each phi row, then two beats for the other bank of its pair, and beat 15 and the next
   crossing's beat 0 have opposite phi parity).
 * In any ``n`` consecutive cycles a bank receives at most ``(n + 1) / 2`` halo writes (consecutive
   halo beats, and beat 17 and the next beat 0, write different banks).
-* So at most ``n + 1`` writes arrive in any ``n`` cycles. The queue is written out every cycle
-  while it is not empty, so at most two entries wait after a cycle, and the third entry is
-  margin.
+* So at most ``n + 1`` writes arrive in any ``n`` cycles. Take the last cycle in which a read went
+  ahead of the head. The queue held one entry before it, and in the ``n`` cycles from that one on
+  at most ``n + 1`` writes arrive while ``n - 1`` leave, so at most three entries are held.
+  Counted from the last cycle in which the queue was empty instead, at most two are held.
 
 The bench checks this bound under the largest allowed skew, with an assertion on the queue's
 overflow flag. The flag is also visible in ``STATUS``.
@@ -169,10 +172,9 @@ tower           halo beats
 ``p = 8``       ``14 + (e + 1) div 2``
 ==============  ============================
 
-A beat is counted in the cycle after its towers enter their write queues. A bank grants a read
-only while its write queue is empty, so every tower of a chosen window is in its bank before the
-seed's reads. Tower ``(e, p)`` is a
-seed when
+A beat is counted in the cycle after its towers enter their write queues. A read waits while its
+bank's write queue holds a write to its address, so every tower of a chosen window is in its bank
+when the seed reads it. Tower ``(e, p)`` is a seed when
 
 * ``M(e, p) >= SEED_THR``, and
 * ``M(e, p) > M`` of ``(e-1, p-1)``, ``(e, p-1)``, ``(e+1, p-1)`` and ``(e-1, p)``, and
@@ -225,8 +227,8 @@ and ``p = p_seed + (t div 3) - 1``. It requests one tower's bank at a time, at m
 while its queue of second halves has room (below). After a grant it requests the lowest-numbered tower not yet granted. When a
 request is not granted, it requests the next tower not yet granted after that one, wrapping to
 the lowest, so a bank held by its write queue does not stop the reads of other banks. Each bank
-grants one read a cycle, when its write queue is empty, to the requesting engine next after its
-last grant in round-robin order.
+grants one read a cycle, to the engine next after its last grant in round-robin order among those
+whose reads may go ahead of its write queue (section Write distributor).
 
 Each read word goes through a scale stage beside its bank, the 8-to-4 crossbar in the middle
 channel, and a boundary register at the partition's pins. The scale stage turns each ET into
@@ -566,13 +568,19 @@ Signals between the top's units (all from registers unless noted):
      - meaning
    * - ``bank_wr_valid[7:0]``
      - ingest to bank
-     - write queue head present; the bank takes it in this cycle
+     - write queue head present; the bank takes it in this cycle unless a read goes ahead
    * - ``bank_wr_addr[8b+7:8b]``
      - ingest to bank
-     - write address of bank ``b``
+     - write address of bank ``b``, also compared with the read addresses
    * - ``bank_wr_data[128b+127:128b]``
      - ingest to bank
      - bank word of bank ``b``
+   * - ``bank_wr_room[7:0]``
+     - ingest to bank
+     - the write queue of bank ``b`` holds at most its head
+   * - ``bank_wr_taken[7:0]``
+     - bank to ingest
+     - combinational: bank ``b`` writes its queue's head this cycle
    * - ``seed_valid``, ``seed_xing[7:0]``, ``seed_eta[2:0]``, ``seed_phi[2:0]``
      - ingest to seed queue
      - one seed a cycle at most
@@ -605,7 +613,7 @@ Signals between the top's units (all from registers unless noted):
        request and its room test)
    * - ``rd_grant[b][k]``
      - bank to gather
-     - combinational: bank ``b`` takes engine ``k``'s read this cycle, only while ``bank_wr_valid[b]`` is low, in round-robin order
+     - combinational: bank ``b`` takes engine ``k``'s read this cycle, in round-robin order among the reads that may go ahead of its write queue
    * - ``rd_valid``, ``rd_engine[1:0]``, ``rd_data[97:0]``
      - bank to gather
      - scaled read word ``{epoch, T, x9..x0}``, in the third cycle after the grant

@@ -7,6 +7,8 @@ module efex_bank #(
   input  wire         wr_valid,
   input  wire [7:0]   wr_addr,
   input  wire [127:0] wr_data,
+  input  wire         wr_room,         // the write queue holds at most its head
+  output wire         wr_taken,
   input  wire [3:0]   rd_req,
   input  wire [11:0]  rd_bank,   // engine k in [3k+2:3k]
   input  wire [31:0]  rd_addr,   // engine k in [8k+7:8k]
@@ -31,6 +33,8 @@ module efex_bank #(
   reg  [97:0]  rd_data_q;
 
   wire [3:0]   request;
+  wire [3:0]   blocked;
+  wire [3:0]   eligible;
   wire [1:0]   next1;
   wire [1:0]   next2;
   wire [1:0]   next3;
@@ -44,23 +48,29 @@ module efex_bank #(
   genvar l;
 
   // READ ARBITER
+  // A read may go ahead of the write queue's head while the head is the only entry and writes
+  // another address. Reads then never wait out a whole crossing of writes, a read never
+  // overtakes its own tower, and the queue still takes every write (specification, Write
+  // distributor).
   generate
     for (k = 0; k < 4; k = k + 1) begin : requests
-      assign request[k] = rd_req[k] & (rd_bank[3*k+2:3*k] == BANK);
+      assign request[k]  = rd_req[k] & (rd_bank[3*k+2:3*k] == BANK);
+      assign blocked[k]  = wr_valid & (~wr_room | (wr_addr == rd_addr[8*k+7:8*k]));
+      assign eligible[k] = request[k] & ~blocked[k];
     end
   endgenerate
 
   assign next1  = last_grant_q + 2'd1;
   assign next2  = last_grant_q + 2'd2;
   assign next3  = last_grant_q + 2'd3;
-  assign winner = request[next1] ? next1 :
-                  request[next2] ? next2 :
-                  request[next3] ? next3 :
+  assign winner = eligible[next1] ? next1 :
+                  eligible[next2] ? next2 :
+                  eligible[next3] ? next3 :
                   last_grant_q;
 
-  // Writes own the bank whenever the write queue has a head, so reads are granted only around them.
-  assign read_go  = ~wr_valid & (request != 4'd0);
+  assign read_go  = eligible != 4'd0;
   assign rd_grant = read_go ? (4'd1 << winner) : 4'd0;
+  assign wr_taken = wr_valid & ~read_go;
 
   assign read_addr = rd_addr[8*winner +: 8];
 
@@ -80,13 +90,13 @@ module efex_bank #(
       read1_q  <= 1'b0;
     end else begin
       enable_q <= wr_valid | read_go;
-      write_q  <= wr_valid;
+      write_q  <= wr_taken;
       read1_q  <= read_go;
     end
   end
 
   always @(posedge clk) begin
-    addr_q    <= wr_valid ? wr_addr : read_addr;
+    addr_q    <= read_go ? read_addr : wr_addr;
     engine1_q <= winner;
   end
 

@@ -19,6 +19,8 @@ module efex_ingest (
   output wire [7:0]    bank_wr_valid,
   output wire [63:0]   bank_wr_addr,
   output wire [1023:0] bank_wr_data,
+  output wire [7:0]    bank_wr_room,
+  input  wire [7:0]    bank_wr_taken,
   output wire          seed_valid,
   output wire [7:0]    seed_xing,
   output wire [2:0]    seed_eta,
@@ -181,10 +183,12 @@ module efex_ingest (
         .halo_valid   (halo_write),
         .halo_address ({halo_xing[3:0], halo_slot[4*SLOT+3:4*SLOT]}),
         .halo_word    ({halo_xing[7:4], halo_totals[14*SLOT+13:14*SLOT], halo_towers[100*SLOT+99:100*SLOT]}),
+        .write_taken  (bank_wr_taken[b]),
         .write_valid  (bank_wr_valid[b]),
         .write_address(bank_wr_addr[8*b+7:8*b]),
         .write_data   (bank_wr_data[128*b+127:128*b]),
-        .overflow     (overflow[b])
+        .room         (bank_wr_room[b]),
+                .overflow     (overflow[b])
       );
     end
   endgenerate

@@ -51,6 +51,8 @@ module efex_top (
   wire [7:0]   bank_wr_valid;
   wire [63:0]  bank_wr_addr;
   wire [1023:0] bank_wr_data;
+  wire [7:0]   bank_wr_room;
+  wire [7:0]   bank_wr_taken;
   wire         seed_valid;
   wire [7:0]   seed_xing;
   wire [2:0]   seed_eta;
@@ -184,6 +186,8 @@ module efex_top (
     .bank_wr_valid   (bank_wr_valid),
     .bank_wr_addr    (bank_wr_addr),
     .bank_wr_data    (bank_wr_data),
+    .bank_wr_room    (bank_wr_room),
+    .bank_wr_taken   (bank_wr_taken),
     .seed_valid      (seed_valid),
     .seed_xing       (seed_xing),
     .seed_eta        (seed_eta),
@@ -289,6 +293,8 @@ module efex_top (
         .wr_valid   (bank_wr_valid[k]),
         .wr_addr    (bank_wr_addr[8*k+7:8*k]),
         .wr_data    (bank_wr_data[128*k+127:128*k]),
+        .wr_room    (bank_wr_room[k]),
+        .wr_taken   (bank_wr_taken[k]),
         .rd_req     (rd_req),
         .rd_bank    (rd_bank),
         .rd_addr    (rd_addr),
