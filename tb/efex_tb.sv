@@ -3,9 +3,9 @@
 module efex_tb;
 
   // SIZES AND CODES
-  localparam int MAX_XINGS = 64;
+  localparam int MAX_XINGS = 68;
   localparam int MAX_SEEDS = 1100;
-  localparam int MAX_SLOTS = 9216;
+  localparam int MAX_SLOTS = 45056;
   localparam int BLANK = MAX_XINGS;          // vector index of a crossing with all towers zero
   localparam int RING = 4096;                // AHB transfer records
   localparam int FOREVER = 32'h3FFF_FFFF;
@@ -227,7 +227,7 @@ module efex_tb;
   task automatic schedule_crossing(input int vector, input int link_t0, input int halo_t0,
                                    input int link_gaps, input int halo_gaps, input bit extra_beat,
                                    input bit deliver, input int xstep, input int halo_hold,
-                                   input int link_hold);
+                                   input int link_hold, input int halo_split, input int link_split);
     int slot;
     int time_now;
     int beat;
@@ -245,7 +245,7 @@ module efex_tb;
     for (beat = 0; beat < link_beats; beat = beat + 1) begin
       link_time[slot][beat] = time_now;
       time_now = time_now + 1;
-      if (beat == 0) time_now = time_now + link_hold;
+      if (beat == link_split - 1) time_now = time_now + link_hold;
       if (gaps > 0 && beat < 15 && ($urandom % 3) == 0) begin
         time_now = time_now + 1;
         gaps = gaps - 1;
@@ -258,7 +258,7 @@ module efex_tb;
     for (beat = 0; beat < halo_beats; beat = beat + 1) begin
       halo_time[slot][beat] = time_now;
       time_now = time_now + 1;
-      if (beat == 0) time_now = time_now + halo_hold;
+      if (beat == halo_split - 1) time_now = time_now + halo_hold;
       if (gaps > 0 && beat < 17 && ($urandom % 3) == 0) begin
         time_now = time_now + 1;
         gaps = gaps - 1;
@@ -278,12 +278,14 @@ module efex_tb;
   endtask
 
   // Spacing 0 is full rate (26 and 27 cycles alternately), a negative spacing adapts to the
-  // previous crossing's seed count, and skew is the halo start minus the link start.
+  // previous crossing's seed count, and skew is the halo start minus the link start. A hold
+  // puts that many idle cycles after the first split beats of its stream.
   int full_rate_phase = 0;
 
   task automatic send_crossing(input int vector, input int spacing, input int skew,
                                input int gaps, input bit extra_beat, input bit deliver,
-                               input int xstep, input int halo_hold = 0, input int link_hold = 0);
+                               input int xstep, input int halo_hold = 0, input int link_hold = 0,
+                               input int halo_split = 1, input int link_split = 1);
     int step;
     int link_t0;
     int halo_t0;
@@ -307,7 +309,7 @@ module efex_tb;
     if (link_t0 + skew <= last_halo_end) link_t0 = last_halo_end + 1 - skew;
     halo_t0 = link_t0 + skew;
     schedule_crossing(vector, link_t0, halo_t0, gaps, gaps, extra_beat, deliver, xstep, halo_hold,
-                      link_hold);
+                      link_hold, halo_split, link_split);
   endtask
 
   task automatic wait_streams_done();
@@ -377,6 +379,7 @@ module efex_tb;
   bit latency_on = 1'b0;
   int latency_worst = 0;
   int slot_latency [MAX_SLOTS];
+  int slot_group [MAX_SLOTS];                // latency group of a seed crossing, else -1
   int tobs_seen = 0;
   int scored_seen = 0;
   int scored_engine [4] = '{0, 0, 0, 0};
@@ -439,10 +442,11 @@ module efex_tb;
       if (earlier ? complete <= other : other <= complete) begin
         order_fixed = order_fixed + 1;
         if (earlier)
-          fail($sformatf({"TOB %016h (eta %0d phi %0d, window at edge %0d) after eta %0d phi %0d ",
-                          "(window at %0d) of crossing %0d %s"},
-                         word, eta, phi, complete, order_eta[tracker][index],
-                         order_phi[tracker][index], other, slot_xnum[slot], scope));
+          fail({$sformatf("TOB %016h (eta %0d phi %0d, window at edge %0d) ", word, eta, phi,
+                          complete),
+                $sformatf("after eta %0d phi %0d (window at %0d) of crossing %0d %s",
+                          order_eta[tracker][index], order_phi[tracker][index], other,
+                          slot_xnum[slot], scope)});
       end else begin
         order_open = order_open + 1;
       end
@@ -1579,38 +1583,178 @@ module efex_tb;
     return (skew > 0) ? 1 : (skew < 0) ? 2 : 0;
   endfunction
 
+  // Beats of a crossing that complete the window of grid tower (e, p)
+  function automatic int window_link_beats(input int e, input int p);
+    return 2 * ((p < 7) ? p : 7) + 1 + ((e >= 4) ? 1 : 0);
+  endfunction
+
+  function automatic int window_halo_beats(input int e, input int p);
+    int count;
+    int side;
+    count = 0;
+    side = ((p < 8) ? p + 1 : 8) + 5;
+    if (p == 1) count = (e + 1) / 2 + 1;
+    if ((e == 1 || e == 8) && side > count) count = side;
+    if (p == 8 && 14 + (e + 1) / 2 > count) count = 14 + (e + 1) / 2;
+    return count;
+  endfunction
+
+  function automatic bit full_rate(input int slot);
+    int beat;
+    for (beat = 1; beat < link_beats; beat = beat + 1)
+      if (link_time[slot][beat] != link_time[slot][0] + beat) return 1'b0;
+    for (beat = 1; beat < halo_beats; beat = beat + 1)
+      if (halo_time[slot][beat] != halo_time[slot][0] + beat) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The next crossing's link beat 0 comes 26 cycles after the seed crossing's, or later by the
+  // fall in skew, so that the halo keeps its own 26 cycles. Whichever stream then has more than
+  // 26 cycles ends its tail either just before the next crossing's beat 0 or 25 cycles after its
+  // own beat 0 (short tail).
+  function automatic int tail_end(input int first, input int next, input bit short_tail);
+    return short_tail ? first + 25 : next - 1;
+  endfunction
+
+  function automatic bit packed_as_intended(input int slot, input int link_count,
+                                            input int halo_count, input int skew,
+                                            input int then_skew, input bit short_tail);
+    int beat;
+    int index;
+    int link_end;
+    int halo_end;
+    if (halo_time[slot][0] - link_time[slot][0] != skew) return 1'b0;
+    if (link_time[slot + 1][0] - link_time[slot][0] !=
+        26 + ((skew > then_skew) ? skew - then_skew : 0))
+      return 1'b0;
+    link_end = tail_end(link_time[slot][0], link_time[slot + 1][0], short_tail);
+    halo_end = tail_end(halo_time[slot][0], halo_time[slot + 1][0], short_tail);
+    for (beat = 1; beat < link_beats; beat = beat + 1)
+      if (link_time[slot][beat] != ((beat < link_count) ? link_time[slot][0] + beat :
+                                                           link_end - link_beats + 1 + beat))
+        return 1'b0;
+    for (beat = 1; beat < halo_beats; beat = beat + 1)
+      if (halo_time[slot][beat] != ((beat < halo_count) ? halo_time[slot][0] + beat :
+                                                           halo_end - halo_beats + 1 + beat))
+        return 1'b0;
+    for (index = 1; index <= 3; index = index + 1) begin
+      if (slot_vec[slot + index] != BLANK || !full_rate(slot + index)) return 1'b0;
+      if (halo_time[slot + index][0] - link_time[slot + index][0] != then_skew) return 1'b0;
+      if (index > 1 && link_time[slot + index][0] - link_time[slot + index - 1][0] != 26)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Each stream sends the beats that complete the seed's window at full rate and holds the rest
+  // for its tail. The three blank crossings after it come at full rate, so their tower writes
+  // start as early as the rules allow.
+  task automatic send_packed_case(input int vector, input int link_count, input int halo_count,
+                                  input int skew, input int then_skew, input bit short_tail);
+    int link_hold;
+    int halo_hold;
+    int index;
+    link_hold = 10;
+    halo_hold = 8;
+    if (!short_tail && skew > then_skew) link_hold = link_hold + skew - then_skew;
+    if (!short_tail && then_skew > skew) halo_hold = halo_hold + then_skew - skew;
+    send_crossing(vector, 26, skew, 0, 1'b0, 1'b1, 1, (halo_count < 18) ? halo_hold : 0,
+                  (link_count < 16) ? link_hold : 0, halo_count, link_count);
+    for (index = 0; index < 3; index = index + 1)
+      send_crossing(BLANK, 26, then_skew, 0, 1'b0, 1'b1, 1);
+  endtask
+
+  // Crossing whose only energy is the middle layer of tower (e, p), as four equal ETs
+  task automatic add_single_tower(input int vector, input int e, input int p, input int middle);
+    int index;
+    int set;
+    logic [127:0] record;
+    for (index = 0; index < 100; index = index + 1)
+      towers[100 * vector + index] = '0;
+    for (index = 5; index <= 8; index = index + 1)
+      towers[100 * vector + 10 * p + e][10 * index +: 10] = 10'(middle / 4);
+    record = '0;
+    record[127:112] = 16'(vector);
+    record[111:108] = 4'(e - 1);
+    record[107:104] = 4'(p - 1);
+    record[100:84] = 17'(middle);
+    record[77:64] = 14'(middle);
+    for (set = 0; set < 4; set = set + 1)
+      record[16 * set +: 16] = network_scores(vector, e - 1, p - 1, set, set_shift);
+    exp_first[vector] = num_seeds;
+    exp_count[vector] = 1;
+    seeds[num_seeds] = record;
+    num_seeds = num_seeds + 1;
+  endtask
+
+  localparam int LATENCY_GROUPS = 9;
+  localparam int SINGLE = 7;                 // single-tower crossings
+  localparam int ALONE = 8;                  // no later crossing in flight
+
   task automatic test_latency();
     int timing;
     int position;
+    int positions;
+    int column;
+    int e;
+    int p;
     int skew;
+    int then_skew;
     int first_skew;
     int last_skew;
+    int short_tail;
     int cases;
     int seed_slot;
     int slot;
     int index;
+    int group;
     int count;
     int over;
     int worst;
     int worst_slot;
+    int tob_edge;
     logic [127:0] seed;
-    string names [3];
-    names = '{"aligned streams", "halo 8 cycles late", "link 8 cycles late"};
+    string names [LATENCY_GROUPS];
+    int single [3][7];
+    names = '{"aligned streams", "halo 8 cycles late", "link 8 cycles late",
+              "window beats first, eta 0", "window beats first, eta 7",
+              "window beats first, short tail, eta 0", "window beats first, short tail, eta 7",
+              "single-tower crossings", "no later crossing"};
     load_set("positions");
-    watchdog_us = 400;                        // the sweep takes about 270 us
+    positions = num_xings;
+
+    // e, p, skew, then skew, link and halo beats before the tail, short tail
+    single = '{'{8, 1, 2, 2, 4, 7, 0}, '{1, 1, -2, 0, 1, 7, 0}, '{8, 2, 6, 4, 1, 8, 1}};
+    for (index = 0; index < 3; index = index + 1)
+      add_single_tower(positions + index, single[index][0], single[index][1], 3000);
+
+    watchdog_us = 2000;                       // the run takes about 1200 us
     op(OP_POWER_ON, 30, 8);
     op(OP_BRING_UP, 1, 1);
     rr_check = 1'b1;
     latency_on = 1'b1;
 
-    // one lone seed at a time, three blank crossings after it at full rate
+    // single-tower crossings, the first as crossing 0 after power-up
     // Each case waits for the previous TOB, so that no other seed is in the block.
     cases = 0;
     seed_slot = 0;
+    for (index = 0; index < 3; index = index + 1) begin
+      if (cases > 0) op(OP_TOBS, cases, slot_start[seed_slot] + 400);
+      seed_slot = num_slots;
+      send_packed_case(positions + index, single[index][4], single[index][5], single[index][2],
+                       single[index][3], single[index][6]);
+      slot_group[seed_slot] = SINGLE;
+      if (!packed_as_intended(seed_slot, single[index][4], single[index][5], single[index][2],
+                              single[index][3], single[index][6]))
+        fail($sformatf("single-tower case %0d not scheduled as intended", index));
+      cases = cases + 1;
+    end
+
+    // one lone seed at a time, three blank crossings after it at full rate
     for (timing = 0; timing < 3; timing = timing + 1) begin
       first_skew = (timing == 0) ? 0 : -8;
       last_skew = (timing == 0) ? 0 : 8;
-      for (position = 0; position < num_xings; position = position + 1)
+      for (position = 0; position < positions; position = position + 1)
         for (skew = first_skew; skew <= last_skew; skew = skew + 1) begin
           if (cases > 0) op(OP_TOBS, cases, slot_start[seed_slot] + 400);
           seed_slot = num_slots;
@@ -1622,6 +1766,7 @@ module efex_tb;
             send_crossing(position, 26, -8, 0, 1'b0, 1'b1, 1, 0, 10);
           for (index = 0; index < 3; index = index + 1)
             send_crossing(BLANK, 26, skew, 0, 1'b0, 1'b1, 1);
+          slot_group[seed_slot] = timing;
 
           // schedule as intended
           if (slot_timing(seed_slot) != timing ||
@@ -1633,27 +1778,99 @@ module efex_tb;
           cases = cases + 1;
         end
     end
+
+    // window beats first, at every skew of the seed's crossing and of the three after it
+    // A short tail differs only where the skew changes and the stream with the longer gap has
+    // beats left after the window, so only those cases are sent with it.
+    for (short_tail = 0; short_tail < 2; short_tail = short_tail + 1)
+      for (column = 0; column < 2; column = column + 1)
+        for (p = 1; p <= 8; p = p + 1)
+          for (skew = -8; skew <= 8; skew = skew + 1)
+            for (then_skew = -8; then_skew <= 8; then_skew = then_skew + 1) begin
+              e = column ? 8 : 1;
+              if (short_tail &&
+                  !(skew > then_skew && window_link_beats(e, p) < 16) &&
+                  !(then_skew > skew && window_halo_beats(e, p) < 18))
+                continue;
+              position = 8 * (p - 1) + (e - 1);
+              seed = seeds[exp_first[position]];
+              if (exp_count[position] != 1 || seed[111:108] != 4'(e - 1) ||
+                  seed[107:104] != 4'(p - 1))
+                fail($sformatf("vector %0d holds no lone seed at eta %0d phi %0d", position,
+                               e - 1, p - 1));
+              if (cases > 0) op(OP_TOBS, cases, slot_start[seed_slot] + 400);
+              seed_slot = num_slots;
+              send_packed_case(position, window_link_beats(e, p), window_halo_beats(e, p), skew,
+                               then_skew, short_tail[0]);
+              slot_group[seed_slot] = 3 + 2 * short_tail + column;
+              if (!packed_as_intended(seed_slot, window_link_beats(e, p), window_halo_beats(e, p),
+                                      skew, then_skew, short_tail[0]))
+                fail($sformatf("latency case %0d (eta %0d phi %0d, skew %0d then %0d) %s",
+                               cases, e - 1, p - 1, skew, then_skew,
+                               "not scheduled as intended"));
+              cases = cases + 1;
+            end
+
+    // lone seeds with aligned streams and nothing after them
+    for (position = 0; position < positions; position = position + 1) begin
+      if (cases > 0) op(OP_TOBS, cases, slot_start[seed_slot] + 400);
+      seed_slot = num_slots;
+      send_crossing(position, 26, 0, 0, 1'b0, 1'b1, 1);
+      slot_group[seed_slot] = ALONE;
+      if (slot_timing(seed_slot) != 0 || !full_rate(seed_slot))
+        fail($sformatf("latency case %0d not scheduled as aligned streams at full rate", cases));
+      cases = cases + 1;
+    end
     op(OP_FINISH, 0);
 
-    // worst case of each timing
-    for (timing = 0; timing < 3; timing = timing + 1) begin
+    // single-tower cases one by one
+    for (slot = 0; slot < num_slots; slot = slot + 1)
+      if (slot_group[slot] == SINGLE) begin
+        seed = seeds[exp_first[slot_vec[slot]]];
+        $write("latency, single-tower crossing %0d at eta %0d phi %0d, ", slot_xnum[slot],
+               seed[111:108], seed[107:104]);
+        $display("skew %0d then %0d: %0d cycles", halo_time[slot][0] - link_time[slot][0],
+                 halo_time[slot + 1][0] - link_time[slot + 1][0], slot_latency[slot]);
+      end
+
+    // worst case of each group
+    for (group = 0; group < LATENCY_GROUPS; group = group + 1) begin
       count = 0;
       over = 0;
       worst = -1;
-      worst_slot = 0;
+      worst_slot = -1;
       for (slot = 0; slot < num_slots; slot = slot + 1)
-        if (slot_vec[slot] != BLANK && slot_timing(slot) == timing) begin
+        if (slot_group[slot] == group) begin
           count = count + 1;
           if (slot_latency[slot] > 100) over = over + 1;
           if (slot_latency[slot] > worst) begin
             worst = slot_latency[slot];
             worst_slot = slot;
           end
+
+          // The TOB must leave before the next case's crossing starts.
+          seed = seeds[exp_first[slot_vec[slot]]];
+          tob_edge = window_time(slot, seed[111:108], seed[107:104]) + slot_latency[slot];
+          if (group == ALONE && slot_latency[slot] >= 0 && slot + 1 < num_slots &&
+              slot_start[slot + 1] <= tob_edge)
+            fail($sformatf("crossing %0d starts before the TOB of lone crossing %0d",
+                           slot_xnum[slot + 1], slot_xnum[slot]));
         end
+      if (worst_slot < 0) begin
+        fail($sformatf("latency group %s has no TOB", names[group]));
+        continue;
+      end
       seed = seeds[exp_first[slot_vec[worst_slot]]];
-      $display("latency, %s: %0d cases, %0d over 100, worst %0d at eta %0d phi %0d, then skew %0d",
-               names[timing], count, over, worst, seed[111:108], seed[107:104],
-               halo_time[worst_slot + 1][0] - link_time[worst_slot + 1][0]);
+      if (group == ALONE) begin
+        $write("latency with no later crossing in flight, aligned streams at full rate: ");
+        $display("%0d cases, worst %0d at eta %0d phi %0d", count, worst, seed[111:108],
+                 seed[107:104]);
+      end else begin
+        $write("latency, %s: %0d cases, %0d over 100, ", names[group], count, over);
+        $display("worst %0d at eta %0d phi %0d, skew %0d then %0d", worst, seed[111:108],
+                 seed[107:104], halo_time[worst_slot][0] - link_time[worst_slot][0],
+                 halo_time[worst_slot + 1][0] - link_time[worst_slot + 1][0]);
+      end
     end
     $display("FIGURE tob_latency_cycles %0d", latency_worst);
     if (latency_worst > 100)
@@ -2065,6 +2282,7 @@ module efex_tb;
       slot_used[index] = '0;
       slot_start[index] = FOREVER;
       slot_latency[index] = -1;
+      slot_group[index] = -1;
     end
     for (index = 0; index < RING; index = index + 1) begin
       x_done[index] = 1'b1;
