@@ -484,25 +484,36 @@ Latency and throughput
 
 Latency runs from the last tower of a window at an input port to its TOB at the output port. No
 contention means no other seed in the block. The tower writes of later crossings, which take a
-bank ahead of a read, count in the figure. For a window with no later crossing in flight:
+bank ahead of a read, count in the figure. For a window with no later crossing in flight, the
+bench's ``latency`` run measures 73 to 75 cycles over the 64 positions. The table splits the worst
+of them (``eta`` 4, ``phi`` 0), with each boundary read from the units' registers in a probe of the
+same run:
 
 =====================================================  ======
 step                                                   cycles
 =====================================================  ======
-port register, receiver, write queue, beat counted     4
+port register, receiver, write queue, beat counted     3
 window chosen, fetched and compared, emitter,
-seed queue, dispatch                                   8
+seed queue, dispatch                                   6
 nine reads, bank, scale, crossbar,
-boundary registers, last word written                  25
-layer 1 (23), layers 2 and 3, drains, result           38
+boundary registers, last word written                  26
+layer 1 (23), layers 2 and 3, drains, result           36
 clamp, formatter queue, arbiter, TOB register          4
-total                                                  79
+total                                                  75
 =====================================================  ======
 
-Later crossings at full rate hold the window's reads behind their tower writes. Over legal input
-(either stream up to 8 cycles late with idle beats, the following crossings at full rate at any
-skew) the bench's ``latency`` run measures the worst case as ``tob_latency_cycles``: 99 cycles,
-against 100 allowed, with the halo 8 cycles late for the seed at ``eta`` 7, ``phi`` 4.
+The window chosen takes 7 or 8 cycles instead of 6 when the scan takes towers of a lower row
+first. The reads take 24 cycles when none waits, and in this case two of them wait 2 cycles for
+the crossing's own later link and halo beats, which are written while the window is read.
+
+Later crossings at full rate write their towers while the window is read, and a read goes ahead
+of those writes only while its bank's queue holds one entry (section Write distributor). The
+bench's ``latency`` run sends each seed alone under the stream timings that the specification
+allows: either stream up to 8 cycles late, a crossing's beats at full rate up to the one that
+completes the window and the rest packed at the end, and the following crossings at full rate at
+every skew. It measures the worst case as ``tob_latency_cycles``: 78 cycles against 100 allowed,
+for the seed at ``eta`` 0, ``phi`` 2 with the link 8 cycles late (the same for ``eta`` 0,
+``phi`` 7 with the window's beats first).
 
 Throughput: a partition must take a window at least every 36 cycles, so that four take a seed
 every 9 cycles, against three seeds per 26.5-cycle crossing on average. With 32 lanes a partition
@@ -854,12 +865,19 @@ any port sees in any cycle:
   12-bit comparator to the seed masks at -113.3 ps on 428 endpoints, and sign-off's RTL check
   could not match the array's 528 registers to the netlist. Only the cycle in which a ``SEED_THR`` write takes effect moves.
 
-One change after the freeze alters what the ports see. The seed finder decides each tower as soon
-as its own 3 x 3 window has arrived, choosing one region row a cycle (section Seed finder), where
-it had waited for the window's grid rows to be complete on both streams and then four cycles
-more. The latency run's cases with a late stream had a lone seed's TOB leave up to 118 cycles
-after its last window tower. The change moves the cycle in which a TOB leaves, the dispatch order
-of the seeds of one crossing, and the windows to which a ``SEED_THR`` write applies.
+Two changes after the freeze alter what the ports see, both for the latency limit:
+
+* The seed finder decides each tower as soon as its own 3 x 3 window has arrived, choosing one
+  region row a cycle (section Seed finder), where it had waited for the window's grid rows to be
+  complete on both streams and then four cycles more. The latency run's cases with a late stream
+  had a lone seed's TOB leave up to 118 cycles after its last window tower. The change moves the
+  cycle in which a TOB leaves, the dispatch order of the seeds of one crossing, and the windows
+  to which a ``SEED_THR`` write applies.
+* A read may go ahead of its bank's write queue (section Write distributor), where it had waited
+  until the queue was empty. With both streams at full rate a window's reads had waited out a
+  whole crossing of tower writes, and a lone seed at ``eta`` 0 or 7 took up to 113 cycles. The
+  change moves the cycle in which a TOB leaves, and under load which engine's read a bank grants
+  first.
 
 One change after the freeze alters the architecture of the gather and the partition's window
 buffer. The third pass's detailed route (``r21``) left 6,742 of its 7,259 markers over the

@@ -10,8 +10,8 @@ inside the top, on all four copies.
 Bench runs
 ----------
 
-Each run is selected by ``+test=NAME``. All ten take about 5.5 s of simulation together, 3.0 s of
-it in the ``latency`` run, and the sign-off bench check takes 24 s with its Verilator build.
+Each run is selected by ``+test=NAME``. The ``latency`` run takes about 8 s of simulation, and the
+sign-off bench check takes about 37 s with its Verilator build.
 
 ==============  ==================================================================================
 run             what it drives and checks
@@ -72,26 +72,43 @@ Latency run
 
 The ``latency`` run measures the time from the last tower of a seed's window at an input port to
 its TOB, with no other seed in the block. It loads the ``positions`` set, in which crossing
-``8 (p - 1) + (e - 1)`` holds one seed at ``(e, p)``, and sends one case at a time for each
-position under three timings:
+``8 (p - 1) + (e - 1)`` holds one seed at ``(e, p)``, and sends one case at a time. A case starts
+only after the previous case's TOB has left, and each TOB is checked like any other. Three blank
+crossings follow the seed's, at full rate and 26-cycle spacing, so the writes of later crossings
+are counted. The groups are:
 
-* aligned streams, with the crossings after the seed's at skew 0;
-* the halo 8 cycles after the link, with 8 idle halo cycles after beat 0, and each skew from
-  -8 to +8 for the crossings after it;
-* the link 8 cycles after the halo, with 10 idle link cycles after beat 0, and each skew from
-  -8 to +8.
+==========================================  =======  =====================================================
+group                                       cases    seed's crossing, then the crossings after it
+==========================================  =======  =====================================================
+aligned streams                             64       every position, skew 0, then skew 0
+halo 8 cycles late                          1,088    every position, 8 idle halo cycles after beat 0, then
+                                                     each skew from -8 to +8
+link 8 cycles late                          1,088    every position, 10 idle link cycles after beat 0, then
+                                                     each skew from -8 to +8
+window beats first, ``eta`` 0 and 7         4,624    seeds at ``e`` 1 and 8: each stream sends the beats that
+                                                     complete the window (section Seed finder) at full rate
+                                                     and the rest just before the next crossing's beat 0, at
+                                                     each skew from -8 to +8, then each skew from -8 to +8
+same, short tail                            3,944    the same where the two skews differ, with the rest
+                                                     ending 25 cycles after the stream's own beat 0
+single-tower crossings                      3        three cases of one tower with a middle sum of 3000 at
+                                                     ``(8, 1)``, ``(1, 1)`` and ``(8, 2)``, with split beats
+no later crossing in flight                 64       every position, aligned streams, no crossing after it
+==========================================  =======  =====================================================
 
-The late stream's other beats therefore come last, and its final beat lands in the cycle before
-the next crossing's beat 0 on that stream. Three blank crossings follow the seed's at 26-cycle
-spacing, so the writes of later crossings, which take a bank ahead of a read, are counted. A case
-starts only after the previous case's TOB has left. That gives 2,240 cases, and each TOB is
-checked like any other. A window tower's time is the edge at which the block samples its beat,
-taken from the beat maps of the link and halo receivers with held and idle-separated beats
-included. The run prints the worst case of each timing with its position and skew, and the
-figure is the worst of all three.
+A window tower's time is the edge at which the block samples its beat, taken from the beat maps
+of the link and halo receivers with held and idle-separated beats included. The run checks that
+each case was scheduled as intended, prints the worst case of each group with its position and
+skews, and fails above 100 cycles. The figure is the worst over all cases, and the last group's
+worst case is printed on a line of its own as the latency table's total (specification, Latency
+and throughput).
 
-On the present RTL the run passes at 99 cycles, at eta 7 and phi 4 with the halo late and the
-next crossings at skew +2. Aligned streams give at most 89 cycles and a late link 97.
+On the present RTL the run passes at 78 cycles: ``eta`` 0, ``phi`` 2 with the link late and the
+next crossings at skew -5, and ``eta`` 0, ``phi`` 7 with the window's beats first. With no later
+crossing in flight the worst is 75 cycles (``eta`` 4, ``phi`` 0). On the bank arbitration of
+release 1.0, where a read waited for an empty write queue, it fails at 113 cycles (seven cases of
+the packed group and all three single-tower cases over 100), with 80 cycles for no later crossing.
+The run takes about 8 s of the bench's 40 s.
 
 Reopened array
 ~~~~~~~~~~~~~~
@@ -164,9 +181,16 @@ Known weaknesses
   beat, either order is accepted, because the specification gives no cycle count from a window's
   last beat to its seed's push. The order across engines is checked only in the two runs with one
   seed per crossing, so the order of one crossing's seeds on different engines is never checked.
-* The latency run sends the crossing after the seed's at full rate, so a late stream holds at
-  most 8 (halo) or 10 (link) idle cycles. Longer holds behind a later crossing, other placements
-  of the idle cycles and 27-cycle spacing are not swept.
+* The latency run sweeps chosen shapes of legal input, not all of it: one hold after beat 0 of a
+  late stream, and one split after the beat that completes the window for seeds at ``e`` 1 and 8.
+  Other split points, several idle gaps in one crossing and spacings above 26 cycles are not
+  swept. Two of the three single-tower cases (link beat 0 alone, then the rest) are not of a
+  swept shape and are sent as cases of their own.
+* A read waits for a queued write to its own address (specification, Write distributor). With
+  that comparison taken out of the bank's arbiter by hand, the whole bench still passes: no run
+  makes a window's read meet its own tower still in the queue, which needs a head held by other
+  engines' reads of the same bank for several cycles. With the queue's room test forced true,
+  the ``isolation`` and ``overflow`` runs fail (a queue overflow and a wrong window ET).
 
 Coverage has run in CI at both levels since RTL freeze (commit ``0d35a67``). The top bench
 reaches 99.0% of lines and 98.6% of branches (CI at commit ``f7d2b5d``).

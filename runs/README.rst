@@ -116,6 +116,10 @@ r47  efex_top     placement         -71.0        -402        n/a       n/a      
 r47  efex_top     clock tree        -44.9 flow   -396        +8.8 FF   n/a       n/a     82.9%              ``r47_finder_relayout`` (3rd form)
 r47  efex_top     global route      n/a          n/a         n/a       75,767    n/a     DR iter 0 135,816  ``r47_finder_relayout`` (3rd form)
 r47  efex_top     route (stopped)   n/a          n/a         n/a       75,767    n/a     DR iter 1 61,869   ``r47_finder_relayout`` (3rd form)
+r48  efex_top     placement         -21.1        -91         n/a       18,400    n/a     0.78, north free   ``r48_north_strip`` (probe overflow)
+r48  efex_top     clock tree        -87.1 flow   -4,860      +2.7 FF   n/a       n/a     86,022 / 82.6%     ``r48_north_strip``
+r48  efex_top     final (4 iter.)   -134.8       -17,755     -66.3 FF  21,897    12,470  86,022 / 82.6%     ``r48_north_strip``
+r48  efex_top     clock tree        -125.4 flow  -2,595      +7.9 FF   35,297    n/a     0.70, north free   ``r48_north_strip`` (trial)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -124,6 +128,8 @@ b05  bench        workload          n/a          n/a         n/a       n/a      
 b06  bench        workload          n/a          n/a         n/a       n/a       n/a     7.52 cycles/seed   ``b03_window_words`` (8 halves)
 b07  bench        workload          n/a          n/a         n/a       n/a       n/a     7.94 cycles/seed   ``r47_finder_relayout`` (window scan)
 b07  bench        latency           n/a          n/a         n/a       n/a       n/a     99 cycles          ``r47_finder_relayout`` (118 before)
+b08  bench        workload          n/a          n/a         n/a       n/a       n/a     6.69 cycles/seed   ``r49_bank_reads`` (reads ahead)
+b08  bench        latency           n/a          n/a         n/a       n/a       n/a     78 cycles          ``r49_bank_reads`` (113 before)
 ===  ===========  ================  ===========  ==========  ========  ========  ======  =================  ============================
 
 r04 ran on the 24-lane placement of r01, so it tested the back end, not the final partition.
@@ -225,3 +231,9 @@ r47's rows are the builds on a new machine: the partition again from a clean bui
 ``84e8cc9``), and the top with the seed finder's window scan in three forms (commits ``58b5a2d``,
 ``df51a2a`` and ``da07ba3``); the placement rows are ``func`` with placement parasitics
 (record ``r47_finder_relayout``).
+r48's rows are the top with the north strip kept free at a target density of 0.78 (commit
+``bf01a12``): the placement row's overflow is the probe's on the placed database, the final row's
+DRC column the router's markers after its iteration 3. The last row is a trial of the tree stage on
+the same netlist placed at 0.70, with the global route probe's overflow on its tree stage (record
+``r48_north_strip``).
+

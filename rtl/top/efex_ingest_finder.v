@@ -18,8 +18,9 @@ module efex_ingest_finder (
 );
 
   // BEAT COUNTS
-  // A beat is counted in the cycle after its towers enter their write queues. A bank grants a
-  // read only with its queue empty, so every tower of a counted window is written before it is read.
+  // A beat is counted in the cycle after its towers enter their write queues. A read waits while
+  // its bank's queue holds a write to its address, so every tower of a counted window is written
+  // before it is read.
   reg [5:0] beat_q;                   // {opening, halo, link} of the previous cycle
   reg [1:0] opening_late_q;           // opening two cycles ago
 
