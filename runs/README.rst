@@ -120,6 +120,9 @@ r48  efex_top     placement         -21.1        -91         n/a       18,400   
 r48  efex_top     clock tree        -87.1 flow   -4,860      +2.7 FF   n/a       n/a     86,022 / 82.6%     ``r48_north_strip``
 r48  efex_top     final (4 iter.)   -134.8       -17,755     -66.3 FF  21,897    12,470  86,022 / 82.6%     ``r48_north_strip``
 r48  efex_top     clock tree        -125.4 flow  -2,595      +7.9 FF   35,297    n/a     0.70, north free   ``r48_north_strip`` (trial)
+r49  efex_top     placement         -18.3        -71         n/a       n/a       n/a     62,449 synth       ``r49_bank_reads`` (0.78)
+r49  efex_top     clock tree        n/a          n/a         n/a       n/a       n/a     DPL-0036           ``r49_bank_reads`` (0.78, failed twice)
+r49  efex_top     clock tree        -64.0 flow   -1,094      -0.6 FF   37,070    n/a     0.70, trial        ``r49_bank_reads`` (probe overflow)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -236,4 +239,8 @@ r48's rows are the top with the north strip kept free at a target density of 0.7
 DRC column the router's markers after its iteration 3. The last row is a trial of the tree stage on
 the same netlist placed at 0.70, with the global route probe's overflow on its tree stage (record
 ``r48_north_strip``).
+r49's rows are the top with the bank's read-ahead (commit ``6fb3de4``): placed at 0.78 its tree
+stage failed to legalize its hold buffers at margins of 10 and 0 ps; the last row is a trial of
+the tree stage at 0.70 with the global route probe's overflow on its result (record
+``r49_bank_reads``).
 

@@ -53,9 +53,11 @@ set scan_out_gate test_mode
 # well, this netlist gave 26,441, and 18,400 at a density of 0.78 (0.689 m). A trial netlist
 # whose fetch took the array first (equal registers, not kept) gave 30,620, 18,671, 20,313 and
 # 16,610 at 0.65, 0.78, 0.84 and 0.90, with placement timing in func of -26.2, -20.1 and
-# -18.4 ps at the upper three (r48). 0.78 leaves the most room of those for the tree's hold
-# buffers. PLACE_DENSITY sets another for a trial run (flow/trials/placement_trial.sh).
-set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.78}]
+# -18.4 ps at the upper three (r48). With the bank's read-ahead added (r49), the tree stage at 0.78
+# could not legalize 828 of its 4,195 hold buffers (DPL-0036), and at 0.70 it placed all 2,562 of
+# its own, with 37,070 of global overflow on its result against 36,106 on the placed database.
+# PLACE_DENSITY sets another for a trial run (flow/trials/placement_trial.sh).
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.70}]
 # The channel between the upper partitions serves no pin, and the logic spread there crossed the
 # partitions east to west to reach the spine and the side strips (about 80 of r25's 112 such
 # nets). Placed and globally routed with the changed seed finder, the nets over the partitions
@@ -88,7 +90,10 @@ set tie_separation 1.0
 set pin_register_ports {link_* halo_in_* halo_out_* tob_*}
 
 # CLOCK TREE AND ROUTING
-set hold_margin 10
+# The tree stage repairs hold to 0 ps on placement parasitics, and the ECOs repair it again on
+# extracted ones with their own margin. At 10 ps the repair inserted 6,044 buffers on the
+# present RTL placed at 0.78 and the legalizer could not place them all (DPL-0036, r49).
+set hold_margin 0
 # With the tree of r15 the hold repair inserted 12,023 buffers, and with the delay cells freed
 # 12,420, and legalization failed both times (DPL-0036 on 80 and 133 cells in the west strip,
 # where the link registers needed about 90 ps each). With every port register on a branch at
