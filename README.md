@@ -22,20 +22,23 @@ shorts) stay open, from the first ECO's route at the mouth of the channel below 
 the held-wire rounds' corner spacings. Of the project's own scripts on the release, the clock
 report fails at both levels and the rest pass. See the open items below.
 
-**The seed finder changed after release 1.0** (specification, Seed finder). It decides each
-tower as soon as its own 3 x 3 window has arrived, where it had waited for whole grid rows on
-both streams, and it counts a beat one cycle after its towers enter the write queues, where it
-had waited four. The bench's `latency` run now covers legal input: a lone seed at each of the 64
-positions, each stream in turn 8 cycles late with idle beats, and the following crossings at full
-rate at every skew from -8 to +8. Its worst case is 99 cycles against the limit of 100, where the
-finder of release 1.0 gives 118. Release 1.0's layout holds the earlier finder. The top with the
-changed finder (commit `da07ba3`) was laid out again from synthesis in run r47. Its placement
-and clock tree time as release 1.0's did (setup -44.9 ps, hold +8.8 ps after the tree's
-repairs), but its global route overflows three times as much (75,767 against 25,204) and the
-detailed route left 135,816 violations after its first iteration and 61,869 after its second
-(46,931 and 8,760 in release 1.0's). Its route, its ECO stages and its sign-off have not
-finished, so no layout of the present RTL is signed off, and the top's figures below are
-release 1.0's wherever a row does not name r47.
+**The RTL changed after release 1.0 in two places, both for the latency limit** (specification,
+Seed finder and Write distributor). The seed finder decides each tower as soon as its own 3 x 3
+window has arrived, where it had waited for whole grid rows on both streams. A bank lets a read go
+ahead of its write queue's head when the head is the queue's only entry and writes another
+address, where it had granted reads only to an empty queue, so that with both streams at full rate
+a window's reads no longer wait out a whole crossing of writes. The bench's `latency` run sends a
+lone seed at each of the 64 positions with each stream in turn 8 cycles late, the seeds at eta 0
+and 7 with each stream's window beats at full rate and the rest packed at the end of its crossing,
+and the following crossings at full rate at every skew from -8 to +8 (10,875 cases). Its worst case
+is 78 cycles against the limit of 100. The earlier arbitration fails it at 113 cycles, and the
+finder of release 1.0 failed the run's earlier sweep at 118. Release 1.0's layout holds both
+earlier forms. The top with the changed finder alone was laid out in r47 and r48 and is
+superseded (r48: routed to 12,470 markers after the route stage's iteration 3). The top with both
+changes (r49, commit `6fb3de4`) is placed, and its tree stage has run only as a trial: at the
+flow's earlier density of 0.78 the legalizer could not place the tree stage's hold buffers, and
+the flow now places it at 0.70, where a trial of the tree stage completed (commit `d03cae8`). No layout of the present RTL is signed off, and the top's figures below are
+release 1.0's wherever a row does not name r48 or r49.
 
 ## Targets and results
 
@@ -54,9 +57,9 @@ crosses them is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| seed interval, sustained workload | at most 9.0 cycles | 7.94 cycles (release 1.0: 8.01) | bench `workload`, commit `f7d2b5d` (CI); release: r41, commit `1a84eb3` |
-| last window tower to TOB, no contention (no other seed in the block, later crossings' writes counted) | at most 100 cycles | 99 cycles over legal input (halo 8 cycles late, seed at eta 7, phi 4); 118 with release 1.0's finder, which the run fails | bench `latency`, commit `f7d2b5d` (CI) |
-| whole design | about 99,000 cells (requirements) | 129,729 synthesized (top 61,229 and four partitions of 17,125); release 1.0 after layout 173,261 (top 83,273 at its sixth ECO and four partitions of 22,497 at their rerouting ECO, fill and decap cells aside) | synthesized: sign-off `size`, r47, commit `107cba6`; after layout: the top r40 12_eco, commit `b7dfa4e`, the partitions r47 8_eco (equal to r23's) |
+| seed interval, sustained workload | at most 9.0 cycles | 6.69 cycles (release 1.0: 8.01) | bench `workload`, commit `6fb3de4` (r49, and CI on `27bd94e`); release: r41, commit `1a84eb3` |
+| last window tower to TOB, no contention (no other seed in the block, later crossings' writes counted) | at most 100 cycles | 78 cycles over the bench's sweep (link 8 cycles late, seed at eta 0, phi 2); 75 with no later crossing in flight; 113 with release 1.0's bank arbitration, which the run fails | bench `latency`, commit `6fb3de4` (r49, and CI on `27bd94e`) |
+| whole design | about 99,000 cells (requirements) | 129,729 synthesized at commit `107cba6` (top 61,229 and four partitions of 17,125), and the present RTL's top 62,449 in the flow's synthesis; release 1.0 after layout 173,261 (top 83,273 at its sixth ECO and four partitions of 22,497 at their rerouting ECO, fill and decap cells aside) | synthesized: sign-off `size`, r47, commit `107cba6`, and r49's `1_synth`, commit `6fb3de4`; after layout: the top r40 12_eco, commit `b7dfa4e`, the partitions r47 8_eco (equal to r23's) |
 | partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size`, commit `d346062` |
 | partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco, commit `d346062`; the same in r41, commit `1a84eb3`, and in r47, rebuilt on a new machine, commit `c821f80` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift`, `lock` among them | r47, rebuilt from a clean build, commit `c821f80`; r41, commit `1a84eb3`; r23 8_eco at commit `d346062` |
@@ -65,9 +68,9 @@ crosses them is an estimate.
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41, commit `1a84eb3` (views from r40, commit `b7dfa4e`, equal to r23's but for dates and the order of two derate lines) |
 | top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41, commit `1a84eb3` |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38) |
-| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL -71.0 ps, TNS -0.40 ns | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r47, commit `da07ba3` |
-| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL -44.9 ps and +8.8 ps | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r47, commit `da07ba3` |
-| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); present RTL 75,767, the worst tiles in the south-east corner | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r47, commit `da07ba3` |
+| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL -18.3 ps, TNS -0.07 ns (r48's finder alone -21.1 ps) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r49, commit `6fb3de4`; r48, commit `bf01a12` |
+| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL at 0.70, a trial: -64.0 ps and -0.6 ps (at 0.78 the stage failed, DPL-0036) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r49, commit `6fb3de4` |
+| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); the changed finder alone 21,897 (r48, north strip kept free, 0.78); present RTL 37,070 on the tree-stage trial at 0.70 (probe) | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r48, commit `bf01a12`; r49, commit `6fb3de4` |
 | top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers) | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3` |
 | top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing`, commit `1a84eb3` |
 | top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min, commit `b7dfa4e` |
@@ -81,7 +84,7 @@ crosses them is an estimate.
 | top deck (DRC) | no class beyond a stock block's | 78 markers in 7 rules on the deck's sampled windows: 62 corner spacings on M2 and M3 at the nets that the held-wire rounds routed again, and 16 of the first ECO's route (M4 spacing 6 and 4, M4 width 4, one V4 spacing, one M7 bend), most at the channel mouth below the spine (main build 71) | r41 sign-off `drc`, commit `1a84eb3` |
 | top whole sign-off run | SIGNOFF PASS | not signed off (SIGNOFF OPEN): 26 checks pass, `slack`, `clocks`, `electrical`, `goals` (die area 72,783 um2), `levels`, `rtl`, `equiv`, `ir`, `gatesim` and `record` among them; routing, drc and lvs are open; `lock` is not applicable in the clone and passed in the main checkout (r37b); a clone outside the working folder, as in CI, has no locked limits beside it to compare | r41, commit `1a84eb3` |
 | SLVT share | at most 32% | partition 1.22%, top 3.90% | `make slvt-share`, r41, commit `1a84eb3` |
-| RTL coverage (top bench) | 90% lines and branches | passes (99.0% lines, 98.6% branches; the same in release 1.0, r41, commit `1a84eb3`) | sign-off `coverage` in CI, commit `f7d2b5d` |
+| RTL coverage (top bench) | 90% lines and branches | passes (99.0% lines, 98.7% branches; release 1.0: 99.0% and 98.6%, r41, commit `1a84eb3`) | sign-off `coverage` in CI, commit `27bd94e` |
 
 ## Closed and open
 
@@ -156,22 +159,27 @@ Closed:
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's
-  stage lists and the hand-off views' read-back) passed on a clean clone of commit `d28abd0`
-  with an empty HOME, in 11 min 30 s (the commit after it changes only this README and the run
-  records), and before on `c821f80`, `f7d2b5d`, `5ac77de`, `e49d494` and earlier commits.
+  stage lists and the hand-off views' read-back) passed on a clean clone of commit `d03cae8`
+  with an empty HOME, in 12 min 15 s (the commit after it changes only this README), and before
+  on `27bd94e`, `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
+* The latency limit is met on the bench over its sweep of legal input: 78 cycles against 100
+  (bench `latency`, commit `6fb3de4`), with the seed interval at 6.69 cycles; mutants (29 of 30,
+  15 of 20 in control logic) and coverage pass on it. Met on the bench only: no layout of this
+  RTL exists yet.
 
 Open:
 
-* **The present RTL's top is laid out only in part.** The changed seed finder asks for a new
-  layout of the top, and run r47 (commit `da07ba3`, record `r47_finder_relayout`) reached its
-  detailed route. The global route's overflow is three times release 1.0's, and the tiles with
-  the most of it lie in the south-east corner, where the halo transmitter's FIFO, spread along
-  the whole east strip, meets the formatter's queues (3,772 cells in the 60 um square at the
-  corner). The detailed route left 61,869 violations after its second iteration, so that corner
-  needs relief (for example a placement that keeps the transmitter's FIFO together) before a
-  route of this top is worth finishing. The top's six ECO stages (about five hours) and its
-  sign-off follow, then the hand-off views and the own scripts. Until then every layout figure
-  of the top is release 1.0's, whose finder fails the latency run at 118 cycles.
+* **The present RTL's top is not laid out.** Both latency changes ask for a new layout of the
+  top. r48 (the finder alone, commit `bf01a12`, record `r48_north_strip`) routed to 12,470
+  markers after the route stage's iteration 3, two thirds at the west edge beside the upper link
+  pins, where the tree stage put 752 hold buffers on the link inputs: every link and halo input
+  misses hold at FF by 24 to 89 ps on the bare tree, and the port branches taken from distant
+  tree nets lose most. r49 (both changes, commit `6fb3de4`, record `r49_bank_reads`) is placed,
+  and its tree stage failed at 0.78 (DPL-0036 on 828 hold buffers). The flow now places the top
+  at 0.70 (commit `d03cae8`), where a trial of the tree stage placed every hold buffer with
+  37,070 of global overflow; its route, the six ECO stages, sign-off, hand-off and own scripts
+  have not run. Until then every layout figure of the top is release 1.0's, whose finder and bank
+  arbitration fail the latency run.
 * **The top is not signed off.** Ten passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
   and the release run have missed routing, drc and lvs, each with its record in `runs/`; since
   r37b every other sign-off check passes. `signoff/pending` lists every miss with its figure and
