@@ -54,10 +54,15 @@ set scan_out_gate test_mode
 # whose fetch took the array first (equal registers, not kept) gave 30,620, 18,671, 20,313 and
 # 16,610 at 0.65, 0.78, 0.84 and 0.90, with placement timing in func of -26.2, -20.1 and
 # -18.4 ps at the upper three (r48). With the bank's read-ahead added (r49), the tree stage at 0.78
-# could not legalize 828 of its 4,195 hold buffers (DPL-0036), and at 0.70 it placed all 2,562 of
-# its own, with 37,070 of global overflow on its result against 36,106 on the placed database.
+# could not legalize 828 of its 4,195 hold buffers (DPL-0036), nor at 0.76 those of its 5,924 (r50
+# trial). At 0.70 the route left 15,011 markers, 13,704 of them at the mouth of the channel
+# between the lower partitions (r50): the lower the density, the more logic the placer spread
+# into the south strip (9,217 cells at 0.70, 7,397 at 0.78), whose nets reach the spine through
+# that mouth. The placed database's global overflow in the 44 um box around the mouth was 6,650,
+# 4,396, 3,673 and 3,032 at 0.70, 0.72, 0.74 and 0.76; 0.74 is the densest at which the tree
+# stage placed all of its hold buffers (3,091, r50 trials).
 # PLACE_DENSITY sets another for a trial run (flow/trials/placement_trial.sh).
-set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.70}]
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.74}]
 # The channel between the upper partitions serves no pin, and the logic spread there crossed the
 # partitions east to west to reach the spine and the side strips (about 80 of r25's 112 such
 # nets). Placed and globally routed with the changed seed finder, the nets over the partitions
