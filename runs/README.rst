@@ -123,6 +123,10 @@ r48  efex_top     clock tree        -125.4 flow  -2,595      +7.9 FF   35,297   
 r49  efex_top     placement         -18.3        -71         n/a       n/a       n/a     62,449 synth       ``r49_bank_reads`` (0.78)
 r49  efex_top     clock tree        n/a          n/a         n/a       n/a       n/a     DPL-0036           ``r49_bank_reads`` (0.78, failed twice)
 r49  efex_top     clock tree        -64.0 flow   -1,094      -0.6 FF   37,070    n/a     0.70, trial        ``r49_bank_reads`` (probe overflow)
+r50  efex_top     final (4 iter.)   -126.7       -17,885     -89.1 FF  37,070    15,011  86,651 / 83.0%     ``r50_mouth_density`` (0.70)
+r50  efex_top     clock tree        -57.6 flow   -759        -0.3 FF   30,579    n/a     0.72, trial        ``r50_mouth_density`` (probe overflow)
+r50  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   29,356    n/a     0.74, trial        ``r50_mouth_density`` (probe overflow)
+r50  efex_top     clock tree        n/a          n/a         n/a       n/a       n/a     0.76, DPL-0036     ``r50_mouth_density`` (trial)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -243,4 +247,8 @@ r49's rows are the top with the bank's read-ahead (commit ``6fb3de4``): placed a
 stage failed to legalize its hold buffers at margins of 10 and 0 ps; the last row is a trial of
 the tree stage at 0.70 with the global route probe's overflow on its result (record
 ``r49_bank_reads``).
+r50's first row is the top's flow at a target density of 0.70 (commit ``d03cae8``), routed to
+the router's iteration 3, its overflow the route stage's global route; the other rows are trials
+of the tree stage at other densities with the global route probe's overflow on their result
+(record ``r50_mouth_density``).
 
