@@ -127,6 +127,9 @@ r50  efex_top     final (4 iter.)   -126.7       -17,885     -89.1 FF  37,070   
 r50  efex_top     clock tree        -57.6 flow   -759        -0.3 FF   30,579    n/a     0.72, trial        ``r50_mouth_density`` (probe overflow)
 r50  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   29,356    n/a     0.74, trial        ``r50_mouth_density`` (probe overflow)
 r50  efex_top     clock tree        n/a          n/a         n/a       n/a       n/a     0.76, DPL-0036     ``r50_mouth_density`` (trial)
+r51  efex_top     placement         -20.6        -141        n/a       n/a       n/a     0.74               ``r51_density_074``
+r51  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a       n/a     86,343 / 83.0%     ``r51_density_074``
+r51  efex_top     final (4 iter.)   -170.9       -19,721     -111.7FF  29,356    6,620   86,343 / 83.0%     ``r51_density_074``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -251,4 +254,7 @@ r50's first row is the top's flow at a target density of 0.70 (commit ``d03cae8`
 the router's iteration 3, its overflow the route stage's global route; the other rows are trials
 of the tree stage at other densities with the global route probe's overflow on their result
 (record ``r50_mouth_density``).
+r51's rows are the top's flow at a target density of 0.74 (commit ``93eb3fe``), placement in
+``func`` with placement parasitics, the final row's overflow the route stage's global route and its
+DRC column the router's markers after its iteration 3, before any ECO (record ``r51_density_074``).
 

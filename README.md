@@ -35,10 +35,12 @@ is 78 cycles against the limit of 100. The earlier arbitration fails it at 113 c
 finder of release 1.0 failed the run's earlier sweep at 118. Release 1.0's layout holds both
 earlier forms. The top with the changed finder alone was laid out in r47 and r48 and is
 superseded (r48: routed to 12,470 markers after the route stage's iteration 3). The top with both
-changes (r49, commit `6fb3de4`) is placed, and its tree stage has run only as a trial: at the
-flow's earlier density of 0.78 the legalizer could not place the tree stage's hold buffers, and
-the flow now places it at 0.70, where a trial of the tree stage completed (commit `d03cae8`). No layout of the present RTL is signed off, and the top's figures below are
-release 1.0's wherever a row does not name r48 or r49.
+changes is routed by the flow's route stage, not yet through its ECO stages: at a target density
+of 0.70 to 15,011 router markers, 91% of them at the mouth of the channel between the lower
+partitions (r50, record `r50_mouth_density`), and at 0.74, the densest target at which the tree
+stage places all its hold buffers, to 6,620 (r51, commit `93eb3fe`, record
+`r51_density_074`). No layout of the present RTL is signed off, and the top's figures below are
+release 1.0's wherever a row does not name r48 to r51.
 
 ## Targets and results
 
@@ -68,10 +70,10 @@ crosses them is an estimate.
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41, commit `1a84eb3` (views from r40, commit `b7dfa4e`, equal to r23's but for dates and the order of two derate lines) |
 | top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41, commit `1a84eb3` |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38) |
-| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL -18.3 ps, TNS -0.07 ns (r48's finder alone -21.1 ps) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r49, commit `6fb3de4`; r48, commit `bf01a12` |
-| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL at 0.70, a trial: -64.0 ps and -0.6 ps (at 0.78 the stage failed, DPL-0036) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r49, commit `6fb3de4` |
-| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); the changed finder alone 21,897 (r48, north strip kept free, 0.78); present RTL 37,070 on the tree-stage trial at 0.70 (probe) | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r48, commit `bf01a12`; r49, commit `6fb3de4` |
-| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers) | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3` |
+| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL at 0.74 -20.6 ps, TNS -0.14 ns (at 0.78 -18.3 ps; r48's finder alone -21.1 ps) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe`; r49, commit `6fb3de4`; r48, commit `bf01a12` |
+| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL at 0.74: -30.6 ps and -1.1 ps, 3,091 hold buffers (at 0.70 -64.0 ps and -0.6 ps; at 0.76 and 0.78 the stage failed, DPL-0036) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe`; r50, commit `e8668b9`; r49, commit `6fb3de4` |
+| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); the changed finder alone 21,897 (r48, north strip kept free, 0.78); present RTL 29,356 at 0.74 and 37,070 at 0.70 | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r48, commit `bf01a12`; r51, commit `93eb3fe`; r50, commit `e8668b9` |
+| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers); present RTL after the route stage's iteration 3, before any ECO: 6,620 at 0.74 (3,603 at the channel mouth, 2,088 in the spine's middle channel on M6), 15,011 at 0.70 (13,704 at the channel mouth) | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3`; r51, commit `93eb3fe`; r50, commit `e8668b9` |
 | top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing`, commit `1a84eb3` |
 | top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min, commit `b7dfa4e` |
 | top second to fourth ECOs (flavours, hold buffers off, sign-off's port budgets, mends) | 0 ps | *main build*: 544 cells swapped and 78 hold buffers off (second), port budgets read as sign-off counts them (+19.1 ps at SS against the flow's), SLVT on 28 input paths, slower flavours on hold paths, one flop off a trunk net, slew drivers and six split buffers (third and fourth); their nets routed among held wires with no router marker. The release's own sessions: setup -45.0 ps, hold -8.2 ps after each of them (main build -46.6 and -8.7 ps) | r35 (commit `c11b678`) and r36 (commits `588eb6f`, `f7aac14`); r40 `8_eco` to `10_eco`, commit `b7dfa4e` |
@@ -159,27 +161,33 @@ Closed:
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's
-  stage lists and the hand-off views' read-back) passed on a clean clone of commit `d03cae8`
-  with an empty HOME, in 12 min 15 s (the commit after it changes only this README), and before
-  on `27bd94e`, `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
+  stage lists and the hand-off views' read-back) passed on a clean clone of commit `93eb3fe`
+  with an empty HOME, in 13 min 5 s (the commits after it change only run records and this
+  README), and before on `d03cae8`, `27bd94e`, `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
 * The latency limit is met on the bench over its sweep of legal input: 78 cycles against 100
   (bench `latency`, commit `6fb3de4`), with the seed interval at 6.69 cycles; mutants (29 of 30,
   15 of 20 in control logic) and coverage pass on it. Met on the bench only: no layout of this
-  RTL exists yet.
+  RTL has passed its ECO stages or sign-off.
 
 Open:
 
-* **The present RTL's top is not laid out.** Both latency changes ask for a new layout of the
-  top. r48 (the finder alone, commit `bf01a12`, record `r48_north_strip`) routed to 12,470
-  markers after the route stage's iteration 3, two thirds at the west edge beside the upper link
-  pins, where the tree stage put 752 hold buffers on the link inputs: every link and halo input
-  misses hold at FF by 24 to 89 ps on the bare tree, and the port branches taken from distant
-  tree nets lose most. r49 (both changes, commit `6fb3de4`, record `r49_bank_reads`) is placed,
-  and its tree stage failed at 0.78 (DPL-0036 on 828 hold buffers). The flow now places the top
-  at 0.70 (commit `d03cae8`), where a trial of the tree stage placed every hold buffer with
-  37,070 of global overflow; its route, the six ECO stages, sign-off, hand-off and own scripts
-  have not run. Until then every layout figure of the top is release 1.0's, whose finder and bank
-  arbitration fail the latency run.
+* **The present RTL's top is routed but not through its ECO stages.** Both latency changes ask
+  for a new layout of the top. r48 (the finder alone, commit `bf01a12`, record `r48_north_strip`)
+  routed to 12,470 markers after the route stage's iteration 3, two thirds at the west edge
+  beside the upper link pins, where the tree stage had packed 752 hold buffers on the link
+  inputs at a density of 0.78: every link and halo input misses hold at FF by 24 to 89 ps on the
+  bare tree, and the port branches taken from distant tree nets lose most (a branch search that
+  counts their wire would change the tree stage of both levels, and has not run). With both
+  changes the tree stage could not legalize its hold buffers at 0.78 (r49) nor at 0.76 (r50
+  trial). At 0.70 the route left 15,011 markers, 13,704 of them at the mouth of the channel
+  between the lower partitions, since the lower density spread the spine's logic into the south
+  strip, whose nets reach the spine through that mouth (r50). The flow now places the top at
+  0.74 (commit `93eb3fe`): its route left 6,620 markers after iteration 3, 3,603 at the mouth and
+  2,088 in the spine's middle channel between banks 6 and 3, mostly on M6, and its finish stage
+  reads setup -170.9 ps at SS and hold -111.7 ps at FF before any ECO (r51, record
+  `r51_density_074`, picture `doc/figures/efex_top_r51_final.png`). The six ECO stages, sign-off, hand-off and own scripts of the
+  present RTL's top have not run; until they have, every sign-off figure of the top is release
+  1.0's, whose finder and bank arbitration fail the latency run.
 * **The top is not signed off.** Ten passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
   and the release run have missed routing, drc and lvs, each with its record in `runs/`; since
   r37b every other sign-off check passes. `signoff/pending` lists every miss with its figure and
