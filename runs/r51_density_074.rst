@@ -18,7 +18,7 @@ The placement and the tree stage equal r50's trial at 0.74 (four threads) figure
 Where the markers are (router report, 20 um tiles)::
 
     x 100-140, y  80-120 um   3,603   mouth of the channel between the lower partitions (13,704 in r50)
-    x 100-140, y 160-200 um   2,088   the spine's middle channel, between banks 6 and 3
+    x 100-140, y 160-200 um   2,088   the spine's middle channel, between banks 6 and 3 (1,576 on M6)
     x   0-20                    231   west edge
     x 200-222                   173   east edge
     elsewhere                   525
