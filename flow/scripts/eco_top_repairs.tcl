@@ -382,8 +382,57 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -instances [get_cells [dict keys $changed_cells]] -left 1 -right 1
-detailed_placement
+# Where the rows around a new cell hold only locked cells, legalization fails on it (r52's first
+# ECO: 9 of 1,494 hold buffers, DPL-0036). The locked cells within the reach of each failed cell
+# are then freed and legalization runs again, with the reach doubled at each attempt. A freed cell
+# that moves counts as changed, so that its nets are routed again.
+set reach [expr {3.0 * [$block getDbUnitsPerMicron]}]
+set freed [dict create]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set placement_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set failed_points {}
+  foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 62 "legalization failed on an unknown instance $name"
+    }
+    lappend failed_points [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+  }
+  if {$attempt >= 4 || [llength $failed_points] == 0} {
+    utl::error FLW 63 "legalization failed: $message"
+  }
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach {failed_x failed_y} $failed_points {
+      if {abs($x - $failed_x) <= $reach && abs($y - $failed_y) <= $reach} {
+        $inst setPlacementStatus PLACED
+        dict set freed [$inst getName] [list $inst $x $y]
+        break
+      }
+    }
+  }
+  puts "attempt $attempt: [expr {[llength $failed_points] / 2}] cells failed, [dict size $freed] locked cells freed within [expr {$reach / [$block getDbUnitsPerMicron]}] um"
+  set reach [expr {2 * $reach}]
+}
 set_placement_padding -instances [get_cells [dict keys $changed_cells]] -left 0 -right 0
+dict for {name entry} $freed {
+  lassign $entry inst x y
+  if {[$inst getLocation] ne [list $x $y]} {
+    dict set changed_cells $name $inst
+  }
+}
+puts "[dict size $freed] cells freed for legalization"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
