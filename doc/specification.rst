@@ -484,10 +484,10 @@ Latency and throughput
 
 Latency runs from the last tower of a window at an input port to its TOB at the output port. No
 contention means no other seed in the block. The tower writes of later crossings, which take a
-bank ahead of a read, count in the figure. For a window with no later crossing in flight, the
-bench's ``latency`` run measures 73 to 75 cycles over the 64 positions. The table splits the worst
-of them (``eta`` 4, ``phi`` 0), with each boundary read from the units' registers in a probe of the
-same run:
+bank ahead of a read, count in the figure. For a window with no later crossing in flight and
+aligned, gap-free streams, the bench's ``latency`` run measures 73 to 75 cycles over the 64
+positions. The table splits the worst of them (``eta`` 4, ``phi`` 0), with each boundary read
+from the units' registers in a probe of the same run:
 
 =====================================================  ======
 step                                                   cycles
@@ -508,12 +508,16 @@ the crossing's own later link and halo beats, which are written while the window
 
 Later crossings at full rate write their towers while the window is read, and a read goes ahead
 of those writes only while its bank's queue holds one entry (section Write distributor). The
-bench's ``latency`` run sends each seed alone under the stream timings that the specification
-allows: either stream up to 8 cycles late, a crossing's beats at full rate up to the one that
-completes the window and the rest packed at the end, and the following crossings at full rate at
-every skew. It measures the worst case as ``tob_latency_cycles``: 78 cycles against 100 allowed,
-for the seed at ``eta`` 0, ``phi`` 2 with the link 8 cycles late (the same for ``eta`` 0,
-``phi`` 7 with the window's beats first).
+bench's ``latency`` run sends each seed alone under these stream timings: either stream up to 8
+cycles late, a crossing's beats at full rate up to the one that completes the window and the rest
+packed at the end, and the following crossings at full rate at every skew. Their worst case is 78
+cycles, for the seed at ``eta`` 0, ``phi`` 2 with the link 8 cycles late (the same for ``eta`` 0,
+``phi`` 7 with the window's beats first). Other legal timings give more. The run does not sweep
+them, and holds two single-tower cases of that kind, each at 82 cycles: ``eta`` 4, ``phi`` 4
+with link beats 12 to 15 held until just before the next crossing and the halo 8 cycles late,
+and ``eta`` 2, ``phi`` 5 with the halo 8 cycles late, 2 idle halo cycles after its beat 0 and no
+crossing after it. The run's worst case, ``tob_latency_cycles``, is 82 cycles against 100
+allowed.
 
 Throughput: a partition must take a window at least every 36 cycles, so that four take a seed
 every 9 cycles, against three seeds per 26.5-cycle crossing on average. With 32 lanes a partition

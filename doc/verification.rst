@@ -91,8 +91,10 @@ window beats first, ``eta`` 0 and 7         4,624    seeds at ``e`` 1 and 8: eac
                                                      each skew from -8 to +8, then each skew from -8 to +8
 same, short tail                            3,944    the same where the two skews differ, with the rest
                                                      ending 25 cycles after the stream's own beat 0
-single-tower crossings                      3        three cases of one tower with a middle sum of 3000 at
-                                                     ``(8, 1)``, ``(1, 1)`` and ``(8, 2)``, with split beats
+single-tower crossings                      5        one tower with a middle sum of 3000, at ``(8, 1)``,
+                                                     ``(1, 1)``, ``(8, 2)`` and ``(5, 5)`` with split
+                                                     beats, and at ``(3, 6)`` with the halo 8 cycles late,
+                                                     2 idle halo cycles after beat 0 and nothing after it
 no later crossing in flight                 64       every position, aligned streams, no crossing after it
 ==========================================  =======  =====================================================
 
@@ -103,11 +105,15 @@ skews, and fails above 100 cycles. The figure is the worst over all cases, and t
 worst case is printed on a line of its own as the latency table's total (specification, Latency
 and throughput).
 
-On the present RTL the run passes at 78 cycles: ``eta`` 0, ``phi`` 2 with the link late and the
-next crossings at skew -5, and ``eta`` 0, ``phi`` 7 with the window's beats first. With no later
-crossing in flight the worst is 75 cycles (``eta`` 4, ``phi`` 0). On the bank arbitration of
-release 1.0, where a read waited for an empty write queue, it fails at 113 cycles (seven cases of
-the packed group and all three single-tower cases over 100), with 80 cycles for no later crossing.
+On the present RTL the run passes at 82 cycles, which two single-tower cases reach: ``eta`` 4,
+``phi`` 4 with link beats 12 to 15 held until just before the next crossing and the halo 8 cycles
+late, and ``eta`` 2, ``phi`` 5 with no crossing after it. The other groups' worst is 78 cycles
+(``eta`` 0, ``phi`` 2 with the link late and the next crossings at skew -5, and ``eta`` 0,
+``phi`` 7 with the window's beats first). With no later crossing in flight and aligned streams the
+worst is 75 cycles (``eta`` 4, ``phi`` 0). On the bank arbitration of release 1.0, where a read
+waited for an empty write queue, the run fails at 113 cycles. Seven cases of the packed group and
+the three single-tower cases with split beats at ``(8, 1)``, ``(1, 1)`` and ``(8, 2)`` are then
+over 100, while the cases at ``(5, 5)`` and ``(3, 6)`` give 84 and 82 cycles and the last group 80.
 The run takes about 8 s of the bench's 40 s.
 
 Reopened array

@@ -3,7 +3,7 @@
 module efex_tb;
 
   // SIZES AND CODES
-  localparam int MAX_XINGS = 68;
+  localparam int MAX_XINGS = 69;             // the positions set and five single-tower vectors
   localparam int MAX_SEEDS = 1100;
   localparam int MAX_SLOTS = 45056;
   localparam int BLANK = MAX_XINGS;          // vector index of a crossing with all towers zero
@@ -380,6 +380,7 @@ module efex_tb;
   int latency_worst = 0;
   int slot_latency [MAX_SLOTS];
   int slot_group [MAX_SLOTS];                // latency group of a seed crossing, else -1
+  bit slot_alone [MAX_SLOTS];                // no later crossing until its TOB
   int tobs_seen = 0;
   int scored_seen = 0;
   int scored_engine [4] = '{0, 0, 0, 0};
@@ -1646,6 +1647,20 @@ module efex_tb;
     return 1'b1;
   endfunction
 
+  // With no crossing after it, the link runs at full rate and the halo holds idle cycles after
+  // its first beats.
+  function automatic bit alone_as_intended(input int slot, input int skew, input int halo_count,
+                                           input int halo_hold);
+    int beat;
+    for (beat = 1; beat < link_beats; beat = beat + 1)
+      if (link_time[slot][beat] != link_time[slot][0] + beat) return 1'b0;
+    for (beat = 0; beat < halo_beats; beat = beat + 1)
+      if (halo_time[slot][beat] != link_time[slot][0] + skew + beat +
+                                   ((beat < halo_count) ? 0 : halo_hold))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Each stream sends the beats that complete the seed's window at full rate and holds the rest
   // for its tail. The three blank crossings after it come at full rate, so their tower writes
   // start as early as the rules allow.
@@ -1687,6 +1702,12 @@ module efex_tb;
     num_seeds = num_seeds + 1;
   endtask
 
+  // Skew of the crossings after a case, as printed after its own
+  function automatic string later_crossings(input int slot);
+    if (slot_alone[slot]) return ", no later crossing";
+    return $sformatf(" then %0d", halo_time[slot + 1][0] - link_time[slot + 1][0]);
+  endfunction
+
   localparam int LATENCY_GROUPS = 9;
   localparam int SINGLE = 7;                 // single-tower crossings
   localparam int ALONE = 8;                  // no later crossing in flight
@@ -1715,7 +1736,7 @@ module efex_tb;
     int tob_edge;
     logic [127:0] seed;
     string names [LATENCY_GROUPS];
-    int single [3][7];
+    int single [5][8];
     names = '{"aligned streams", "halo 8 cycles late", "link 8 cycles late",
               "window beats first, eta 0", "window beats first, eta 7",
               "window beats first, short tail, eta 0", "window beats first, short tail, eta 7",
@@ -1723,9 +1744,11 @@ module efex_tb;
     load_set("positions");
     positions = num_xings;
 
-    // e, p, skew, then skew, link and halo beats before the tail, short tail
-    single = '{'{8, 1, 2, 2, 4, 7, 0}, '{1, 1, -2, 0, 1, 7, 0}, '{8, 2, 6, 4, 1, 8, 1}};
-    for (index = 0; index < 3; index = index + 1)
+    // e, p, skew, then skew, link and halo beats before the tail, short tail, and the halo's idle
+    // cycles after its first beats where no crossing follows (-1 where three blank ones do)
+    single = '{'{8, 1, 2, 2, 4, 7, 0, -1}, '{1, 1, -2, 0, 1, 7, 0, -1}, '{8, 2, 6, 4, 1, 8, 1, -1},
+               '{5, 5, 8, 8, 12, 18, 0, -1}, '{3, 6, 8, 0, 16, 1, 0, 2}};
+    for (index = 0; index < 5; index = index + 1)
       add_single_tower(positions + index, single[index][0], single[index][1], 3000);
 
     watchdog_us = 2000;                       // the run takes about 1200 us
@@ -1738,15 +1761,24 @@ module efex_tb;
     // Each case waits for the previous TOB, so that no other seed is in the block.
     cases = 0;
     seed_slot = 0;
-    for (index = 0; index < 3; index = index + 1) begin
+    for (index = 0; index < 5; index = index + 1) begin
       if (cases > 0) op(OP_TOBS, cases, slot_start[seed_slot] + 400);
       seed_slot = num_slots;
-      send_packed_case(positions + index, single[index][4], single[index][5], single[index][2],
-                       single[index][3], single[index][6]);
+      if (single[index][7] >= 0) begin
+        send_crossing(positions + index, 26, single[index][2], 0, 1'b0, 1'b1, 1, single[index][7],
+                      0, single[index][5]);
+        slot_alone[seed_slot] = 1'b1;
+        if (!alone_as_intended(seed_slot, single[index][2], single[index][5], single[index][7]))
+          fail($sformatf("single-tower case %0d not scheduled as intended with no later crossing",
+                         index));
+      end else begin
+        send_packed_case(positions + index, single[index][4], single[index][5], single[index][2],
+                         single[index][3], single[index][6]);
+        if (!packed_as_intended(seed_slot, single[index][4], single[index][5], single[index][2],
+                                single[index][3], single[index][6]))
+          fail($sformatf("single-tower case %0d not scheduled as intended", index));
+      end
       slot_group[seed_slot] = SINGLE;
-      if (!packed_as_intended(seed_slot, single[index][4], single[index][5], single[index][2],
-                              single[index][3], single[index][6]))
-        fail($sformatf("single-tower case %0d not scheduled as intended", index));
       cases = cases + 1;
     end
 
@@ -1817,6 +1849,7 @@ module efex_tb;
       seed_slot = num_slots;
       send_crossing(position, 26, 0, 0, 1'b0, 1'b1, 1);
       slot_group[seed_slot] = ALONE;
+      slot_alone[seed_slot] = 1'b1;
       if (slot_timing(seed_slot) != 0 || !full_rate(seed_slot))
         fail($sformatf("latency case %0d not scheduled as aligned streams at full rate", cases));
       cases = cases + 1;
@@ -1829,8 +1862,8 @@ module efex_tb;
         seed = seeds[exp_first[slot_vec[slot]]];
         $write("latency, single-tower crossing %0d at eta %0d phi %0d, ", slot_xnum[slot],
                seed[111:108], seed[107:104]);
-        $display("skew %0d then %0d: %0d cycles", halo_time[slot][0] - link_time[slot][0],
-                 halo_time[slot + 1][0] - link_time[slot + 1][0], slot_latency[slot]);
+        $display("skew %0d%s: %0d cycles", halo_time[slot][0] - link_time[slot][0],
+                 later_crossings(slot), slot_latency[slot]);
       end
 
     // worst case of each group
@@ -1848,10 +1881,10 @@ module efex_tb;
             worst_slot = slot;
           end
 
-          // The TOB must leave before the next case's crossing starts.
+          // With no crossing after it, the TOB must leave before the next case's crossing starts.
           seed = seeds[exp_first[slot_vec[slot]]];
           tob_edge = window_time(slot, seed[111:108], seed[107:104]) + slot_latency[slot];
-          if (group == ALONE && slot_latency[slot] >= 0 && slot + 1 < num_slots &&
+          if (slot_alone[slot] && slot_latency[slot] >= 0 && slot + 1 < num_slots &&
               slot_start[slot + 1] <= tob_edge)
             fail($sformatf("crossing %0d starts before the TOB of lone crossing %0d",
                            slot_xnum[slot + 1], slot_xnum[slot]));
@@ -1867,9 +1900,9 @@ module efex_tb;
                  seed[107:104]);
       end else begin
         $write("latency, %s: %0d cases, %0d over 100, ", names[group], count, over);
-        $display("worst %0d at eta %0d phi %0d, skew %0d then %0d", worst, seed[111:108],
+        $display("worst %0d at eta %0d phi %0d, skew %0d%s", worst, seed[111:108],
                  seed[107:104], halo_time[worst_slot][0] - link_time[worst_slot][0],
-                 halo_time[worst_slot + 1][0] - link_time[worst_slot + 1][0]);
+                 later_crossings(worst_slot));
       end
     end
     $display("FIGURE tob_latency_cycles %0d", latency_worst);
@@ -2283,6 +2316,7 @@ module efex_tb;
       slot_start[index] = FOREVER;
       slot_latency[index] = -1;
       slot_group[index] = -1;
+      slot_alone[index] = 1'b0;
     end
     for (index = 0; index < RING; index = index + 1) begin
       x_done[index] = 1'b1;
