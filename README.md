@@ -30,8 +30,9 @@ address, where it had granted reads only to an empty queue, so that with both st
 a window's reads no longer wait out a whole crossing of writes. The bench's `latency` run sends a
 lone seed at each of the 64 positions with each stream in turn 8 cycles late, the seeds at eta 0
 and 7 with each stream's window beats at full rate and the rest packed at the end of its crossing,
-and the following crossings at full rate at every skew from -8 to +8 (10,875 cases). Its worst case
-is 78 cycles against the limit of 100. The earlier arbitration fails it at 113 cycles, and the
+and the following crossings at full rate at every skew from -8 to +8, and five single-tower cases
+(10,877 cases). Its worst case is 82 cycles against the limit of 100, in two single-tower cases
+under legal stream timings that the sweep leaves out (78 over the sweep). The earlier arbitration fails it at 113 cycles, and the
 finder of release 1.0 failed the run's earlier sweep at 118. Release 1.0's layout holds both
 earlier forms. The top with the changed finder alone was laid out in r47 and r48 and is
 superseded (r48: routed to 12,470 markers after the route stage's iteration 3). The top with both
@@ -60,7 +61,7 @@ crosses them is an estimate.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | seed interval, sustained workload | at most 9.0 cycles | 6.69 cycles (release 1.0: 8.01) | bench `workload`, commit `6fb3de4` (r49, and CI on `27bd94e`); release: r41, commit `1a84eb3` |
-| last window tower to TOB, no contention (no other seed in the block, later crossings' writes counted) | at most 100 cycles | 78 cycles over the bench's sweep (link 8 cycles late, seed at eta 0, phi 2); 75 with no later crossing in flight; 113 with release 1.0's bank arbitration, which the run fails | bench `latency`, commit `6fb3de4` (r49, and CI on `27bd94e`) |
+| last window tower to TOB, no contention (no other seed in the block, later crossings' writes counted) | at most 100 cycles | 82 cycles over the bench's cases: 78 over its sweep of chosen stream timings (link 8 cycles late, seed at eta 0, phi 2), and 82 in two single-tower cases under other legal timings, which the sweep does not cover (seed at eta 4, phi 4 and at eta 2, phi 5); 75 with no later crossing in flight and aligned, gap-free streams; 113 with release 1.0's bank arbitration, which the run fails | bench `latency`, commit `ff51ce6` |
 | whole design | about 99,000 cells (requirements) | 129,729 synthesized at commit `107cba6` (top 61,229 and four partitions of 17,125), and the present RTL's top 62,449 in the flow's synthesis; release 1.0 after layout 173,261 (top 83,273 at its sixth ECO and four partitions of 22,497 at their rerouting ECO, fill and decap cells aside) | synthesized: sign-off `size`, r47, commit `107cba6`, and r49's `1_synth`, commit `6fb3de4`; after layout: the top r40 12_eco, commit `b7dfa4e`, the partitions r47 8_eco (equal to r23's) |
 | partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size`, commit `d346062` |
 | partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco, commit `d346062`; the same in r41, commit `1a84eb3`, and in r47, rebuilt on a new machine, commit `c821f80` |
@@ -164,8 +165,9 @@ Closed:
   stage lists and the hand-off views' read-back) passed on a clean clone of commit `93eb3fe`
   with an empty HOME, in 13 min 5 s (the commits after it change only run records and this
   README), and before on `d03cae8`, `27bd94e`, `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
-* The latency limit is met on the bench over its sweep of legal input: 78 cycles against 100
-  (bench `latency`, commit `6fb3de4`), with the seed interval at 6.69 cycles; mutants (29 of 30,
+* The latency limit is met on the bench's cases: 82 cycles against 100, 78 over its sweep of
+  chosen stream timings and 82 in two single-tower cases under other legal timings, which the
+  sweep does not cover (bench `latency`, commit `ff51ce6`), with the seed interval at 6.69 cycles; mutants (29 of 30,
   15 of 20 in control logic) and coverage pass on it. Met on the bench only: no layout of this
   RTL has passed its ECO stages or sign-off.
 
