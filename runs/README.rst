@@ -130,6 +130,7 @@ r50  efex_top     clock tree        n/a          n/a         n/a       n/a      
 r51  efex_top     placement         -20.6        -141        n/a       n/a       n/a     0.74               ``r51_density_074``
 r51  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a       n/a     86,343 / 83.0%     ``r51_density_074``
 r51  efex_top     final (4 iter.)   -170.9       -19,721     -111.7FF  29,356    6,620   86,343 / 83.0%     ``r51_density_074``
+r52  efex_top     ECO (stopped)     -5.0 own     -5          -0.5 FF   n/a       4,130   n/a                ``r52_eco_legalization`` (iteration 10)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -257,4 +258,6 @@ of the tree stage at other densities with the global route probe's overflow on t
 r51's rows are the top's flow at a target density of 0.74 (commit ``93eb3fe``), placement in
 ``func`` with placement parasitics, the final row's overflow the route stage's global route and its
 DRC column the router's markers after its iteration 3, before any ECO (record ``r51_density_074``).
-
+r52's row is the top's first ECO on r51's finish stage (commit ``4694492``), its timing the
+stage's own estimate after its repairs, its DRC column the router's markers after iteration 10,
+where the run ended with the machine (record ``r52_eco_legalization``).

@@ -113,8 +113,12 @@ set cts_args {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
 # The tree is built of SLVT buffers. With LVT ones its insertion was about 470 ps at SS, and 5%
 # OCV on both sides of it cost every input port register about 47 ps of hold (r18).
 set clock_buffer_vt SL
-# Routing the top is most of its run: it takes eight threads, the partition four.
+# Routing the top is most of its run: it takes eight threads, the partition four. Its detailed
+# routes take fourteen of the machine's fifteen cores, since nothing else of size runs beside them:
+# at eight, the route stage's four iterations took most of 6,410 s and the first ECO's sixteen
+# about 14 minutes each (r51, r52).
 set flow_threads 8
+set route_threads 14
 # Port registers hang on the tree this far ahead of the mean arrival (cts.tcl).
 # Sign-off counts the scan chains' first and last flops as port registers too, and eight of them
 # (u_ingest.sums) came 72 to 92 ps after the mean (r33f). Hung on branches of their own on r33's

@@ -7,8 +7,15 @@ file mkdir $out_dir
 # for a trial run beside another.
 if {[info exists ::env(FLOW_THREADS)]} {
   set flow_threads $::env(FLOW_THREADS)
+  set route_threads $::env(FLOW_THREADS)
 }
 set_thread_count [expr {[info exists flow_threads] ? $flow_threads : 4}]
+# A level may give its detailed routes a count of their own (route_threads).
+proc route_thread_count {} {
+  if {[info exists ::route_threads]} {
+    set_thread_count $::route_threads
+  }
+}
 
 # Partition views read by the top: those of the partition's last ECO, the database that the
 # partition signs off on, unless make gives the placed partition's for an early run.

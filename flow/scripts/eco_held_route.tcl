@@ -45,6 +45,7 @@ if {$to_route > 0} {
   # The router stops after eco_held_droute_end_iter iterations (20 unless the level sets it), so
   # that markers it cannot mend among the held wires end in its report rather than running on.
   set droute_args [list -droute_end_iter [expr {[info exists eco_held_droute_end_iter] ? $eco_held_droute_end_iter : 20}]]
+  route_thread_count
   detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \
     -drc_report_iter_step 5 -verbose 1 {*}$droute_args
   set markers 0

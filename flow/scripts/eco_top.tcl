@@ -42,6 +42,7 @@ set droute_args {}
 if {[info exists eco_droute_end_iter]} {
   lappend droute_args -droute_end_iter $eco_droute_end_iter
 }
+route_thread_count
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -output_maze $out_dir/${eco_stage}_maze.log \

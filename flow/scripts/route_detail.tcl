@@ -16,6 +16,7 @@ set droute_args {}
 if {[info exists droute_end_iter]} {
   lappend droute_args -droute_end_iter $droute_end_iter
 }
+route_thread_count
 detailed_route -output_drc $out_dir/5_route_drc.rpt -output_maze $out_dir/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1 {*}$droute_args
 check_antennas -report_file $out_dir/5_route_antennas.rpt
