@@ -131,8 +131,12 @@ set port_register_lead 30.0
 set sram_clock_lead 60.0
 # The router stops after its iteration of this number (counted from 0) and reports what is
 # left. With 46,561 of global overflow, r16's iterations 0 and 1 took 61 minutes and left 26,174
-# markers. The second pass runs iterations 0 to 3.
-set droute_end_iter 3
+# markers. The second pass ran iterations 0 to 3. Since the first ECO removes every signal wire
+# and routes the whole top again from the guides, the route stage's wires serve only the finish
+# stage's extraction and the ECO's repairs on it, and iteration 0 gives their lengths: r51's
+# iterations 1 to 3 took its markers from 69,757 to 6,620, all of which the ECO's route then
+# discarded. The route stage runs iteration 0 alone.
+set droute_end_iter 0
 # The repairs on global routes are left out in this pass: after repair_design the incremental
 # global route of the congested top ran for more than ten minutes without an end in sight.
 set route_repair 0
