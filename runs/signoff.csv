@@ -1,6 +1,6 @@
 name,figure,value
-efex_scorer,bench_seed_interval_cycles,7.94
-efex_scorer,bench_tob_latency_cycles,99
+efex_scorer,bench_seed_interval_cycles,6.69
+efex_scorer,bench_tob_latency_cycles,82
 efex_scorer,cell_area_um2,2844.43
 efex_scorer,core_area_um2,7918.08
 efex_scorer,die_area_um2,8710.85
@@ -13,8 +13,8 @@ efex_scorer,setup_slack_ns,0.008963
 efex_scorer,synth_cells,17125
 efex_scorer,timed_endpoints,15326
 efex_scorer,wire_length_um,126699
-efex_top,bench_seed_interval_cycles,7.94
-efex_top,bench_tob_latency_cycles,99
+efex_top,bench_seed_interval_cycles,6.69
+efex_top,bench_tob_latency_cycles,82
 efex_top,cell_area_um2,11377.1
 efex_top,core_area_um2,70426.3
 efex_top,die_area_um2,72782.9
