@@ -131,6 +131,9 @@ r51  efex_top     placement         -20.6        -141        n/a       n/a      
 r51  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a       n/a     86,343 / 83.0%     ``r51_density_074``
 r51  efex_top     final (4 iter.)   -170.9       -19,721     -111.7FF  29,356    6,620   86,343 / 83.0%     ``r51_density_074``
 r52  efex_top     ECO (stopped)     -5.0 own     -5          -0.5 FF   n/a       4,130   n/a                ``r52_eco_legalization`` (iteration 10)
+r53  efex_scorer  sign-off (new)    +9.0         0           +5.2 FF   0         0       same as r23        ``r53_rebuild``
+r53  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a       n/a     86,343 / 83.0%     ``r53_rebuild``
+r53  efex_top     final (iter. 0)   -177.3       -19,895     -111.2FF  29,356    69,757  86,343 / 83.0%     ``r53_rebuild``
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -261,3 +264,7 @@ DRC column the router's markers after its iteration 3, before any ECO (record ``
 r52's row is the top's first ECO on r51's finish stage (commit ``4694492``), its timing the
 stage's own estimate after its repairs, its DRC column the router's markers after iteration 10,
 where the run ended with the machine (record ``r52_eco_legalization``).
+r53's rows are both levels built again on a new machine: the partition's sign-off (commit
+``9cbc135``), and the top's flow at commit ``b1c1d64``, whose route stage runs the detailed
+route's iteration 0 alone, so that the final row's DRC column is the router's count after it
+(record ``r53_rebuild``).

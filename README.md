@@ -24,24 +24,21 @@ report fails at both levels and the rest pass. See the open items below.
 
 **The RTL changed after release 1.0 in two places, both for the latency limit** (specification,
 Seed finder and Write distributor). The seed finder decides each tower as soon as its own 3 x 3
-window has arrived, where it had waited for whole grid rows on both streams. A bank lets a read go
-ahead of its write queue's head when the head is the queue's only entry and writes another
-address, where it had granted reads only to an empty queue, so that with both streams at full rate
-a window's reads no longer wait out a whole crossing of writes. The bench's `latency` run sends a
-lone seed at each of the 64 positions with each stream in turn 8 cycles late, the seeds at eta 0
-and 7 with each stream's window beats at full rate and the rest packed at the end of its crossing,
-and the following crossings at full rate at every skew from -8 to +8, and five single-tower cases
-(10,877 cases). Its worst case is 82 cycles against the limit of 100, in two single-tower cases
-under legal stream timings that the sweep leaves out (78 over the sweep). The earlier arbitration fails it at 113 cycles, and the
-finder of release 1.0 failed the run's earlier sweep at 118. Release 1.0's layout holds both
-earlier forms. The top with the changed finder alone was laid out in r47 and r48 and is
-superseded (r48: routed to 12,470 markers after the route stage's iteration 3). The top with both
-changes is routed by the flow's route stage, not yet through its ECO stages: at a target density
-of 0.70 to 15,011 router markers, 91% of them at the mouth of the channel between the lower
-partitions (r50, record `r50_mouth_density`), and at 0.74, the densest target at which the tree
-stage places all its hold buffers, to 6,620 (r51, commit `93eb3fe`, record
-`r51_density_074`). No layout of the present RTL is signed off, and the top's figures below are
-release 1.0's wherever a row does not name r48 to r51.
+window has arrived, and a bank lets a read go ahead of its write queue's head when the head is
+the queue's only entry and writes another address. On the present RTL the bench's `latency` run
+(10,877 cases, verification notes, Latency run) gives 82 cycles against the limit of 100.
+
+**The present RTL has no finished layout.** The last finished layout is release 1.0's, at commits
+`cfc9f1f`, `b7dfa4e` and `1a84eb3`, and its RTL misses the latency limit: the project's latency run
+fails at 113 cycles on its bank arbitration, and its seed finder failed the run's earlier form at
+118. The present RTL's top is laid out again from the same floorplan at a target density of 0.74, on
+a partition rebuilt from the committed files (run r53, record `r53_rebuild`): its placement, tree
+and global route give r51's figures, the route stage now stops after the detailed route's iteration
+0 (69,757 violations), since the first ECO routes the whole top again, and the finish stage reads
+setup -177.3 ps at SS and hold -111.2 ps at FF before any ECO. Its first ECO (`make top-eco`) had
+begun and not finished when this README was written. None of its six ECO stages has finished, and
+its sign-off, hand-off and own scripts have not run, so the top's sign-off figures below are release
+1.0's wherever a row does not name r48 to r53.
 
 ## Targets and results
 
@@ -64,17 +61,17 @@ crosses them is an estimate.
 | last window tower to TOB, no contention (no other seed in the block, later crossings' writes counted) | at most 100 cycles | 82 cycles over the bench's cases: 78 over its sweep of chosen stream timings (link 8 cycles late, seed at eta 0, phi 2), and 82 in two single-tower cases under other legal timings, which the sweep does not cover (seed at eta 4, phi 4 and at eta 2, phi 5); 75 with no later crossing in flight and aligned, gap-free streams; 113 with release 1.0's bank arbitration, which the run fails | bench `latency`, commit `ff51ce6` |
 | whole design | about 99,000 cells (requirements) | 129,729 synthesized at commit `107cba6` (top 61,229 and four partitions of 17,125), and the present RTL's top 62,449 in the flow's synthesis; release 1.0 after layout 173,261 (top 83,273 at its sixth ECO and four partitions of 22,497 at their rerouting ECO, fill and decap cells aside) | synthesized: sign-off `size`, r47, commit `107cba6`, and r49's `1_synth`, commit `6fb3de4`; after layout: the top r40 12_eco, commit `b7dfa4e`, the partitions r47 8_eco (equal to r23's) |
 | partition size (32 MAC lanes) | about 21,000 cells | 17,125 synthesized, 22,495 after the first ECO | r23, sign-off `size`, commit `d346062` |
-| partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco, commit `d346062`; the same in r41, commit `1a84eb3`, and in r47, rebuilt on a new machine, commit `c821f80` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift`, `lock` among them | r47, rebuilt from a clean build, commit `c821f80`; r41, commit `1a84eb3`; r23 8_eco at commit `d346062` |
+| partition setup at SS, hold at FF | 0 ps or better | +9.0 ps, +5.2 ps (sign-off's own timing) | r23 8_eco, commit `d346062`; the same in r41, commit `1a84eb3`, in r47, rebuilt on a new machine, commit `c821f80`, and in r53, rebuilt on another, commit `9cbc135` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `func`, `iso` and `shift`, `lock` among them | r53, rebuilt on a new machine, commit `9cbc135`; r47, rebuilt from a clean build, commit `c821f80`; r41, commit `1a84eb3`; r23 8_eco at commit `d346062` |
 | partition die area | 8,736 um2 (locked goal) | 8,710.8 um2 | sign-off `goals`, r23, commit `d346062` |
 | partition clock skew (own script) | 5% of the period, 47.1 ps | 165.2 ps (a flop into a clock gate's clock pin; the flops within 50.7 ps); 85.1 ps with the gates at the leaves of their subtrees, a trial on the tree stage not in the flow (placement parasitics, 170.4 ps on the flow's tree read the same way) | `make clock-report`, r41, commit `1a84eb3`; trial r44 (`make clock-gate-trial`), commit `f68c43d` |
 | partition hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +9.0 ps at SS, hold +5.2 ps at FF in `func`) | `make handoff-check`, r41, commit `1a84eb3` (views from r40, commit `b7dfa4e`, equal to r23's but for dates and the order of two derate lines) |
 | top hand-off timing | sign-off's slack within 1 ps | same in all 18 mode and corner pairs (setup +2.1 ps at SS, hold +4.0 ps at FF in `func`, as sign-off) | `make handoff-check`, r41, commit `1a84eb3` |
 | top flops (own logic, synthesized) | | 14,431 | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38) |
-| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL at 0.74 -20.6 ps, TNS -0.14 ns (at 0.78 -18.3 ps; r48's finder alone -21.1 ps) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe`; r49, commit `6fb3de4`; r48, commit `bf01a12` |
-| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL at 0.74: -30.6 ps and -1.1 ps, 3,091 hold buffers (at 0.70 -64.0 ps and -0.6 ps; at 0.76 and 0.78 the stage failed, DPL-0036) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe`; r50, commit `e8668b9`; r49, commit `6fb3de4` |
-| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); the changed finder alone 21,897 (r48, north strip kept free, 0.78); present RTL 29,356 at 0.74 and 37,070 at 0.70 | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r48, commit `bf01a12`; r51, commit `93eb3fe`; r50, commit `e8668b9` |
-| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers); present RTL after the route stage's iteration 3, before any ECO: 6,620 at 0.74 (3,603 at the channel mouth, 2,088 in the spine's middle channel on M6), 15,011 at 0.70 (13,704 at the channel mouth) | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3`; r51, commit `93eb3fe`; r50, commit `e8668b9` |
+| top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL at 0.74 -20.6 ps, TNS -0.14 ns (at 0.78 -18.3 ps; r48's finder alone -21.1 ps) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe` (r53 at commit `b1c1d64` gives r51's flow-mode figures, -255.0 ps); r49, commit `6fb3de4`; r48, commit `bf01a12` |
+| top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL at 0.74: -30.6 ps and -1.1 ps, 3,091 hold buffers (at 0.70 -64.0 ps and -0.6 ps; at 0.76 and 0.78 the stage failed, DPL-0036) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe`, and the same in r53, commit `b1c1d64`; r50, commit `e8668b9`; r49, commit `6fb3de4` |
+| top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); the changed finder alone 21,897 (r48, north strip kept free, 0.78); present RTL 29,356 at 0.74 and 37,070 at 0.70 | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r48, commit `bf01a12`; r51, commit `93eb3fe`, and the same in r53, commit `b1c1d64`; r50, commit `e8668b9` |
+| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers); present RTL, before any ECO: 69,757 after the route stage's iteration 0, where it now stops (0.74), 6,620 after its iteration 3 at 0.74 (3,603 at the channel mouth, 2,088 in the spine's middle channel on M6), 15,011 at 0.70 (13,704 at the channel mouth); the first ECO's route on the 0.74 layout had 4,130 after its iteration 10 when the run ended | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3`; r53, commit `b1c1d64`; r51, commit `93eb3fe`; r52, commit `4694492`; r50, commit `e8668b9` |
 | top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing`, commit `1a84eb3` |
 | top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min, commit `b7dfa4e` |
 | top second to fourth ECOs (flavours, hold buffers off, sign-off's port budgets, mends) | 0 ps | *main build*: 544 cells swapped and 78 hold buffers off (second), port budgets read as sign-off counts them (+19.1 ps at SS against the flow's), SLVT on 28 input paths, slower flavours on hold paths, one flop off a trunk net, slew drivers and six split buffers (third and fourth); their nets routed among held wires with no router marker. The release's own sessions: setup -45.0 ps, hold -8.2 ps after each of them (main build -46.6 and -8.7 ps) | r35 (commit `c11b678`) and r36 (commits `588eb6f`, `f7aac14`); r40 `8_eco` to `10_eco`, commit `b7dfa4e` |
@@ -161,10 +158,11 @@ Closed:
   hand-off netlist, SPEF and SDC gives sign-off's worst setup and hold slack in all 36 mode and
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
-* CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's
-  stage lists and the hand-off views' read-back) passed on a clean clone of commit `93eb3fe`
-  with an empty HOME, in 13 min 5 s (the commits after it change only run records and this
-  README), and before on `d03cae8`, `27bd94e`, `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
+* CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's stage
+  lists and the hand-off views' read-back) passed on a clean clone of commit `9cbc135` with an empty
+  HOME, in 21 min 38 s beside the top's route (the commits after it change only run records, this
+  README and a picture), and before on `ab81946`, `1b7e02e`, `93eb3fe`, `d03cae8`, `27bd94e`,
+  `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
 * The latency limit is met on the bench's cases: 82 cycles against 100, 78 over its sweep of
   chosen stream timings and 82 in two single-tower cases under other legal timings, which the
   sweep does not cover (bench `latency`, commit `ff51ce6`), with the seed interval at 6.69 cycles; mutants (29 of 30,
@@ -173,23 +171,28 @@ Closed:
 
 Open:
 
-* **The present RTL's top is routed but not through its ECO stages.** Both latency changes ask
-  for a new layout of the top. r48 (the finder alone, commit `bf01a12`, record `r48_north_strip`)
-  routed to 12,470 markers after the route stage's iteration 3, two thirds at the west edge
-  beside the upper link pins, where the tree stage had packed 752 hold buffers on the link
-  inputs at a density of 0.78: every link and halo input misses hold at FF by 24 to 89 ps on the
-  bare tree, and the port branches taken from distant tree nets lose most (a branch search that
-  counts their wire would change the tree stage of both levels, and has not run). With both
-  changes the tree stage could not legalize its hold buffers at 0.78 (r49) nor at 0.76 (r50
-  trial). At 0.70 the route left 15,011 markers, 13,704 of them at the mouth of the channel
-  between the lower partitions, since the lower density spread the spine's logic into the south
-  strip, whose nets reach the spine through that mouth (r50). The flow now places the top at
-  0.74 (commit `93eb3fe`): its route left 6,620 markers after iteration 3, 3,603 at the mouth and
-  2,088 in the spine's middle channel between banks 6 and 3, mostly on M6, and its finish stage
-  reads setup -170.9 ps at SS and hold -111.7 ps at FF before any ECO (r51, record
-  `r51_density_074`, picture `doc/figures/efex_top_r51_final.png`). The six ECO stages, sign-off, hand-off and own scripts of the
-  present RTL's top have not run; until they have, every sign-off figure of the top is release
-  1.0's, whose finder and bank arbitration fail the latency run.
+* **The present RTL's top is not through its ECO stages.** With both latency changes the tree stage
+  cannot legalize its hold buffers at a target density of 0.78 (r49) or 0.76 (r50 trial), and at
+  0.70 the route stage left 15,011 markers, 13,704 of them at the mouth of the channel between the
+  lower partitions, since the lower density spread the spine's logic into the south strip (r50). At
+  0.74 (commit `93eb3fe`) the route stage left 6,620 markers after iteration 3, 3,603 at the mouth
+  and 2,088 in the spine's middle channel on M6, and the finish stage read setup -170.9 ps at SS and
+  hold -111.7 ps at FF (r51, record `r51_density_074`). The first ECO on it placed all its repair
+  cells once its legalization freed the locked cells around a cell that failed (commit `4694492`),
+  and its route had 4,130 markers after iteration 10, falling 3 to 8% an iteration, when the run
+  ended with the machine (r52, record `r52_eco_legalization`); about fifteen times the release's
+  283, most of them at the same mouth. On a new machine with slower cores (the partition's route
+  stage 5,401 s against r47's 2,425 s), both levels were built again from the committed files (r53,
+  record `r53_rebuild`, picture `doc/figures/efex_top_r53_final.png`): the partition took 2 h 51 min
+  and signs off again, and the top took 2 h 22 min to its finish stage, repeating r51's figures
+  through the global route. Its first ECO, whose route alone ran over two and a half hours in r52 on
+  faster cores before it ended, had not finished when this README was written; the later ECO stages,
+  sign-off, hand-off and own scripts have not run. Nothing in the flow lowers the mouth's congestion
+  (the global overflow is r51's), so the first ECO is expected to end with about 4,000 markers, as
+  r52's rate gave: an estimate, not a run. Until the chain has run, every sign-off figure of the top
+  is release 1.0's, whose RTL fails the latency run.
+* The route stage of r51 and the first ECO of r52 took the non-default rule off ten clock nets
+  (GRT-0273), which then route at single width and spacing; not mended.
 * **The top is not signed off.** Ten passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
   and the release run have missed routing, drc and lvs, each with its record in `runs/`; since
   r37b every other sign-off check passes. `signoff/pending` lists every miss with its figure and
@@ -284,7 +287,7 @@ in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the ch
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
-| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed (`7_eco`, about four hours) |
+| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed (`7_eco`, 3 h 18 min in r40; r52's route on the present RTL ran over two and a half hours to its iteration 10) |
 | `make top-eco-held` | the top's second ECO on the first one's database: setup by flavour swaps and by taking off hold buffers that hold can spare, the changed nets routed with every other wire held (`8_eco`, eight minutes) |
 | `make top-eco-mend` | the top's third ECO on the second one's database: port budgets read as sign-off counts them, flavour swaps for setup and hold, a flop off a trunk net, slew drivers and splits, the changed nets routed with every other wire held, once more if markers are left (`9_eco`, 27 minutes) |
 | `make top-eco-mend-again` | the same repairs once more on the third ECO's database (`10_eco`, 19 minutes) |
