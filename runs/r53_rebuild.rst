@@ -70,9 +70,26 @@ stage, ``flow/scripts/picture.py``).
 What was not run
 ----------------
 
-``make top-eco`` began at 03:41 on this finish stage and had not finished when this record was
-written: at r52's pace (its repairs, then about 14 minutes an iteration at eight threads on the
-earlier machine) and on these slower cores, its sixteen iterations take several hours. Its outcome
-is not part of this record. The later ECO stages, the top's sign-off, hand-off and own scripts did
-not run. The global route's overflow is r51's, so the mouth's congestion is unchanged: nothing in
-this run addresses it.
+``make top-eco`` began at 03:41 on this finish stage. Its repairs, read from its log at 04:11
+(the stage's own estimates on the finish stage's parasitics, before its route):
+
+=========================  =============================================================
+step                       result
+=========================  =============================================================
+clock branches moved       setup -175.7 ps, hold -69.7 ps at FF (TNS -13.02 ns)
+repair_design              246 buffers in 222 nets; setup -129.5 ps
+setup repair               -22.5 ps (TNS -28.2 ps)
+hold repair                1,830 buffers for 1,450 endpoints; hold -3.6 ps (TNS -7.5 ps),
+                           setup -22.5 ps (TNS -45.1 ps)
+legalization               16 cells failed at attempt 1 (440 locked cells freed within 3 um),
+                           4 at attempt 2 (875 within 6 um), none at attempt 3
+changed                    2,528 cells, 5,231 nets to route again; 77,941 signal wires removed
+=========================  =============================================================
+
+Its route had begun and not finished when this record was written: at r52's pace (about 14
+minutes an iteration at eight threads on the earlier machine) and on these slower cores, its
+sixteen iterations take several hours, and its outcome is not part of this record. Its repairs
+leave more than r52's did (setup -22.5 against -5.0 ps, hold -3.6 against -0.5 ps), on the
+parasitics of the route's iteration 0 rather than its iteration 3. The later ECO stages, the
+top's sign-off, hand-off and own scripts did not run. The global route's overflow is r51's, so
+the mouth's congestion is unchanged: nothing in this run addresses it.
