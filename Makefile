@@ -27,11 +27,17 @@ SDC_efex_top ?= $(or $(SDC_FILE),constraints/efex_top.sdc)
 
 # PARTITION VIEWS AT THE TOP
 # The top is floorplanned and placed on the LEF and slow Liberty of the partition's last ECO,
-# the views that sign-off reads. Until they exist, or with TOP_VIEWS=place, an early run takes the placed
-# partition's. A top that goes on to the clock tree must start from the routed views.
-FINAL_GOALS := top-final $(BUILD)/efex_top/5_% $(BUILD)/efex_top/6_%
+# the views that sign-off reads; every later stage reads the partition's master from the top's
+# database, and its finish and ECO stages write the GDS with that LEF. make builds those views
+# first. Only an early run that ends at the top's placement, while no routed partition exists,
+# takes the placed partition's (TOP_VIEWS=place): a run whose goals are all early ones below,
+# make with no goal included. Any other goal, 'signoff' among them, takes the routed views. The
+# top's clock tree stage refuses the placed views (flow/backend.mk).
+EARLY_GOALS := all scorer top bumps check-floorplan ci ci-model ci-function ci-flow ci-early clean-flow \
+  $(BUILD)/efex_scorer/% flow/generated/% $(foreach stage,1_% 2_% 3_% 4_%,$(BUILD)/efex_top/$(stage))
 ROUTED_PARTITION := $(wildcard $(BUILD)/efex_scorer/8_eco_efex_scorer.lef)
-TOP_VIEWS ?= $(if $(filter $(FINAL_GOALS),$(MAKECMDGOALS))$(ROUTED_PARTITION),final,place)
+LATER_GOALS := $(filter-out $(EARLY_GOALS),$(or $(MAKECMDGOALS),all))
+TOP_VIEWS ?= $(if $(LATER_GOALS)$(ROUTED_PARTITION),final,place)
 ifeq ($(TOP_VIEWS),final)
 PARTITION_LEF := $(BUILD)/efex_scorer/8_eco_efex_scorer.lef
 PARTITION_LIB := $(BUILD)/efex_scorer/8_eco_efex_scorer_ss.lib

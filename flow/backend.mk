@@ -18,7 +18,10 @@ scorer-views: $(PARTITION_VIEWS)
 top-final: $(BUILD)/efex_top/6_final.gds
 
 # CLOCK TREE
+# A top placed on the placed partition's views (TOP_VIEWS=place) goes no further.
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb $$(VIEWS_$$*) FORCE
+	$(if $(and $(filter efex_top,$*),$(filter place,$(TOP_VIEWS))),$(error The top's clock tree needs the \
+	  routed partition's views and TOP_VIEWS is place: it serves an early run through placement))
 	@$(STAMP) $@ $(BUILD)/$*/4_place.odb $(VIEWS_$*) $(SDC_$*) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/scan.tcl \
 	  $(BACKEND_COMMON) SIGNOFF_MODE=$(SIGNOFF_MODE)
 
