@@ -12,7 +12,7 @@ ci: ci-model ci-function ci-flow ci-early
 
 ci-model:
 	python3 -m unittest model/test_model.py tests/test_mend_guides.py tests/test_held_wires.py tests/test_scan_stages.py \
-	  tests/test_handoff_view_check.py
+	  tests/test_handoff_view_check.py tests/test_top_views.py
 
 ci-function:
 	signoff run signoff/efex_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
