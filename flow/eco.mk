@@ -79,6 +79,7 @@ scorer-eco-views: $(ECO_VIEWS) $(ROUTE_ECO_VIEWS)
 TOP_ECO_DIR := $(BUILD)/efex_top
 TOP_ECO_OUTPUTS := $(foreach suffix,.odb .def .v .gds .spef .rpt,$(TOP_ECO_DIR)/7_eco$(suffix))
 TOP_ECO_INPUTS := $(TOP_ECO_DIR)/6_final.odb $(SDC_efex_top) flow/scripts/eco_top.tcl flow/scripts/eco_top_repairs.tcl \
+  flow/scripts/hold_repair.tcl \
   flow/scripts/eco_top_common.tcl flow/scripts/eco_top_finish.tcl flow/scripts/mend_guides.tcl \
   flow/scripts/mend_guides.py flow/scripts/common.tcl \
   flow/scripts/backend.tcl flow/platform.tcl flow/levels/efex_top.tcl
@@ -104,7 +105,7 @@ top-eco: $(TOP_ECO_OUTPUTS)
 # the same way on the second's database, and a fourth, the same repairs again, on the third's
 # (10_eco). The top's sign-off, own checks and hand-off read 10_eco.
 .PHONY: top-eco-held top-eco-mend
-HELD_COMMON := $(SDC_efex_top) flow/scripts/eco_top_repairs.tcl flow/scripts/eco_top_common.tcl \
+HELD_COMMON := $(SDC_efex_top) flow/scripts/eco_top_repairs.tcl flow/scripts/hold_repair.tcl flow/scripts/eco_top_common.tcl \
   flow/scripts/eco_top_finish.tcl flow/scripts/eco_vt_swap.tcl flow/scripts/eco_unbuffer.tcl \
   flow/scripts/eco_held_lists.tcl flow/scripts/held_wires.py flow/scripts/eco_held_route.tcl \
   flow/scripts/eco_held_finish.tcl flow/scripts/mend_guides.tcl flow/scripts/mend_guides.py \

@@ -36,6 +36,9 @@ set report [open $out_dir/$eco_stage.rpt a]
 puts $report "drc_markers $markers"
 puts $report "changed_cells $changed_cell_count"
 puts $report "rerouted_nets $rerouted_net_count"
+if {[info exists hold_cap_reached]} {
+  puts $report "hold_buffer_cap_reached $hold_cap_reached"
+}
 puts $report "fill_cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^FILLER}]]"
 close $report
 

@@ -351,8 +351,9 @@ if {[info exists eco_setup_repair] && $eco_setup_repair eq "flavour"} {
 print_slacks "after setup repair"
 if {$buffer_repairs} {
   free_hold_cells
-  repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}] -setup_margin 0 \
-    -max_buffer_percent [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 5}]
+  source $flow_dir/scripts/hold_repair.tcl
+  set hold_cap_reached [repair_hold_capped [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}] \
+    [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 5}]]
   set_dont_use $place_dont_use
   print_slacks "after hold repair"
 }
