@@ -281,13 +281,20 @@ command; only its SIGNOFF PASS signs a level off), Yosys with `read_slang`, Open
 Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder outside the checkout.
 
+The top reads the partition as an abstract LEF and a timing model. Every goal that takes the top
+past its placement, `make -j2 signoff` among them, builds the partition through its rerouting
+ECO and views first and lays the top out on those views, the ones that sign-off reads. Only a
+run whose goals all end at the top's placement or before (`make`, `make top`, `make bumps`, the
+CI targets), while no routed partition exists, places the top early on the placed partition's
+views; the top's clock tree stage refuses them (unit test `tests/test_top_views.py`).
+
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: the unit tests of the reference model, the guide mender, the held-wire ECO, the scan shift's stage lists and the hand-off views' read-back, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
-| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed (`7_eco`, 3 h 18 min in r40; r52's route on the present RTL ran over two and a half hours to its iteration 10) |
+| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed; a hold repair that reaches its cap of 5% of the cells keeps its buffers and the stage goes on, with `hold_buffer_cap_reached 1` in its report, so that sign-off reports the hold that is left (`7_eco`, 3 h 18 min in r40; r52's route on the present RTL ran over two and a half hours to its iteration 10) |
 | `make top-eco-held` | the top's second ECO on the first one's database: setup by flavour swaps and by taking off hold buffers that hold can spare, the changed nets routed with every other wire held (`8_eco`, eight minutes) |
 | `make top-eco-mend` | the top's third ECO on the second one's database: port budgets read as sign-off counts them, flavour swaps for setup and hold, a flop off a trunk net, slew drivers and splits, the changed nets routed with every other wire held, once more if markers are left (`9_eco`, 27 minutes) |
 | `make top-eco-mend-again` | the same repairs once more on the third ECO's database (`10_eco`, 19 minutes) |
