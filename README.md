@@ -35,10 +35,14 @@ fails at 113 cycles on its bank arbitration, and its seed finder failed the run'
 a partition rebuilt from the committed files (run r53, record `r53_rebuild`): its placement, tree
 and global route give r51's figures, the route stage now stops after the detailed route's iteration
 0 (69,757 violations), since the first ECO routes the whole top again, and the finish stage reads
-setup -177.3 ps at SS and hold -111.2 ps at FF before any ECO. Its first ECO (`make top-eco`) had
-begun and not finished when this README was written. None of its six ECO stages has finished, and
-its sign-off, hand-off and own scripts have not run, so the top's sign-off figures below are release
-1.0's wherever a row does not name r48 to r53.
+setup -177.3 ps at SS and hold -111.2 ps at FF before any ECO; its first ECO's repairs inserted
+1,830 hold buffers, under the cap of 5% of the cells, before that run ended in its route. One `make
+-j2 signoff` from an empty build folder at commit `68a9df1` (run r54, record `r54_clean_signoff`)
+gave the partition SIGNOFF PASS again and the top r53's placement and tree figure for figure, and
+was stopped in the top's route stage. None of the top's six ECO stages has finished, and its
+sign-off, hand-off and own scripts have not run, so the top's sign-off figures below are release
+1.0's wherever a row does not name r48 to r54, and so are the top's layout figures in
+`runs/signoff.csv` (main build, r37b), which the `record` check reads.
 
 ## Targets and results
 
@@ -186,13 +190,27 @@ Open:
   record `r53_rebuild`, picture `doc/figures/efex_top_r53_final.png`): the partition took 2 h 51 min
   and signs off again, and the top took 2 h 22 min to its finish stage, repeating r51's figures
   through the global route. Its first ECO, whose route alone ran over two and a half hours in r52 on
-  faster cores before it ended, had not finished when this README was written; the later ECO stages,
-  sign-off, hand-off and own scripts have not run. Nothing in the flow lowers the mouth's congestion
+  faster cores before it ended, did not finish before that machine went. On the next machine one
+  `make -j2 signoff` from an empty build folder (r54, commit `68a9df1`) repeated r53 through the
+  partition's sign-off and the top's tree stage in 3 h 12 min and was stopped in the top's route
+  stage; the later ECO stages, sign-off, hand-off and own scripts have not run. Nothing in the flow lowers the mouth's congestion
   (the global overflow is r51's), so the first ECO is expected to end with about 4,000 markers, as
   r52's rate gave: an estimate, not a run. Until the chain has run, every sign-off figure of the top
   is release 1.0's, whose RTL fails the latency run.
 * The route stage of r51 and the first ECO of r52 took the non-default rule off ten clock nets
   (GRT-0273), which then route at single width and spacing; not mended.
+* `make -j2 signoff` from an empty build folder is longer than one working session on these
+  machines: the partition to its views and the top to its tree stage took 3 h 12 min (r54), the
+  top's route and finish stages about 1 h 10 min (r53), the first ECO several hours (r52), and the
+  later ECO stages and the sign-offs about two hours (release run, record `r40_release`). It has not
+  run to its end at any commit since release 1.0's parts, so from the top's route stage on the
+  chain is untried at the present commit.
+* Only the top's ECO stages keep their hold buffers and go on when the hold repair reaches its
+  cap. The tree stage's and the route stage's hold repairs, at both levels (15% of the cells at the
+  top, 40% in the partition), still stop their stage on RSZ-0060; not changed, since the scripts
+  are inputs of every stage's stamp from the tree on at both levels, so that the partition would
+  be built and signed off again. At the top's tree stage the hold repair inserted 3,091 buffers
+  on the routed partition's views and 6,161 on the placed ones, both under that stage's cap (r54).
 * **The top is not signed off.** Ten passes (r16, r19, r21, r25, r31, r33 and its ECO rounds)
   and the release run have missed routing, drc and lvs, each with its record in `runs/`; since
   r37b every other sign-off check passes. `signoff/pending` lists every miss with its figure and
