@@ -163,9 +163,9 @@ Closed:
   corner pairs, and every one of the 40 views reads back whole (the read-back of the GDS, LEF,
   netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's stage
-  lists and the hand-off views' read-back) passed on a clean clone of commit `9cbc135` with an empty
-  HOME, in 21 min 38 s beside the top's route (the commits after it change only run records, this
-  README and a picture), and before on `ab81946`, `1b7e02e`, `93eb3fe`, `d03cae8`, `27bd94e`,
+  lists, the hand-off views' read-back and the top's partition views) passed on a clean clone of
+  commit `71d355c` with an empty HOME, in 21 min 26 s beside a route of the top (the commits after
+  it change only run records and this README), and before on `9cbc135`, `ab81946`, `1b7e02e`, `93eb3fe`, `d03cae8`, `27bd94e`,
   `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
 * The latency limit is met on the bench's cases: 82 cycles against 100, 78 over its sweep of
   chosen stream timings and 82 in two single-tower cases under other legal timings, which the
@@ -308,7 +308,7 @@ views; the top's clock tree stage refuses them (unit test `tests/test_top_views.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the unit tests of the reference model, the guide mender, the held-wire ECO, the scan shift's stage lists and the hand-off views' read-back, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: the unit tests of the reference model, the guide mender, the held-wire ECO, the scan shift's stage lists, the hand-off views' read-back and the top's partition views, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through placement with the floorplan and scan check, and `signoff run --early` at both levels |
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
@@ -322,7 +322,7 @@ views; the top's clock tree stage refuses them (unit test `tests/test_top_views.
 | `make middle-traffic-probe` | after the global route probe: the nets across the two middle bank columns traced to the registers at both ends and summed by unit (a few minutes) |
 | `make lower-channel-free-trial` | a trial, not a stage: the top placed with the channel between the lower partitions kept free of cells (`KEEPOUT_SOUTH=60`: only its north part), then its tree and the global route probe's first form, in `build/trials` (about 45 minutes) |
 | `make clock-rebalance-trial` | a trial, not a stage: the top's bare clock tree with its late leaf groups hung from earlier tree nets, then the tree stage's repairs on it, in `build/trials` (about 35 minutes) |
-| `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts |
+| `make -j2 signoff` | every level to GDS and through its ECOs, `signoff run` at each level (the partition's beside the top's layout), and the own scripts; from an empty build folder the partition first, then the top on its routed views (longer than one working session: see the open items) |
 | `make own-checks` | the project's own sign-off scripts (scan shift, four-state simulations and the isolation case, IR budget and its cases, SLVT share, flat timing, clock report) |
 | `make handoff` | the hand-off views of both levels from their final databases, with the timing comparison against sign-off (`make handoff-check-case` shows it failing on a changed SDC) |
 | `make ir-pictures` | the IR pictures, from sign-off's maps, with the run and commit given |
