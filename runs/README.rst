@@ -134,6 +134,11 @@ r52  efex_top     ECO (stopped)     -5.0 own     -5          -0.5 FF   n/a      
 r53  efex_scorer  sign-off (new)    +9.0         0           +5.2 FF   0         0       same as r23        ``r53_rebuild``
 r53  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a       n/a     86,343 / 83.0%     ``r53_rebuild``
 r53  efex_top     final (iter. 0)   -177.3       -19,895     -111.2FF  29,356    69,757  86,343 / 83.0%     ``r53_rebuild``
+r54  efex_scorer  sign-off (clean)  +9.0         0           +5.2 FF   0         0       same as r23        ``r54_clean_signoff``
+r54  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a       n/a     86,343 / 83.0%     ``r54_clean_signoff``
+r54  efex_top     clock tree        -68.1 flow   -1,959      -1.7 FF   n/a       n/a     89,402 / 83.3%     ``r54_clean_signoff`` (placed views)
+r54  efex_top     final (iter. 0)   -186.2       -44,732     -105.4FF  30,544    82,290  89,402 / 83.3%     ``r54_clean_signoff`` (placed views)
+r54  efex_top     ECO (RSZ-0060)    -70.7 own    -3,340      -100.7FF  n/a       n/a     4,483 hold buf.    ``r54_clean_signoff`` (placed views)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -268,3 +273,8 @@ r53's rows are both levels built again on a new machine: the partition's sign-of
 ``9cbc135``), and the top's flow at commit ``b1c1d64``, whose route stage runs the detailed
 route's iteration 0 alone, so that the final row's DRC column is the router's count after it
 (record ``r53_rebuild``).
+r54's rows are one ``make -j2 signoff`` from an empty build folder at commit ``68a9df1``: the
+partition's sign-off and the top's tree stage, after which it was stopped; and the top as that
+run built it before ``68a9df1``, on the placed partition's views (a clone of ``e31b3ea``), to its
+first ECO, whose hold repair stopped on its buffer cap; that row's timing is the stage's own
+estimate before its hold repair (record ``r54_clean_signoff``).

@@ -62,4 +62,39 @@ stage               time      result
 top placement       572 s     flow mode -262.4 ps, 0.774 m legalized
 top clock tree      2,531 s   setup -68.1 ps (flow mode, TNS -1,959.4 ps), hold -1.7 ps at FF
                               (TNS -8.1 ps); 6,161 hold buffers; 89,402 cells, 83.30%
+top route           4,177 s   global overflow 30,544 (M3 10,791, M6 6,879, M4 5,798, M2 3,488,
+                              M5 3,050, M7 538); the guide mender moved 19 nets to M7 and routed
+                              1,311 again around the partitions; 82,290 violations after
+                              iteration 0
+top finish          338 s     setup -186.2 ps at SS (TNS -44.73 ns), hold -105.4 ps at FF
+                              (TNS -56.47 ns) and -53.3 ps at SS (TNS -2.01 ns)
+top first ECO       12.6 min  after the clock branches hold -105.4 ps at FF (TNS -60.34 ns);
+                              repair_design 220 buffers; setup repair to -70.7 ps (TNS -3.34 ns);
+                              hold repair on 2,778 endpoints inserted 4,483 buffers and stopped:
+                              ``[ERROR RSZ-0060] Max buffer count reached.``, ``Error:
+                              eco_top.tcl, 16 RSZ-0060``, make: ``flow/eco.mk:91`` Error 1
 ==================  ========  ==================================================================
+
+That is the failure that the two other machines met, word for word. Against the routed views
+(r53's figures) the top on the placed views has twice the tree stage's hold buffers, about three
+times the finish stage's hold total at FF (-56.47 against -19.91 ns) and, at its first ECO
+after the clock branches, hold -105.4 ps against -69.7 ps (TNS -60.34 against -13.02 ns), so that
+its hold repair needs more than the cap of about 4,480 buffers (5% of its cells), where r53's
+needed 1,830. Which of the placed views' differences (the abstract's obstructions over the
+partition, which leave more layers to the top's router, or the placement's timing model without
+the partition's tree) makes most of that was not read.
+
+Since commit ``ebb6537`` a hold repair of the top's ECO stages that reaches its cap keeps its
+buffers and the stage goes on, with ``hold_buffer_cap_reached 1`` in its report, so that
+sign-off reports the hold that is left (exercised in a scratch session on the partition's placed
+database, not on this run). With the routed views the cap is not reached on r53's figures.
+
+What was not run
+----------------
+
+The main build's top was stopped in its route stage, so neither the top's first ECO at commit
+``68a9df1`` or later, nor its later ECO stages, sign-off, hand-off or own scripts ran in this
+record; that its first ECO repeats r53's repairs is inferred from the stages before it, which
+repeat r53's figures, and was not run. The reproduction was not taken past its failed first ECO.
+CI passed on a clean clone of commit ``71d355c`` with an empty ``HOME`` (1,286 s), beside the
+reproduction's route.
