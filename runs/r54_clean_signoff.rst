@@ -20,7 +20,7 @@ placement's timing came from the placed partition. Release 1.0 (records ``r38_cl
 scorer-eco-views`` first and ``make top-final`` as a run of its own, which took the routed
 views. Commit ``68a9df1`` gives the routed views to every goal outside a list of early ones and
 stops the top's clock tree stage on the placed views; ``tests/test_top_views.py`` (commit
-``f10d38d``) fails five cases on the earlier Makefile.
+``c059f60``) fails five cases on the earlier Makefile.
 
 The main build: ``make -j2 signoff`` at commit ``68a9df1``
 ----------------------------------------------------------

@@ -41,8 +41,8 @@ setup -177.3 ps at SS and hold -111.2 ps at FF before any ECO; its first ECO's r
 gave the partition SIGNOFF PASS again and the top r53's placement and tree figure for figure, and
 was stopped in the top's route stage. None of the top's six ECO stages has finished, and its
 sign-off, hand-off and own scripts have not run, so the top's sign-off figures below are release
-1.0's wherever a row does not name r48 to r54, and so are the top's layout figures in
-`runs/signoff.csv` (main build, r37b), which the `record` check reads.
+1.0's wherever a row does not name r48 to r54. The top's layout figures in `runs/signoff.csv`,
+which the `record` check reads, are those of release 1.0's RTL in the main build (r37b).
 
 ## Targets and results
 
