@@ -169,10 +169,13 @@ set mend_guides 1
 # TOP ECO
 # Hold, slew and setup repairs on the routed database (eco_top.tcl). Hold takes a 5 ps margin at
 # FF and at most 5% new buffers. The router in a new session routes the whole top again (r33's
-# ECO ended its iteration 0 with 33,623 violations, the routing stage with 46,931), and after
-# two iterations it had 15,862 against the routing stage's 1,073 after four. Since it is the
-# top's last route, it runs on to iteration 15: r33's routing stage took 12 minutes for its
-# iteration 3 (7,250 violations to 1,073), and the later ones work only where markers remain.
+# ECO ended its iteration 0 with 33,623 violations, the routing stage with 46,931). The ECO's
+# route stops after its iteration 7, so that the stage ends within about five hours on a machine
+# of 15 cores at 2.0 GHz: there, at fourteen threads, its iterations 0 to 3 took 32, 38, 28 and
+# 33 minutes (74,337, 18,963, 16,219 and 6,596 violations, r55), and sixteen iterations would have
+# taken about eight hours with the repairs; a make that is stopped inside a stage begins that
+# stage again. On r51's layout the count fell 3 to 8% an iteration after iteration 4 (5,519;
+# 4,690 after iteration 7 and 4,130 after iteration 10, r52).
 set eco_hold_margin 5
 set eco_hold_buffer_percent 5
-set eco_droute_end_iter 15
+set eco_droute_end_iter 7

@@ -111,10 +111,11 @@ Closed:
   fix changes nothing.
 * The scripted ECO on the routed top (`make top-eco`) finishes: it repairs slew, setup and hold
   on the finish stage's parasitics, moves the port registers far off the mean to nearer tree
-  nets, removes every signal wire and routes the whole top again from the guides, to iteration
-  15. On r33 it took the router's markers from 1,073 to 422, LVS shorts from 88 to 25, the deck's
-  markers from 107 to 19 and, in its own timing, the setup total from -11.4 to -1.6 ns; sign-off
-  reads hold -1.4 ps (-34.0 at the finish stage).
+  nets, removes every signal wire and routes the whole top again from the guides, now to
+  iteration 7 (level settings, Top ECO; release 1.0 and r33 ran to iteration 15). On r33 it took
+  the router's markers from 1,073 to 422, LVS shorts from 88 to 25, the deck's markers from 107
+  to 19 and, in its own timing, the setup total from -11.4 to -1.6 ns; sign-off reads hold -1.4 ps
+  (-34.0 at the finish stage).
 * The top's second ECO (`make top-eco-held`, eight minutes) repairs setup on the first ECO's
   extracted parasitics by flavour swaps, which keep every pin and wire, so that what they are
   judged on is what is extracted, and then takes off hold buffers that setup cannot afford where
