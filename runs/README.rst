@@ -139,6 +139,8 @@ r54  efex_top     clock tree        -30.6 flow   -211        -1.1 FF   n/a      
 r54  efex_top     clock tree        -68.1 flow   -1,959      -1.7 FF   n/a       n/a     89,402 / 83.3%     ``r54_clean_signoff`` (placed views)
 r54  efex_top     final (iter. 0)   -186.2       -44,732     -105.4FF  30,544    82,290  89,402 / 83.3%     ``r54_clean_signoff`` (placed views)
 r54  efex_top     ECO (RSZ-0060)    -70.7 own    -3,340      -100.7FF  n/a       n/a     4,483 hold buf.    ``r54_clean_signoff`` (placed views)
+r55  efex_top     final (iter. 0)   -177.3       -19,895     -111.2FF  29,356    69,757  86,343 / 83.0%     ``r55_first_eco_bound``
+r55  efex_top     ECO, iter. 3      -22.5 own    -45         -3.6 FF   n/a       6,596   1,830 hold buf.    ``r55_first_eco_bound`` (stopped)
 b01  bench        workload          n/a          n/a         n/a       n/a       n/a     10.10 cycles/seed  ``b01_throughput``
 b02  bench        workload          n/a          n/a         n/a       n/a       n/a     7.60 cycles/seed   ``b01_throughput``
 b03  bench        workload          n/a          n/a         n/a       n/a       n/a     10.00 cycles/seed  ``b03_window_words`` (no queue)
@@ -278,3 +280,7 @@ partition's sign-off and the top's tree stage, after which it was stopped; and t
 run built it before ``68a9df1``, on the placed partition's views (a clone of ``e31b3ea``), to its
 first ECO, whose hold repair stopped on its buffer cap; that row's timing is the stage's own
 estimate before its hold repair (record ``r54_clean_signoff``).
+r55's rows are r54's build folder gone on at commit ``6edcc80``: the top's finish stage, and its
+first ECO, whose timing is the stage's own estimate after its repairs and whose DRC column is the
+router's count after iteration 3, when the run was stopped; its hold repair stayed under its cap
+of 4,317 buffers (record ``r55_first_eco_bound``).

@@ -38,10 +38,16 @@ and global route give r51's figures, the route stage now stops after the detaile
 setup -177.3 ps at SS and hold -111.2 ps at FF before any ECO; its first ECO's repairs inserted
 1,830 hold buffers, under the cap of 5% of the cells, before that run ended in its route. One `make
 -j2 signoff` from an empty build folder at commit `68a9df1` (run r54, record `r54_clean_signoff`)
-gave the partition SIGNOFF PASS again and the top r53's placement and tree figure for figure, and
-was stopped in the top's route stage. None of the top's six ECO stages has finished, and its
-sign-off, hand-off and own scripts have not run, so the top's sign-off figures below are release
-1.0's wherever a row does not name r48 to r54. The top's layout figures in `runs/signoff.csv`,
+gave the partition SIGNOFF PASS again and the top r53's placement and tree figure for figure. Gone
+on in the same build folder at commit `6edcc80` (run r55, record `r55_first_eco_bound`), it gave
+r53's route and finish stages again, and the first ECO's hold repair inserted 1,830 buffers against
+its cap of 4,317; but its route took 28 to 38 minutes an iteration on that machine's cores, so that
+sixteen iterations would have taken about eight hours, and it was stopped after iteration 3
+(6,596 violations). The first ECO's route now stops after iteration 7 (commit `412c5ed`), and the
+top was built again from synthesis at that commit: every stage through the finish stage gave the same files byte for
+byte. None of the top's six ECO stages
+has finished, and its sign-off, hand-off and own scripts have not run, so the top's sign-off
+figures below are release 1.0's wherever a row does not name r48 to r55. The top's layout figures in `runs/signoff.csv`,
 which the `record` check reads, are those of release 1.0's RTL in the main build (r37b).
 
 ## Targets and results
@@ -75,7 +81,7 @@ crosses them is an estimate.
 | top placed WNS at SS in `func` | within about 47 ps | -50.7 ps, TNS -0.37 ns; present RTL at 0.74 -20.6 ps, TNS -0.14 ns (at 0.78 -18.3 ps; r48's finder alone -21.1 ps) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe` (r53 at commit `b1c1d64` gives r51's flow-mode figures, -255.0 ps); r49, commit `6fb3de4`; r48, commit `bf01a12` |
 | top after the clock tree, `func` | 0 ps | setup -45.8 ps (placement parasitics), hold +7.9 ps at FF in flow mode; present RTL at 0.74: -30.6 ps and -1.1 ps, 3,091 hold buffers (at 0.70 -64.0 ps and -0.6 ps; at 0.76 and 0.78 the stage failed, DPL-0036) | r31 (= r33 and the release's stage, made at commit `cfc9f1f`, r38); r51, commit `93eb3fe`, and the same in r53, commit `b1c1d64`; r50, commit `e8668b9`; r49, commit `6fb3de4` |
 | top global route | 0 overflow | 25,204 (the route stage's two extra iterations); of the congestion report's 19,201, 13,006 over the partitions, where the guide mender then moves or reroutes every guide on M1 to M6 (772 nets), and 6,122 in the spine band, horizontal, most where the middle bank columns meet the channels; with M8 open to signals, which the requirements keep for power, 731 (a probe); the changed finder alone 21,897 (r48, north strip kept free, 0.78); present RTL 29,356 at 0.74 and 37,070 at 0.70 | r33 (= the release's route stage, commit `cfc9f1f`); r42 probe `make global-route-probe`, commit `e49d494`; r48, commit `bf01a12`; r51, commit `93eb3fe`, and the same in r53, commit `b1c1d64`; r50, commit `e8668b9` |
-| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers); present RTL, before any ECO: 69,757 after the route stage's iteration 0, where it now stops (0.74), 6,620 after its iteration 3 at 0.74 (3,603 at the channel mouth, 2,088 in the spine's middle channel on M6), 15,011 at 0.70 (13,704 at the channel mouth); the first ECO's route on the 0.74 layout had 4,130 after its iteration 10 when the run ended | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3`; r53, commit `b1c1d64`; r51, commit `93eb3fe`; r52, commit `4694492`; r50, commit `e8668b9` |
+| top routing | 0 markers | the first ECO's route: 283 router markers after sixteen iterations (1,073 at the finish stage), 258 of them in the 20 um square where the channel between the lower partitions meets the spine; sign-off's routing check counts 370 rule markers, 86 of them corner spacings at the nets that the later ECOs routed again among held wires (main build: 422 router markers, 503 rule markers); present RTL, before any ECO: 69,757 after the route stage's iteration 0, where it now stops (0.74), 6,620 after its iteration 3 at 0.74 (3,603 at the channel mouth, 2,088 in the spine's middle channel on M6), 15,011 at 0.70 (13,704 at the channel mouth); the first ECO's route on the 0.74 layout had 4,130 after its iteration 10 when the run ended, and in r55 6,596 after its iteration 3, 28 to 38 minutes an iteration, when it was stopped; it now stops after iteration 7 | r40 7_eco, commit `b7dfa4e`; r41 sign-off `routing`, commit `1a84eb3`; r53, commit `b1c1d64`; r51, commit `93eb3fe`; r52, commit `4694492`; r50, commit `e8668b9`; r55, commit `6edcc80` |
 | top routed timing, sign-off | 0 ps | met in every mode and corner: registers setup +2.13 ps at SS, hold +4.00 ps at FF; flat timing (own script) setup +4.66 ps and hold +0.87 ps (main build: +0.94 and +5.15 ps; flat +0.94 and +4.37 ps) | r41 sign-off `slack`, `make flat-timing`, commit `1a84eb3` |
 | top first ECO on the routed database | 0 ps | setup -8.0 ps, hold +5.0 ps in its own session on the finish stage's wires; after its whole new route -123.2 ps (TNS -1.52 ns, -11.38 at the finish stage) and +0.6 ps (main build: -112.6 ps, -3.3 ps) | r40 `7_eco`, 3 h 18 min, commit `b7dfa4e` |
 | top second to fourth ECOs (flavours, hold buffers off, sign-off's port budgets, mends) | 0 ps | *main build*: 544 cells swapped and 78 hold buffers off (second), port budgets read as sign-off counts them (+19.1 ps at SS against the flow's), SLVT on 28 input paths, slower flavours on hold paths, one flop off a trunk net, slew drivers and six split buffers (third and fourth); their nets routed among held wires with no router marker. The release's own sessions: setup -45.0 ps, hold -8.2 ps after each of them (main build -46.6 and -8.7 ps) | r35 (commit `c11b678`) and r36 (commits `588eb6f`, `f7aac14`); r40 `8_eco` to `10_eco`, commit `b7dfa4e` |
@@ -193,19 +199,26 @@ Open:
   through the global route. Its first ECO, whose route alone ran over two and a half hours in r52 on
   faster cores before it ended, did not finish before that machine went. On the next machine one
   `make -j2 signoff` from an empty build folder (r54, commit `68a9df1`) repeated r53 through the
-  partition's sign-off and the top's tree stage in 3 h 12 min and was stopped in the top's route
-  stage; the later ECO stages, sign-off, hand-off and own scripts have not run. Nothing in the flow lowers the mouth's congestion
-  (the global overflow is r51's), so the first ECO is expected to end with about 4,000 markers, as
-  r52's rate gave: an estimate, not a run. Until the chain has run, every sign-off figure of the top
-  is release 1.0's, whose RTL fails the latency run.
+  partition's sign-off and the top's tree stage in 3 h 12 min; gone on in the same folder (r55) it
+  repeated r53's route and finish stages and first ECO repairs, and its first ECO's route was
+  stopped after iteration 3, since sixteen iterations at its pace would not have ended within a
+  working window. The later ECO stages, sign-off, hand-off and own scripts have not run. Nothing in
+  the flow lowers the mouth's congestion (the global overflow is r51's), so the first ECO, now
+  bound at iteration 7, is expected to end with about 4,700 markers, as r52's rate gave: an
+  estimate, not a run. Until the chain has run, every sign-off figure of the top is release 1.0's,
+  whose RTL fails the latency run.
 * The route stage of r51 and the first ECO of r52 took the non-default rule off ten clock nets
   (GRT-0273), which then route at single width and spacing; not mended.
 * `make -j2 signoff` from an empty build folder is longer than one working session on these
-  machines: the partition to its views and the top to its tree stage took 3 h 12 min (r54), the
-  top's route and finish stages about 1 h 10 min (r53), the first ECO several hours (r52), and the
-  later ECO stages and the sign-offs about two hours (release run, record `r40_release`). It has not
-  run to its end at any commit since release 1.0's parts, so from the top's route stage on the
-  chain is untried at the present commit.
+  machines, so it runs in parts, make going on in the same build folder: the partition to its views
+  and the top to its tree stage took 3 h 12 min (r54), the top's route and finish stages 1 h 2 min
+  (r55), the first ECO's repairs and route set-up 26 minutes and its route iterations 28 to 38
+  minutes each (r55; about 4.7 hours for the stage with its route bound at iteration 7, an
+  estimate), and the later ECO stages and the sign-offs about two hours on faster cores (release
+  run, record `r40_release`). It has not run to its end at any commit since release 1.0's parts:
+  from the first ECO's route on, the chain is untried at the present commit. Bounding that route
+  at iteration 7 leaves more markers than sixteen iterations would (on r52's counts about 4,700
+  against about 4,000), a cost taken so that the stage can end within a working window.
 * Only the top's ECO stages keep their hold buffers and go on when the hold repair reaches its
   cap. The tree stage's and the route stage's hold repairs, at both levels (15% of the cells at the
   top, 40% in the partition), still stop their stage on RSZ-0060; not changed, since the scripts
@@ -313,7 +326,7 @@ views; the top's clock tree stage refuses them (unit test `tests/test_top_views.
 | `make scorer` / `make top` | each level through placement |
 | `make scorer-final` / `make top-final` | each level to its routed database, GDS and views |
 | `make scorer-eco scorer-eco-views` | the partition's timing ECO on its routed database, and its views for the top |
-| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed; a hold repair that reaches its cap of 5% of the cells keeps its buffers and the stage goes on, with `hold_buffer_cap_reached 1` in its report, so that sign-off reports the hold that is left (`7_eco`, 3 h 18 min in r40; r52's route on the present RTL ran over two and a half hours to its iteration 10) |
+| `make top-eco` | the top's hold, slew and setup ECO on its routed database, whose route then runs again from the guides with every signal wire removed; a hold repair that reaches its cap of 5% of the cells keeps its buffers and the stage goes on, with `hold_buffer_cap_reached 1` in its report, so that sign-off reports the hold that is left (`7_eco`; its route stops after iteration 7; 3 h 18 min to iteration 15 in r40; in r55 on the present RTL 26 minutes to its route and 28 to 38 minutes a route iteration) |
 | `make top-eco-held` | the top's second ECO on the first one's database: setup by flavour swaps and by taking off hold buffers that hold can spare, the changed nets routed with every other wire held (`8_eco`, eight minutes) |
 | `make top-eco-mend` | the top's third ECO on the second one's database: port budgets read as sign-off counts them, flavour swaps for setup and hold, a flop off a trunk net, slew drivers and splits, the changed nets routed with every other wire held, once more if markers are left (`9_eco`, 27 minutes) |
 | `make top-eco-mend-again` | the same repairs once more on the third ECO's database (`10_eco`, 19 minutes) |
