@@ -171,8 +171,9 @@ Closed:
   netlists, SPEF and UPF came after the run and was run on its views by hand).
 * CI (`make ci`, with the unit tests of the guide mender, the held-wire ECO, the scan shift's stage
   lists, the hand-off views' read-back and the top's partition views) passed on a clean clone of
-  commit `71d355c` with an empty HOME, in 21 min 26 s beside a route of the top (the commits after
-  it change only run records and this README), and before on `9cbc135`, `ab81946`, `1b7e02e`, `93eb3fe`, `d03cae8`, `27bd94e`,
+  commit `412c5ed` with an empty HOME, in 21 min 1 s beside the top's placement and tree (the
+  commit after it changes only a run record, the runs table and this README), and before on
+  `71d355c`, `9cbc135`, `ab81946`, `1b7e02e`, `93eb3fe`, `d03cae8`, `27bd94e`,
   `d28abd0`, `c821f80`, `f7d2b5d` and earlier commits.
 * The latency limit is met on the bench's cases: 82 cycles against 100, 78 over its sweep of
   chosen stream timings and 82 in two single-tower cases under other legal timings, which the
